@@ -1,7 +1,7 @@
 TOP := vega_sqs
 THREADS ?= 8
 BUILD := build/flow
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+RTL_FILES ?= $(filter-out rtl/vega_pair.v,$(sort $(wildcard rtl/*.v)))
 SDC := constraints/vega_sqs.sdc
 
 FLOW_HOME ?= /opt/orfs/flow

@@ -32,6 +32,29 @@ Errors and recovery
 
 Each engine sets a sticky bit of ERROR for a timeout, a load word that ran past the tail, a tail descriptor whose bin lies outside its view, and a load or unload that arrived outside IDLE. A core reset of one engine alone loses the words inside it, including residuals passing through, and the other engines then stop on their TIMEOUT. Recovery is a reset of the whole chain, followed by the set-up above, tile loads included.
 
+Abutment level
+--------------
+
+The abutment level ``vega_pair`` holds two engines, ``u_north`` and ``u_south``, abutted north to south. It checks that every chain pin meets its partner, that one clock spine serves both engines, and that the chain works across the seam. Its ports are those of one engine, with these differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Connects to
+   * - ``ray_in_*``, ``res_out_*``, ``ring_in_*``
+     - ``u_north``'s north pins
+   * - ``ray_out_*``, ``ray_out_ready``, ``res_in_*``, ``ring_out_*``
+     - ``u_south``'s south pins
+   * - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``, ``test_mode``
+     - both engines
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``u_north``'s chains 0 to 15
+   * - ``scan_in[31:16]``, ``scan_out[31:16]``
+     - ``u_south``'s chains 0 to 15
+
+The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1. The host sets CONFIG.TAIL in ``u_south``.
+
 Hand-off views
 --------------
 
