@@ -165,13 +165,19 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 
 finish: $(BUILD)/finish/$(TOP).odb
 
-$(BUILD)/finish/inputs.sha: FORCE | $(BUILD)/route/$(TOP).odb
-	$(call stamp,$@,$(BUILD)/route/$(TOP).odb $(FLOW_SCRIPTS),$(TOP))
+# The stock final report and GDS merge run on the ECO's database. The kit's SRAMs have no
+# layout, so they stay empty cells in the GDS.
+$(BUILD)/finish/inputs.sha: FORCE | $(BUILD)/eco/$(TOP).odb
+	$(call stamp,$@,$(BUILD)/eco/$(TOP).odb $(FLOW_SCRIPTS),$(TOP))
 
 $(BUILD)/finish/$(TOP).odb: $(BUILD)/finish/inputs.sha
-	$(ORFS) do-finish
+	cp $(BUILD)/eco/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD)/eco/$(TOP).sdc $(ORFS_RESULTS)/5_route.sdc
+	rm -f $(ORFS_RESULTS)/6_* $(ORFS_RESULTS)/*.gds
+	$(ORFS) GDS_ALLOW_EMPTY="fakeram_.*" do-finish do-gds
 	$(call save_stage,finish,6_final)
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/finish/$(TOP).gds
+	$(MAKE) --no-print-directory timing picture STAGE=finish
 
 # CHECKS
 STAGE ?= place

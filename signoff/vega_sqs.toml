@@ -1,4 +1,4 @@
-include = "signoff/vega_sqs.limits.toml"
+include = ["signoff/vega_sqs.limits.toml", "signoff/vega_sqs.power.toml"]
 design = "design.json"
 
 [files]
