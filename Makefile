@@ -32,7 +32,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE all rtl synth floorplan place cts grt route eco check-route finish bench early check-floorplan check-floorplan-test timing clock-tree picture clean
+.PHONY: FORCE all rtl synth floorplan place cts grt route eco check-route finish bench early check-floorplan check-floorplan-test timing clock-tree clock-tree-test picture clean
 FORCE:
 
 all: place
@@ -194,13 +194,39 @@ timing:
 		$(PNR) flow/timing_report.tcl > $(BUILD)/$(STAGE)/timing.log 2>&1
 	grep -E "^(worst slack|tns|Design area)" $(BUILD)/$(STAGE)/timing.log
 
-# Insertion delay and skew at the slow corner, from the clock pins of the stage's layout
+# Insertion delay and skew of clk from the west pin, at every corner and in both modes, from the
+# stage's layout. Each corner and mode is a session of its own; the target fails over the limits.
+CLOCK_LIMITS := insertion 380 skew 60
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func shift
+
+# $(1) corner, $(2) mode, $(3) limits, $(4) log
+clock_tree_run = VEGA_PARASITICS=$(call parasitics,$(STAGE)) VEGA_RCX=$(KIT)/rcx_patterns.rules \
+	VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" VEGA_LIBS="$(call kit_libs,$(1))" VEGA_RC=$(KIT)/setRC.tcl \
+	VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_SDC=$(SDC) VEGA_CORNER=$(1) VEGA_MODE=$(2) \
+	VEGA_CLOCK_LIMITS="$(3)" $(PNR_EXE) -exit -no_init -threads 2 scripts/clock_tree.tcl > $(4) 2>&1
+
 clock-tree:
-	VEGA_PARASITICS=$(call parasitics,$(STAGE)) VEGA_RCX=$(KIT)/rcx_patterns.rules VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
-		VEGA_SLOW_LIBS="$(call kit_libs,SS)" VEGA_RC=$(KIT)/setRC.tcl \
-		VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_SDC=$(BUILD)/$(STAGE)/$(TOP).sdc \
-		$(PNR) scripts/clock_tree.tcl > $(BUILD)/$(STAGE)/clock_tree.log 2>&1; \
-		status=$$?; grep -E "^(clock|clk|ring_clk|  earliest|  latest|FAIL)" $(BUILD)/$(STAGE)/clock_tree.log; exit $$status
+	@test -f $(BUILD)/$(STAGE)/$(TOP).odb || { echo "FAIL no database for stage $(STAGE)"; exit 1; }
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+		for mode in $(CLOCK_MODES); do \
+			log=$(BUILD)/$(STAGE)/clock_tree_$${corner}_$${mode}.log; \
+			( $(call clock_tree_run,$${corner},$${mode},$(CLOCK_LIMITS),$$log) ) & \
+		done; wait; \
+	done; \
+	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+		log=$(BUILD)/$(STAGE)/clock_tree_$${corner}_$${mode}.log; \
+		grep -E "^(corner|clk |FAIL)" $$log || { echo "FAIL no result in $$log"; status=1; }; \
+		grep -q "^clk  *registers" $$log || { echo "FAIL $$log has no register line for clk"; status=1; }; \
+		! grep -q "^FAIL" $$log || status=1; \
+	done; done; exit $$status
+
+# The check must fail on limits that the layout misses.
+clock-tree-test:
+	mkdir -p $(BUILD)/tests
+	$(call clock_tree_run,SS,func,insertion 300 skew 60,$(BUILD)/tests/clock_tree_tight.log); \
+		status=$$?; grep "^FAIL" $(BUILD)/tests/clock_tree_tight.log; \
+		test $$status -ne 0 && grep -q "^FAIL clk insertion at SS in func .* ps is over 300 ps" $(BUILD)/tests/clock_tree_tight.log
 
 picture:
 	QT_QPA_PLATFORM=offscreen VEGA_LEFS="$(LAYOUT_LEFS)" VEGA_DEF=$(BUILD)/$(STAGE)/$(TOP).def \

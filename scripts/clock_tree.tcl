@@ -1,7 +1,18 @@
-foreach lib $::env(VEGA_SLOW_LIBS) { read_liberty $lib }
+# One corner and one mode a session. VEGA_MODE (func or shift) reads the committed constraints
+# as sign-off does; without it the stage's own constraints are read.
+foreach lib $::env(VEGA_LIBS) { read_liberty $lib }
 read_db $::env(VEGA_DB)
-read_sdc $::env(VEGA_SDC)
 source $::env(VEGA_RC)
+set mode_name flow
+if {[info exists ::env(VEGA_MODE)]} {
+    set ::SIGNOFF_MODE $::env(VEGA_MODE)
+    set ::clock_tree_built 1
+    set mode_name $::env(VEGA_MODE)
+}
+read_sdc $::env(VEGA_SDC)
+set_propagated_clock [all_clocks]
+set corner_name [expr {[info exists ::env(VEGA_CORNER)] ? $::env(VEGA_CORNER) : "SS"}]
+puts "corner $corner_name mode $mode_name"
 
 # PARASITICS
 switch $::env(VEGA_PARASITICS) {
@@ -63,11 +74,11 @@ foreach clock {clk ring_clk} {
     puts "  latest   [lindex $registers end 1]"
     if {$clock eq "clk"} {
         if {$high > [dict get $limits insertion]} {
-            puts "FAIL clk insertion [format %.1f $high] ps is over [dict get $limits insertion] ps"
+            puts "FAIL clk insertion at $corner_name in $mode_name [format %.1f $high] ps is over [dict get $limits insertion] ps"
             set failed 1
         }
         if {$skew > [dict get $limits skew]} {
-            puts "FAIL clk skew [format %.1f $skew] ps is over [dict get $limits skew] ps"
+            puts "FAIL clk skew at $corner_name in $mode_name [format %.1f $skew] ps is over [dict get $limits skew] ps"
             set failed 1
         }
     }
