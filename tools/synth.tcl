@@ -25,7 +25,9 @@ read_rtl -top $top {*}$::env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort medium
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+file delete -force $out_dir/stages
+synthesize -effort medium -stages $out_dir/stages
 
 # REPORTS
 report_results
