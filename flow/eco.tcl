@@ -32,8 +32,9 @@ foreach inst [$block getInsts] {
 # REPAIR
 remove_fillers
 global_route -start_incremental
-# Setup repair keeps to threshold swaps and sizing, which leave most wires in place.
-repair_timing -setup -setup_margin 0 -sequence {vt_swap size} -verbose
+# Setup repair keeps to threshold swaps and sizing, which leave most wires in place. It aims
+# above zero because the hold buffers and the new wires that follow take some slack back.
+repair_timing -setup -setup_margin $::env(VEGA_SETUP_MARGIN) -sequence {vt_swap size} -verbose
 repair_timing -hold -hold_margin $::env(VEGA_HOLD_MARGIN) -verbose
 detailed_placement
 
