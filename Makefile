@@ -32,7 +32,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE all rtl synth floorplan place cts grt route eco check-route finish bench early check-floorplan check-floorplan-test timing clock-tree clock-tree-test picture clean
+.PHONY: FORCE all rtl synth floorplan place cts grt route eco check-route finish bench early check-floorplan check-floorplan-test timing clock-tree clock-tree-test check-cells check-cells-test picture clean
 FORCE:
 
 all: place
@@ -236,6 +236,19 @@ picture:
 check-floorplan:
 	VEGA_LEFS="$(LAYOUT_LEFS)" VEGA_DEF=$(BUILD)/$(STAGE)/$(TOP).def VEGA_PIN_ORDER=flow/pin_order.txt \
 		VEGA_CONFIG=flow/config.mk openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+
+# Threshold voltage mix and utilization of a stage's layout, and its core against the frozen outline.
+check-cells:
+	VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_CORE_SIZE="$(shell sed -n 's/^export VEGA_CORE_SIZE *= *//p' flow/config.mk)" \
+		$(PNR) scripts/check_cells.tcl > $(BUILD)/$(STAGE)/check_cells.log 2>&1; \
+		status=$$?; grep -E "^(SLVT|LVT|RVT|die|FAIL)" $(BUILD)/$(STAGE)/check_cells.log; exit $$status
+
+# The check must fail when the SLVT share is over its limit.
+check-cells-test:
+	mkdir -p $(BUILD)/tests
+	VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_SLVT_LIMIT=0.05 $(PNR) scripts/check_cells.tcl > $(BUILD)/tests/check_cells_tight.log 2>&1; \
+		status=$$?; grep "^FAIL" $(BUILD)/tests/check_cells_tight.log; \
+		test $$status -ne 0 && grep -q "^FAIL: SLVT share .* is over 5%" $(BUILD)/tests/check_cells_tight.log
 
 # The check must fail on a layout whose south pin has left its north partner.
 check-floorplan-test:
