@@ -273,3 +273,36 @@ bench:
 
 clean:
 	rm -rf $(BUILD)/rtl $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/finish
+
+# VIEWS
+# Liberty views at SS, TT and FF and a LEF abstract of the routed layout of STAGE (eco or
+# finish). Each corner is written in a session with that corner alone, from the func and shift
+# constraints with scan_en and test_mode free, and without the input driver.
+.PHONY: views
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := ss tt ff
+view_libs = $(call kit_libs,$(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF)))
+
+views: $(VIEWS)/check.log
+
+$(VIEWS)/inputs.sha: FORCE
+	@case "$(STAGE)" in eco|finish) ;; *) echo "views: STAGE must be eco or finish, not $(STAGE)"; exit 1 ;; esac
+	$(call stamp,$@,$(BUILD)/$(STAGE)/$(TOP).odb $(SDC) flow/views.tcl tools/tools.mk,$(STAGE))
+
+$(VIEWS)/$(TOP).spef: $(VIEWS)/inputs.sha
+	cp $(BUILD)/$(STAGE)/$(TOP).def $(VIEWS)/$(TOP).def
+	VEGA_LIBS="$(call view_libs,ss)" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
+		VEGA_RCX=$(KIT)/rcx_patterns.rules VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
+		VEGA_SPEF_OUT=$@.tmp VEGA_NETLIST_OUT=$(VIEWS)/$(TOP).v VEGA_LEF_OUT=$(VIEWS)/$(TOP).lef \
+		$(PNR) flow/views.tcl > $(VIEWS)/extract.log 2>&1 || { tail -20 $(VIEWS)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef
+	VEGA_LIBS="$(call view_libs,$*)" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
+		VEGA_SPEF=$< VEGA_SDC=$(SDC) VEGA_SDC_MODE=flow VEGA_SDC_VIEWS=1 VEGA_CORNER=$* VEGA_LIB_OUT=$@.tmp \
+		$(PNR) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(VIEWS)/check.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+	python3 scripts/check_views.py $(VIEWS) $(VIEWS)/$(TOP).def rtl/$(TOP).v $(TOP) > $@.tmp; \
+		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@

@@ -24,7 +24,11 @@ if {$sdc_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views are written with VEGA_SDC_VIEWS set, because a view counts the driving cell
+# of the clock port into every arc, and the level above has drivers of its own.
+if {![info exists ::env(VEGA_SDC_VIEWS)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # DERATES

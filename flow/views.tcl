@@ -1,0 +1,24 @@
+# LOAD
+# One corner a session, so that each view keeps its own corner's clock-to-output.
+foreach lib $::env(VEGA_LIBS) { read_liberty $lib }
+read_db $::env(VEGA_DB)
+source $::env(VEGA_RC)
+
+# PARASITICS
+if {[info exists ::env(VEGA_SPEF_OUT)]} {
+    extract_parasitics -ext_model_file $::env(VEGA_RCX) {*}$::env(VEGA_EXTRACT_ARGS)
+    write_spef $::env(VEGA_SPEF_OUT)
+    write_verilog $::env(VEGA_NETLIST_OUT)
+    write_abstract_lef -bloat_occupied_layers $::env(VEGA_LEF_OUT)
+    exit
+}
+read_spef $::env(VEGA_SPEF)
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $::env(VEGA_SDC)
+set_propagated_clock [all_clocks]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+write_timing_model -library_name vega_sqs_$::env(VEGA_CORNER) -cell_name vega_sqs $::env(VEGA_LIB_OUT)
