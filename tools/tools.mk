@@ -25,6 +25,16 @@ define run_simulation
 	poppy sim -f $(1) --top $(2) --seed $(3)
 endef
 
+# Four-state checks of a netlist or the RTL. The cell libraries' modules give way to those of
+# the sources (the project's clock gate model). Netlists run at zero delay without their
+# specify blocks, since the timer covers timing.
+# $(1) sources, $(2) cell libraries, $(3) include folder, $(4) bench top, $(5) log
+SIM_TIME_LIMIT := 600
+define run_check_simulation
+	timeout $(SIM_TIME_LIMIT) poppy sim -nospecify --timescale 1ps/1ps --threads $(THREADS) --build-threads $(THREADS) \
+		$(addprefix -v ,$(2)) +incdir+$(3) $(1) --top $(4) --seed 1 > $(5) 2>&1
+endef
+
 # EQUIVALENCE
 # $(1) job file, run from the folder that holds it
 define run_equivalence
