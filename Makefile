@@ -271,6 +271,69 @@ early: $(BUILD)/place/$(TOP).odb
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
 
+# GATE-LEVEL CHECKS
+# The checks simulate the stage's netlist without its tap, fill and decap cells. The kit's cell
+# models cover RVT only, so the simulation copy names the RVT twin of every LVT and SLVT cell,
+# which has the same function. GATE_NETLIST and GATE_DIR may name another netlist, as the tests
+# below do.
+.PHONY: netlist scan-shift scan-shift-run scan-shift-test reset-check reset-check-run reset-check-test
+NETLIST = $(BUILD)/$(STAGE)/$(TOP).final.v
+GATE_NETLIST = $(NETLIST)
+GATE_DIR = $(BUILD)/$(STAGE)/gate
+CELL_MODELS := $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020,\
+	$(KIT)/verilog/stdcell/asap7sc7p5t_$(group).v)
+SIM_MODELS := tests/models/icg_model.v tests/models/fakeram_256x64.v tests/models/fakeram_256x128.v
+
+netlist:
+	VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_NETLIST=$(NETLIST) $(PNR) scripts/write_netlist.tcl \
+		> $(BUILD)/$(STAGE)/write_netlist.log 2>&1 || { tail -5 $(BUILD)/$(STAGE)/write_netlist.log; exit 1; }
+
+# Every chain is traced from scan_in to scan_out, and a pattern of twice its length is shifted
+# through it.
+scan-shift: netlist
+	$(MAKE) --no-print-directory scan-shift-run
+
+scan-shift-run:
+	rm -rf $(GATE_DIR)/scan && mkdir -p $(GATE_DIR)/scan
+	python3 tests/scan/scan_chains.py $(GATE_NETLIST) $(GATE_DIR)/scan/chains.svh > $(GATE_DIR)/scan/chains.log 2>&1; \
+		status=$$?; grep -E "^FAIL|scan flops on" $(GATE_DIR)/scan/chains.log; exit $$status
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(GATE_NETLIST) > $(GATE_DIR)/scan/netlist.v
+	$(call run_check_simulation,$(SIM_MODELS) $(GATE_DIR)/scan/netlist.v tests/scan/scan_shift_tb.sv,$(CELL_MODELS),$(GATE_DIR)/scan,scan_shift_tb,$(GATE_DIR)/scan/sim.log); \
+		status=$$?; grep -E "FAIL|PASS" $(GATE_DIR)/scan/sim.log | head -20; test $$status -eq 0 && grep -q "^PASS" $(GATE_DIR)/scan/sim.log
+
+# Both resets are held for 4 cycles of their clocks from an unknown start, on the RTL and on
+# the netlist.
+reset-check: netlist
+	mkdir -p $(GATE_DIR)/reset_rtl
+	$(call run_check_simulation,$(RTL_FILES) $(SIM_MODELS) tests/reset/reset_check_tb.sv,,tests/reset,reset_check_tb,$(GATE_DIR)/reset_rtl/sim.log); \
+		status=$$?; grep -E "FAIL|PASS" $(GATE_DIR)/reset_rtl/sim.log | head -20; test $$status -eq 0 && grep -q "^PASS" $(GATE_DIR)/reset_rtl/sim.log
+	$(MAKE) --no-print-directory reset-check-run
+
+reset-check-run:
+	rm -rf $(GATE_DIR)/reset && mkdir -p $(GATE_DIR)/reset
+	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(GATE_NETLIST) > $(GATE_DIR)/reset/netlist.v
+	$(call run_check_simulation,$(SIM_MODELS) $(GATE_DIR)/reset/netlist.v tests/reset/reset_check_tb.sv,$(CELL_MODELS),tests/reset,reset_check_tb,$(GATE_DIR)/reset/sim.log); \
+		status=$$?; grep -E "FAIL|PASS" $(GATE_DIR)/reset/sim.log | head -20; test $$status -eq 0 && grep -q "^PASS" $(GATE_DIR)/reset/sim.log
+
+# $(1) case of tests/cases/break_netlist.py, $(2) check, $(3) message expected in its output
+define expect_failure
+	mkdir -p $(GATE_DIR)/cases
+	python3 tests/cases/break_netlist.py $(1) $(NETLIST) $(GATE_DIR)/cases/$(1).v
+	$(MAKE) --no-print-directory $(2) GATE_NETLIST=$(GATE_DIR)/cases/$(1).v GATE_DIR=$(GATE_DIR)/cases/$(1) \
+		> $(GATE_DIR)/cases/$(1).log 2>&1; status=$$?; grep -m 3 "FAIL" $(GATE_DIR)/cases/$(1).log; \
+		test $$status -ne 0 && grep -q '$(3)' $(GATE_DIR)/cases/$(1).log
+endef
+
+# The scan check must fail on two neighbouring flops with swapped scan inputs, and on a flop
+# whose scan enable is tied low.
+scan-shift-test: netlist
+	$(call expect_failure,swap-scan-inputs,scan-shift-run,FAIL 1 of [0-9]* scan flops are on no chain)
+	$(call expect_failure,tie-scan-enable,scan-shift-run,FAIL chain [0-9]*: )
+
+# The reset check must fail on a netlist whose ready register has lost its reset.
+reset-check-test: netlist
+	$(call expect_failure,open-ready-input,reset-check-run,FAIL ray_in_ready is x)
+
 clean:
 	rm -rf $(BUILD)/rtl $(BUILD)/synth $(BUILD)/orfs $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route $(BUILD)/eco $(BUILD)/finish
 
