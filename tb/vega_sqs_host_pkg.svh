@@ -287,7 +287,7 @@ package vega_sqs_host_pkg;
     endfunction
 
     // Registers the outputs that a word gives and steps the model; returns 1 for a miss.
-    function bit expect_word(ray_word_t word);
+    virtual function bit expect_word(ray_word_t word);
       desc_result_t r;
       int hop, n;
       bit target;
@@ -421,7 +421,7 @@ package vega_sqs_host_pkg;
       endcase
     endfunction
 
-    function void on_ray_out(ray_word_t word);
+    virtual function void on_ray_out(ray_word_t word);
       int e;
       if (!exp_out.exists(word)) begin
         fail($sformatf("unexpected word on ray_out: kind %0d data %h", word[81:80], word[79:0]));
@@ -651,7 +651,7 @@ package vega_sqs_host_pkg;
           denom_buf[x][y] = rng.chance(zero_percent) ? 16'd0 : 16'(rng.range(low, high));
     endfunction
 
-    function longint predict_p(int slot, int bin, longint p);
+    virtual function longint predict_p(int slot, int bin, longint p);
       int entry;
       if (!model.is_hit(slot, bin)) return p;
       entry = model.slot_entry(slot);
