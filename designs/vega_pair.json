@@ -68,7 +68,8 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=chain"
+      "+test=chain",
+      "+test=chainstress"
     ]
   },
   "spec": "doc/spec.rst",
