@@ -39,7 +39,8 @@
     for (int s = 0; s < views; s++) begin
       axis = s[0];
       slope = host.rng.range(-900, 900);
-      pitch = host.rng.range(1024, 1137) * (host.rng.chance(50) ? -1 : 1);
+      pitch = host.rng.range(1024, 1137);
+      if (host.rng.chance(50)) pitch = -pitch;
       scale = longint'($floor(16384.0 * $sqrt(1.0 + (real'(slope) / 1024.0) ** 2) + 0.5));
       if (axis == along) begin
         // the rays cross both tiles; bin centre at the seam, about mid-tile across
@@ -155,7 +156,7 @@
     bit [7:0]  bytes[$], passed[$];
     bit [31:0] value;
     int        classes[4];
-    int        count;
+    int        count, index;
     view_entry_t e;
     setup_chain(64, 128, 64, 192);
 
@@ -205,8 +206,12 @@
              classes[0], classes[1], classes[2], classes[3]);
     host.check(classes[1] > 0 && classes[2] > 0 && classes[3] > 0, "chainstress: a class of rays is missing");
     mixed_rays(0, 8, 4);
-    for (int k = 0; k < 40; k++) host.push_foreign_res(40 * host.rng.range(0, 7) + host.rng.range(0, 39),
-                                                       host.rng.range(-(1 << 30), 1 << 30), 1);
+    // Simulators differ in the order in which they evaluate operands, so each draw is a statement.
+    for (int k = 0; k < 40; k++) begin
+      index = 40 * int'(host.rng.range(0, 7));
+      index += int'(host.rng.range(0, 39));
+      host.push_foreign_res(index, host.rng.range(-(1 << 30), 1 << 30), 1);
+    end
     count = host.tail_residuals;
     host.push_marker(30, count);
     host.push_unload_tile(0, 0);
