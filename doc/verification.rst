@@ -57,6 +57,44 @@ The sign-off mutant check caught 28 of 30 mutants over all modules (bar 26) and 
    * - ``window_idle`` stuck at 1
      - the lanes stay busy for seven cycles after their last step, longer than the window's last read, so ``lanes_idle`` already covers it
 
+Abutment level
+--------------
+
+The bench ``tb/vega_pair_tb.sv`` drives the pins of ``vega_pair`` and was written from the same documents, without the RTL. It reuses the engine bench's host for the pins and the ring, and steps two copies of the reference model for every word: ``u_north`` at hop 0 and ``u_south`` at hop 1, the tail. A descriptor goes through ``u_north``'s model first, and ``u_south``'s model forms the residual from the p that comes out. Both models capture every residual word, as both engines do. The view table, SUBSET and the tile loads are set up as the integration notes describe, with the view table and SUBSET written by broadcast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``chain``
+     - tiles side by side in x; a first subset of 2,048 rays that is the budget workload for ``u_south`` (all hits there, half-voxel offsets, axes alternating), of which 1,056 also hit ``u_north``; a second subset of sloped views whose rays hit neither engine, one or both, ending in five rays that leave a group open in both engines when the marker arrives (review S4); every residual word at ``res_out``, the marker behind the residuals of its subset, both tiles unloaded after each update, and RAYS, HITS, MARKER, RESIDUALS, SUBSET and ERROR of both engines; prints both figures
+   * - ``chainstress``
+     - tiles one above the other, ``ray_out_ready`` high 35% of cycles and residual words at ``res_in``, which the tail must ignore, some after the marker at the subset's own indices; ring packets that leave the chain (hop counts 2 and 4, a broadcast read, an answer); load and unload words for a busy ``u_north`` and a busy ``u_south``, past the tail (hop count 2 and 7) and with hop counts 30 and 31; a bin outside its view; ERROR of each engine read and cleared, then a clean subset
+
+The tail sends the marker on after its last residual word, and that word needs three more cycles through ``u_north``, so a residual word of the marker's subset may reach ``res_out`` up to two cycles after the marker reaches ``ray_out``. The bench fails any later word. In both runs the last residual word arrived no later than the marker.
+
+``u_north``'s subset is measured at the pins, from its first accepted descriptor to the cycle in which its input opens again, and its CYCLES register must agree within 4 cycles. The first descriptor that ``u_south`` accepts cannot be seen from the pins, so its figure is its CYCLES register, read over the ring at hop 1. The bench holds that value between two bounds from the pins. It must be no more than the time from ``u_north``'s first descriptor plus 3 cycles to the read, and no less than the span of the subset's residual words at ``res_out`` plus the 1,024 cycles of the update.
+
+Figures of the ``chain`` run on commit 2505171:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine
+     - Cycles
+   * - ``subset_cycles``
+     - ``u_south``, tail, 2,048 hits
+     - 55,819
+   * - ``head_subset_cycles``
+     - ``u_north``, 1,056 hits
+     - 40,050
+
+``u_south`` takes 72 cycles more than the single engine on the same workload (55,747), although it receives ``u_north``'s hits a group at a time (review B2). That leaves 181 cycles below the 56,000 of the budget. ``u_north`` waits for the tail, whose last residual word reaches ``res_out`` 18,468 cycles after ``u_north``'s first descriptor, and then backprojects its own 1,056 rays. That wait is in its figure and not in the budget (review B1).
+
+Both runs pass in Verilator (5.7 s and 1.7 s after a build of about 36 s) and in the simulator of ``tools/``. They were run directly, since the sign-off configuration of the pair did not exist yet. The pair bench has no reset run, does not exercise scan, and cannot see the seam, so hits that ``u_north`` sends to ``u_south`` are checked only through the residual words and the counters of ``u_south``.
+
 Unit benches
 ------------
 
