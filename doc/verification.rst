@@ -68,7 +68,7 @@ The bench ``tb/vega_pair_tb.sv`` drives the pins of ``vega_pair`` and was writte
    * - Run
      - What it checks
    * - ``chain``
-     - tiles side by side in x; a first subset of 2,048 rays that is the budget workload for ``u_south`` (all hits there, half-voxel offsets, axes alternating), of which 1,056 also hit ``u_north``; a second subset of sloped views whose rays hit neither engine, one or both, ending in five rays that leave a group open in both engines when the marker arrives (review S4); every residual word at ``res_out``, the marker behind the residuals of its subset, both tiles unloaded after each update, and RAYS, HITS, MARKER, RESIDUALS, SUBSET and ERROR of both engines; prints both figures
+     - tiles side by side in x; a first subset of 2,048 rays that is the budget workload for ``u_south`` (all hits there, half-voxel offsets, axes alternating), of which 1,056 also hit ``u_north``; a second subset of sloped views whose rays hit neither engine, one or both, ending in five rays of one view that hit both engines, so that the marker reaches ``u_north`` while their group is still open (review S4); every residual word at ``res_out``, the marker behind the residuals of its subset, both tiles unloaded after each update, and RAYS, HITS, MARKER, RESIDUALS, SUBSET and ERROR of both engines; prints both figures
    * - ``chainstress``
      - tiles one above the other, ``ray_out_ready`` high 35% of cycles and residual words at ``res_in``, which the tail must ignore, some after the marker at the subset's own indices; ring packets that leave the chain (hop counts 2 and 4, a broadcast read, an answer); load and unload words for a busy ``u_north`` and a busy ``u_south``, past the tail (hop count 2 and 7) and with hop counts 30 and 31; a bin outside its view; ERROR of each engine read and cleared, then a clean subset
 

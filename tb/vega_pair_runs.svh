@@ -75,8 +75,8 @@
   // u_south: 2,048 rays at half-voxel offsets, all hits there. Its x-dominant views cross both
   // tiles; its y-dominant views lie over u_south's columns, and their first bin (x = 63.5 for
   // u_north) also hits u_north's last column. The second subset mixes sloped views whose rays
-  // hit one tile, both or neither, and ends with five rays that leave a group open in each
-  // engine when the marker arrives.
+  // hit one tile, both or neither, and ends with five rays of one view that hit both, so that
+  // the marker reaches u_north while their group is still open.
   task automatic run_chain();
     int classes[4];
     int count;
