@@ -93,7 +93,7 @@ Figures of the ``chain`` run on commit 2505171:
 
 ``u_south`` takes 72 cycles more than the single engine on the same workload (55,747), although it receives ``u_north``'s hits a group at a time (review B2). That leaves 181 cycles below the 56,000 of the budget. ``u_north`` waits for the tail, whose last residual word reaches ``res_out`` 18,468 cycles after ``u_north``'s first descriptor, and then backprojects its own 1,056 rays. That wait is in its figure and not in the budget (review B1).
 
-The sign-off configuration of the pair was not written yet, so we ran the sign-off command's bench check with a configuration that names only the design file and the two memory models. Both runs passed there, in 7.7 s of simulation after a build of about 27 s, and they also pass in the simulator of ``tools/``. The pair bench has no reset run, does not exercise scan, and cannot see the seam, so hits that ``u_north`` sends to ``u_south`` are checked only through the residual words and the counters of ``u_south``.
+Both runs pass the sign-off command's bench check with the pair's configuration, in 5.6 s of simulation and 28 s in all with the build. They also pass in the simulator of ``tools/``. The pair bench has no reset run, does not exercise scan, and cannot see the seam, so hits that ``u_north`` sends to ``u_south`` are checked only through the residual words and the counters of ``u_south``.
 
 Unit benches
 ------------
