@@ -369,3 +369,109 @@ $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef
 $(VIEWS)/check.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 	python3 scripts/check_views.py $(VIEWS) $(VIEWS)/$(TOP).def rtl/$(TOP).v $(TOP) > $@.tmp; \
 		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+# ABUTMENT LEVEL
+# vega_pair holds two engines as black boxes, by their LEF abstract and Liberty views. Its
+# stages follow the engine's, in a stock flow of their own under $(BUILD)/pair.
+.PHONY: pair pair-synth pair-floorplan pair-place pair-cts pair-grt pair-route pair-picture pair-flat-timing
+PAIR := vega_pair
+ENGINE := $(TOP)
+PAIR_BUILD := $(BUILD)/pair
+PAIR_SDC := constraints/vega_pair.sdc
+PAIR_VIEWS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+PAIR_ENGINE_GDS := $(BUILD)/finish/$(TOP).gds
+PAIR_ORFS_DIR := $(PAIR_BUILD)/orfs
+PAIR_RESULTS := $(PAIR_ORFS_DIR)/results/asap7/$(PAIR)/base
+PAIR_REPORTS := $(PAIR_ORFS_DIR)/reports/asap7/$(PAIR)/base
+PAIR_LOGS := $(PAIR_ORFS_DIR)/logs/asap7/$(PAIR)/base
+PAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/pair/config.mk) WORK_HOME=$(abspath $(PAIR_ORFS_DIR)) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)" VEGA_VIEWS=$(abspath $(VIEWS)) VEGA_ENGINE_GDS=$(abspath $(PAIR_ENGINE_GDS))
+PAIR_SCRIPTS := flow/pair/config.mk $(wildcard flow/pair/*.tcl) flow/layer_rc.tcl $(PAIR_SDC) tools/tools.mk
+
+# $(1) stage, $(2) stock flow's result name
+define save_pair_stage
+	mkdir -p $(PAIR_BUILD)/$(1)
+	cp $(PAIR_RESULTS)/$(2).odb $(PAIR_BUILD)/$(1)/$(PAIR).odb
+	cp $(PAIR_RESULTS)/$(2).sdc $(PAIR_BUILD)/$(1)/$(PAIR).sdc
+	VEGA_DB=$(PAIR_BUILD)/$(1)/$(PAIR).odb VEGA_DEF=$(PAIR_BUILD)/$(1)/$(PAIR).def $(PNR) flow/write_def.tcl > $(PAIR_BUILD)/$(1)/write_def.log 2>&1
+endef
+
+pair-synth: $(PAIR_BUILD)/synth/$(PAIR).v
+
+$(PAIR_BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$@,rtl/$(PAIR).v $(PAIR_SDC) $(PAIR_VIEWS) tools/synth.tcl tools/tools.mk,$(PAIR))
+
+$(PAIR_BUILD)/synth/$(PAIR).v: TOP := $(PAIR)
+$(PAIR_BUILD)/synth/$(PAIR).v: SYNTH_LIBS := $(call kit_libs,SS) $(VIEWS)/$(ENGINE)_ss.lib
+$(PAIR_BUILD)/synth/$(PAIR).v: KIT_MACRO_LEFS := $(VIEWS)/$(ENGINE).lef
+$(PAIR_BUILD)/synth/$(PAIR).v: $(PAIR_BUILD)/synth/inputs.sha
+	$(call run_synthesis,$(PAIR_BUILD)/synth,rtl/$(PAIR).v,$(PAIR_SDC)) || { tail -20 $(PAIR_BUILD)/synth/synth.log; exit 1; }
+	grep -E "^(cells|registers|area) " $(PAIR_BUILD)/synth/synth.log
+
+pair-floorplan: $(PAIR_BUILD)/floorplan/$(PAIR).odb
+
+$(PAIR_BUILD)/floorplan/inputs.sha: FORCE | $(PAIR_BUILD)/synth/$(PAIR).v
+	$(call stamp,$@,$(PAIR_BUILD)/synth/$(PAIR).v $(PAIR_VIEWS) $(PAIR_SCRIPTS),$(PAIR))
+
+$(PAIR_BUILD)/floorplan/$(PAIR).odb: $(PAIR_BUILD)/floorplan/inputs.sha
+	rm -rf $(PAIR_ORFS_DIR) && mkdir -p $(PAIR_RESULTS)
+	cp $(PAIR_BUILD)/synth/$(PAIR).v $(PAIR_RESULTS)/1_2_yosys.v
+	cp $(PAIR_SDC) $(PAIR_RESULTS)/1_2_yosys.sdc
+	$(PAIR_ORFS) do-1_synth do-floorplan
+	$(call save_pair_stage,floorplan,2_floorplan)
+
+pair-place: $(PAIR_BUILD)/place/$(PAIR).odb
+
+$(PAIR_BUILD)/place/inputs.sha: FORCE | $(PAIR_BUILD)/floorplan/$(PAIR).odb
+	$(call stamp,$@,$(PAIR_BUILD)/floorplan/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
+
+$(PAIR_BUILD)/place/$(PAIR).odb: $(PAIR_BUILD)/place/inputs.sha
+	$(PAIR_ORFS) do-place
+	$(call save_pair_stage,place,3_place)
+
+pair-cts: $(PAIR_BUILD)/cts/$(PAIR).odb
+
+$(PAIR_BUILD)/cts/inputs.sha: FORCE | $(PAIR_BUILD)/place/$(PAIR).odb
+	$(call stamp,$@,$(PAIR_BUILD)/place/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
+
+$(PAIR_BUILD)/cts/$(PAIR).odb: $(PAIR_BUILD)/cts/inputs.sha
+	$(PAIR_ORFS) do-cts
+	$(call save_pair_stage,cts,4_cts)
+	grep -A2 "^spine: \(slow\|fast\)" $(PAIR_LOGS)/4_1_cts.log > $(PAIR_BUILD)/cts/spine.log
+
+pair-grt: $(PAIR_BUILD)/grt/$(PAIR).odb
+
+$(PAIR_BUILD)/grt/inputs.sha: FORCE | $(PAIR_BUILD)/cts/$(PAIR).odb
+	$(call stamp,$@,$(PAIR_BUILD)/cts/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
+
+$(PAIR_BUILD)/grt/$(PAIR).odb: $(PAIR_BUILD)/grt/inputs.sha
+	$(PAIR_ORFS) do-5_1_grt
+	$(call save_pair_stage,grt,5_1_grt)
+
+pair-route: $(PAIR_BUILD)/route/$(PAIR).odb
+
+$(PAIR_BUILD)/route/inputs.sha: FORCE | $(PAIR_BUILD)/grt/$(PAIR).odb
+	$(call stamp,$@,$(PAIR_BUILD)/grt/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
+
+$(PAIR_BUILD)/route/$(PAIR).odb: $(PAIR_BUILD)/route/inputs.sha
+	$(PAIR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call save_pair_stage,route,5_route)
+	cp $(PAIR_REPORTS)/5_route_drc.rpt $(PAIR_LOGS)/5_2_route.log $(PAIR_BUILD)/route/
+
+pair: $(PAIR_BUILD)/finish/$(PAIR).odb
+
+$(PAIR_BUILD)/finish/inputs.sha: FORCE | $(PAIR_BUILD)/route/$(PAIR).odb
+	$(call stamp,$@,$(PAIR_BUILD)/route/$(PAIR).odb $(PAIR_ENGINE_GDS) $(PAIR_SCRIPTS),$(PAIR))
+
+$(PAIR_BUILD)/finish/$(PAIR).odb: $(PAIR_BUILD)/finish/inputs.sha
+	rm -f $(PAIR_RESULTS)/6_* $(PAIR_RESULTS)/*.gds
+	$(PAIR_ORFS) GDS_ALLOW_EMPTY="fakeram_.*" do-finish do-gds
+	$(call save_pair_stage,finish,6_final)
+	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_BUILD)/finish/$(PAIR).gds
+	$(MAKE) --no-print-directory pair-picture
+
+pair-picture:
+	QT_QPA_PLATFORM=offscreen VEGA_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(VIEWS)/$(TOP).lef" \
+		VEGA_DEF=$(PAIR_BUILD)/finish/$(PAIR).def VEGA_IMAGE=$(PAIR_BUILD)/finish/$(PAIR).png \
+		openroad -exit -no_init flow/picture.tcl > $(PAIR_BUILD)/finish/picture.log 2>&1
