@@ -100,7 +100,56 @@ Unit benches
 
 ``tb/unit/`` holds the unit benches of the engineers who wrote each unit: the projector against the specification's formulas, the ray ports and classifier (three-cycle rule, ready rules, markers, loads), the residual unit and port, the update unit against the exact rounding, the geometry sequencer, the control registers and the register ring with resets in each cycle of a transfer. They run in Icarus Verilog and Verilator and are not part of CI.
 
+Scan shift and reset checks of the netlist
+------------------------------------------
+
+Both checks read the netlist of a routed stage, written from its layout database without tap, fill and decap cells (``make netlist STAGE=eco``, or ``finish``). The simulator runs it in four states at zero delay, with the kit's cell models, the project's SRAM models and its clock gate model. Timing of the shift and reset paths is left to the timer. The kit's models cover RVT only, so the simulation copy of the netlist names the RVT twin of each LVT and SLVT cell, which has the same function.
+
+``make scan-shift`` first traces each of the 16 chains through the netlist, from ``scan_in[i]`` through buffers, inverters and scan flops to ``scan_out[i]``, and counts its flops and inverting stages. It fails if a chain forks, loops, has no flops or ends at another chain's output, and if any scan flop is on no chain. The bench then holds ``scan_en``, ``test_mode`` and both reset pins at 1 and runs ``clk`` and ``ring_clk`` at 4 ns. Each chain is fed 0 1 0 0 1 1 0 0 0 1 1 1 and then an LFSR sequence, for twice its length plus 64 cycles, so every flop carries both values and the chain's length plus 64 bits come out. Once the chain is full, every bit at ``scan_out[i]`` must equal the bit sent one chain length earlier, inverted when the chain has an odd number of inverting stages. An unknown bit fails like a wrong one.
+
+``make reset-check`` starts with every flop, every SRAM output and both reset pins unknown. Both resets fall together and each rises after exactly 4 cycles of its own clock (2,836 ps for ``rst_n``, 16 ns for ``ring_rst_n``), the minimum of the interface page, section "Resets". ``scan_en``, ``test_mode`` and the three valid inputs are held at 0 and ``ray_out_ready`` at 1. Every data input and ``scan_in`` is unknown. We count ``ray_in_ready``, ``ray_out_valid``, ``res_out_valid`` and ``ring_out_valid`` as the control outputs, because a neighbour acts on them alone. The kind, index and data outputs matter only while their valid is high, and ``scan_out`` carries nothing in functional mode. The outputs are sampled at every falling edge of their clock for 56.1 ns:
+
+- the three valids must be 0 throughout, since nothing is offered,
+- ``ray_in_ready`` must be 0 until two cycles after ``rst_n`` rises, and known afterwards.
+
+The same bench runs on the RTL first, also from an unknown start.
+
+Results on commit cd07e4a, with the ECO stage built from that commit (``make eco THREADS=3``, 6 min 56 s) and 142,742 cells in its netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Wall time (3 threads)
+   * - ``make scan-shift STAGE=eco``
+     - pass: 34,078 scan flops on 16 chains (2,264 to 2,266 on each ``clk`` chain, 110 on ``ring_clk``), 35,102 bits checked. Chains of odd length invert, and the repair's inverter pairs cancel.
+     - 5 s, of which 3.6 s in the simulator, 0.9 GB
+   * - ``make reset-check STAGE=eco``
+     - pass on the RTL and on the netlist, ``ray_in_ready`` is 1 at the end of the run
+     - 2 s, 0.9 GB
+
+An ECO database built shortly before from the tree ahead of commit ab6ea76 (142,732 cells), and the finish stage built from it, gave the same results.
+
+Each check is seen to fail on a copy of the real netlist with one fault, written by ``tests/cases/break_netlist.py``. The test targets pass only when the check fails with the message given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Fault
+     - Message expected
+   * - ``make scan-shift-test``
+     - two neighbouring flops on a chain trade scan inputs, so the first feeds itself
+     - ``FAIL 1 of 34078 scan flops are on no chain``
+   * - ``make scan-shift-test``
+     - the first scan flop of the netlist has its scan enable tied low
+     - ``FAIL chain 13: scan_out is x after 2264 shifts``, 2,272 bits in all
+   * - ``make reset-check-test``
+     - the register behind ``ray_in_ready`` takes an open net in place of its next state and reset
+     - ``FAIL ray_in_ready is x at 4254 ps``
+
 Coverage and what is not run yet
 --------------------------------
 
-The bench reaches 99.5% of the RTL's lines and 98.9% of its branches in run ci-01, where CI holds it to 90%. Gate-level simulation, the scan shift simulation, the four-state reset check and equivalence of the netlists have not been run. They belong to the first full pass.
+The bench reaches 99.5% of the RTL's lines and 98.9% of its branches in run ci-01, where CI holds it to 90%. Gate-level simulation of the functional runs and equivalence of the netlists have not been run. They belong to the first full pass. The scan and reset checks above are not yet among the CI steps.
