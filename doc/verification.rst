@@ -129,7 +129,7 @@ Results on commit cd07e4a, with the ECO stage built from that commit (``make eco
      - pass on the RTL and on the netlist, ``ray_in_ready`` is 1 at the end of the run
      - 2 s, 0.9 GB
 
-An ECO database built shortly before from the tree ahead of commit ab6ea76 (142,732 cells), and the finish stage built from it, gave the same results.
+An earlier ECO database of the shared flow folder (142,732 cells), whose commit is not recorded, and the finish stage built from it gave the same results.
 
 Each check is seen to fail on a copy of the real netlist with one fault, written by ``tests/cases/break_netlist.py``. The test targets pass only when the check fails with the message given.
 
