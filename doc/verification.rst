@@ -123,7 +123,7 @@ Results on commit cd07e4a, with the ECO stage built from that commit (``make eco
      - Result
      - Wall time (3 threads)
    * - ``make scan-shift STAGE=eco``
-     - pass: 34,078 scan flops on 16 chains (2,264 to 2,266 on each ``clk`` chain, 110 on ``ring_clk``), 35,102 bits checked. Chains of odd length invert, and the repair's inverter pairs cancel.
+     - pass: 34,078 scan flops on 16 chains (2,264 to 2,266 on each ``clk`` chain, 110 on ``ring_clk``), 35,102 bits checked. Chains of odd length invert, because each chain holds an even number of the 166 inverters that repair put on the chains.
      - 5 s, of which 3.6 s in the simulator, 0.9 GB
    * - ``make reset-check STAGE=eco``
      - pass on the RTL and on the netlist, ``ray_in_ready`` is 1 at the end of the run
