@@ -86,7 +86,7 @@ The plan was reviewed by reading, before the RTL was written, by working concret
      - The marker left an engine while hits still waited in an open group, so the next engine closed its input ahead of them and the chain stopped.
      - high
      - The marker leaves only when the input path, hit FIFO, entry transform, open groups, lanes and retire FIFO are empty; it flushes the open groups.
-     - ``backtoback``; a two-engine chain case belongs to the abutment level's bench, not built yet
+     - ``backtoback``; ``chain`` of the abutment level's bench ends its second subset with rays that hit both engines, so the marker reaches ``u_north`` while their group is open
    * - S5
      - A ring answer could collide with a packet passing through the node, since the ring has no flow control.
      - medium
@@ -101,12 +101,12 @@ The plan was reviewed by reading, before the RTL was written, by working concret
      - The budget of about 55,980 cycles left 24 cycles, and it leaves out the head engine's wait for its last ray to reach the tail and its residual to return, which alone is over 40 cycles.
      - high
      - The claim is stated for one engine configured as tail, and the axis-change row corrected to 64 cycles (margin 80). The chain wait is stated and not claimed. An eight-voxel update would recover 512 cycles; it is not built.
-     - still open: ``workload`` figure for one engine; the chain case belongs to the abutment level's bench
+     - ``workload`` for one engine (55,747 cycles); ``chain`` of the abutment level's bench gives 55,819 for the tail and 40,050 for the head engine (commit 2505171); the head engine's full wait is measured at two engines only
    * - B2
      - Downstream engines receive hits a group at a time, about 64 cycles apart, so the 16-cycle rule issued partial groups: 10 groups where 9 were needed, about 2,000 cycles a subset.
      - high
      - A group that has waited 16 cycles is issued only when the lanes can take it at once, so a group waiting behind busy lanes keeps collecting rays.
-     - still open: the abutment level's bench reports the downstream engine's cycles
+     - ``chain`` of the abutment level's bench: the downstream engine takes 55,819 cycles against 55,747 alone (commit 2505171), at two engines
    * - B3
      - With a bin pitch of a quarter voxel every ray is less than a voxel from the last and opens a new group, so all 2,048 groups hold one ray.
      - high
