@@ -384,10 +384,12 @@ PAIR_ORFS_DIR := $(PAIR_BUILD)/orfs
 PAIR_RESULTS := $(PAIR_ORFS_DIR)/results/asap7/$(PAIR)/base
 PAIR_REPORTS := $(PAIR_ORFS_DIR)/reports/asap7/$(PAIR)/base
 PAIR_LOGS := $(PAIR_ORFS_DIR)/logs/asap7/$(PAIR)/base
-PAIR_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow's do- targets must run in order, whatever -j the call was given.
+PAIR_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/pair/config.mk) WORK_HOME=$(abspath $(PAIR_ORFS_DIR)) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)" VEGA_VIEWS=$(abspath $(VIEWS)) VEGA_ENGINE_GDS=$(abspath $(PAIR_ENGINE_GDS))
-PAIR_SCRIPTS := flow/pair/config.mk $(wildcard flow/pair/*.tcl) flow/layer_rc.tcl $(PAIR_SDC) tools/tools.mk
+PAIR_SCRIPTS := flow/pair/config.mk $(filter-out flow/pair/seam_timing.tcl,$(wildcard flow/pair/*.tcl)) flow/layer_rc.tcl \
+	$(PAIR_SDC) tools/tools.mk
 
 # $(1) stage, $(2) stock flow's result name
 define save_pair_stage
@@ -475,3 +477,39 @@ pair-picture:
 	QT_QPA_PLATFORM=offscreen VEGA_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(VIEWS)/$(TOP).lef" \
 		VEGA_DEF=$(PAIR_BUILD)/finish/$(PAIR).def VEGA_IMAGE=$(PAIR_BUILD)/finish/$(PAIR).png \
 		openroad -exit -no_init flow/picture.tcl > $(PAIR_BUILD)/finish/picture.log 2>&1
+
+# FLAT TIMING
+# The seam and the outputs of the finished pair, timed with the engines' views and flat, with
+# both engines' final netlists and parasitics under the pair's, at SS and FF, one corner a
+# session. The check fails where a flat check misses. VEGA_PAIR_PERIOD cuts the core period.
+PAIR_FLAT := $(PAIR_BUILD)/flat
+FLAT_CORNERS := ss ff
+PAIR_SESSION = VEGA_PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef VEGA_SDC=$(PAIR_SDC) VEGA_SDC_MODE=func \
+	$(if $(VEGA_PAIR_PERIOD),VEGA_PAIR_PERIOD=$(VEGA_PAIR_PERIOD))
+
+$(PAIR_FLAT)/inputs.sha: FORCE | $(PAIR_BUILD)/finish/$(PAIR).odb
+	$(call stamp,$@,$(PAIR_BUILD)/finish/$(PAIR).odb $(PAIR_VIEWS) flow/views.tcl,$(PAIR))
+
+$(PAIR_FLAT)/$(PAIR).spef: $(PAIR_FLAT)/inputs.sha
+	VEGA_LIBS="$(call view_libs,ss) $(VIEWS)/$(ENGINE)_ss.lib" VEGA_DB=$(PAIR_BUILD)/finish/$(PAIR).odb \
+		VEGA_RC=$(KIT)/setRC.tcl VEGA_RCX=$(KIT)/rcx_patterns.rules VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
+		VEGA_SPEF_OUT=$@.tmp VEGA_NETLIST_OUT=$(PAIR_FLAT)/$(PAIR).v VEGA_LEF_OUT=$(PAIR_FLAT)/$(PAIR).lef \
+		$(PNR) flow/views.tcl > $(PAIR_FLAT)/extract.log 2>&1 || { tail -20 $(PAIR_FLAT)/extract.log; exit 1; }
+	mv $@.tmp $@
+
+$(PAIR_FLAT)/views_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
+	VEGA_PAIR_MODEL=views VEGA_LIBS="$(call view_libs,$*) $(VIEWS)/$(ENGINE)_$*.lib" \
+		VEGA_PAIR_DB=$(PAIR_BUILD)/finish/$(PAIR).odb $(PAIR_SESSION) \
+		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
+	VEGA_PAIR_MODEL=flat VEGA_LEFS="$(LAYOUT_LEFS)" VEGA_LIBS="$(call view_libs,$*)" \
+		VEGA_ENGINE_NETLIST=$(VIEWS)/$(ENGINE).v VEGA_ENGINE_SPEF=$(VIEWS)/$(ENGINE).spef \
+		VEGA_PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v $(PAIR_SESSION) \
+		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
+	python3 scripts/compare_seam.py $(PAIR_FLAT) $(FLAT_CORNERS) > $(PAIR_FLAT)/compare.txt; \
+		status=$$?; cat $(PAIR_FLAT)/compare.txt; exit $$status

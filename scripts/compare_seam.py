@@ -1,0 +1,41 @@
+"""Compare the seam and output checks of vega_pair timed with the engines' views and flat."""
+import re
+import sys
+from pathlib import Path
+
+
+def read(path):
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"seam: (\S+) (setup|hold) (-?[\d.]+) (-?[\d.]+) (\S+) (\S+)", line)
+        if match:
+            label, side, slack, arrival, start, end = match.groups()
+            rows[label, side] = (float(slack), float(arrival), start, end)
+    if not rows:
+        raise SystemExit("%s reports no check" % path)
+    return rows
+
+
+def main(folder, *corners):
+    folder = Path(folder)
+    misses = []
+    print("%-6s %-22s %-5s %9s %9s %7s   %s" % ("corner", "check", "side", "views", "flat", "diff", "flat path"))
+    for corner in corners:
+        views, flat = read(folder / ("views_%s.log" % corner)), read(folder / ("flat_%s.log" % corner))
+        for key in sorted(flat):
+            label, side = key
+            slack, _, start, end = flat[key]
+            seen = views.get(key)
+            shown = "%9.1f" % seen[0] if seen else "%9s" % "-"
+            difference = "%7.1f" % (slack - seen[0]) if seen else "%7s" % "-"
+            print("%-6s %-22s %-5s %s %9.1f %s   %s -> %s" % (corner, label, side, shown, slack, difference, start, end))
+            if slack < 0:
+                misses.append("%s %s %s %.1f ps" % (corner, label, side, slack))
+    for miss in misses:
+        print("FAIL flat " + miss)
+    print("flat timing: %s" % ("FAIL" if misses else "PASS"))
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(*sys.argv[1:]))
