@@ -64,6 +64,7 @@ export POST_CTS_TCL = $(VEGA_ROOT)/flow/pair/spine.tcl
 # ROUTING
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+export POST_DETAIL_ROUTE_TCL = $(VEGA_ROOT)/flow/pair/seam_wires.tcl
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(VEGA_ROOT)/flow/layer_rc.tcl

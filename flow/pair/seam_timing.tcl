@@ -27,8 +27,9 @@ if {$::env(VEGA_PAIR_MODEL) eq "flat"} {
 }
 
 # SEAM AND OUTPUTS
-# One line a check: the worst path through the chain pins where the engines meet, and into
-# each group of the pair's outputs. Arrival at an output is its clock-to-output.
+# One line a check: the worst path through the chain pins where the engines meet, from each
+# group of the pair's inputs and into each group of its outputs. Arrival at an output is its
+# clock-to-output.
 proc report_worst {label side args} {
     set ends [find_timing_paths {*}$args -path_delay $side -group_path_count 1 -endpoint_path_count 1]
     set worst {}
@@ -53,6 +54,9 @@ set groups [dict create \
     res_south_to_north [list -from $clk -through [get_pins {u_north/res_in_valid u_north/res_in_index* u_north/res_in_data*}]] \
     ring_north_to_south [list -from $ring_clk -through [get_pins {u_south/ring_in_valid u_south/ring_in_data*}]] \
     reset_across [list -from [get_ports {rst_n ring_rst_n}] -through $seam_pins] \
+    in_ray_north [list -from [get_ports {ray_in_valid ray_in_kind* ray_in_data*}]] \
+    in_south [list -from [get_ports {ray_out_ready res_in_valid res_in_index* res_in_data*}]] \
+    in_ring_north [list -from [get_ports {ring_in_valid ring_in_data*}]] \
     out_ray_south [list -from $clk -to [get_ports {ray_out_valid ray_out_kind* ray_out_data*}]] \
     out_res_north [list -from $clk -to [get_ports {ray_in_ready res_out_valid res_out_index* res_out_data*}]] \
     out_ring_south [list -from $ring_clk -to [get_ports {ring_out_valid ring_out_data*}]]]
