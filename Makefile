@@ -478,10 +478,10 @@ $(PAIR_BUILD)/finish/$(PAIR).odb: $(PAIR_BUILD)/finish/inputs.sha
 	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_BUILD)/finish/$(PAIR).gds
 	$(MAKE) --no-print-directory pair-picture
 
+# The picture is drawn from the GDS, since the engines' abstracts show only their outlines.
 pair-picture:
-	QT_QPA_PLATFORM=offscreen VEGA_LEFS="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(VIEWS)/$(TOP).lef" \
-		VEGA_DEF=$(PAIR_BUILD)/finish/$(PAIR).def VEGA_IMAGE=$(PAIR_BUILD)/finish/$(PAIR).png \
-		openroad -exit -no_init flow/picture.tcl > $(PAIR_BUILD)/finish/picture.log 2>&1
+	VEGA_GDS=$(PAIR_BUILD)/finish/$(PAIR).gds VEGA_LYP=$(KIT)/KLayout/asap7.lyp VEGA_IMAGE=$(PAIR_BUILD)/finish/$(PAIR).png \
+		klayout -zz -r flow/pair/picture.py > $(PAIR_BUILD)/finish/picture.log 2>&1
 
 # FLAT TIMING
 # The seam and the outputs of the finished pair, timed with the engines' views and flat, with
