@@ -16,9 +16,20 @@ def read(path):
     return rows
 
 
+def spine(path):
+    return re.findall(r"^spine: (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)$", Path(path).read_text(), re.M)
+
+
 def main(folder, *corners):
     folder = Path(folder)
     misses = []
+    print("%-6s %-9s %-8s %15s %15s" % ("corner", "clock", "engine", "views early:late", "flat early:late"))
+    for corner in corners:
+        flat = {row[:2]: row[2:] for row in spine(folder / ("flat_%s.log" % corner))}
+        for clock, engine, early, late in spine(folder / ("views_%s.log" % corner)):
+            other = flat.get((clock, engine), ("-", "-"))
+            print("%-6s %-9s %-8s %15s %15s" % (corner, clock, engine, early + ":" + late, ":".join(other)))
+    print()
     print("%-6s %-22s %-5s %9s %9s %7s   %s" % ("corner", "check", "side", "views", "flat", "diff", "flat path"))
     for corner in corners:
         views, flat = read(folder / ("views_%s.log" % corner)), read(folder / ("flat_%s.log" % corner))

@@ -63,3 +63,14 @@ set groups [dict create \
 dict for {label options} $groups {
     foreach side {max min} { report_worst $label $side {*}$options }
 }
+
+# SPINE
+# Insertion delay from each clock port to both engines' clock pins, early and late.
+foreach clock {clk ring_clk} {
+    foreach engine {u_north u_south} {
+        with_output_to_variable text { report_arrival -digits 1 $engine/$clock }
+        if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+            puts "spine: $clock $engine $early $late"
+        }
+    }
+}
