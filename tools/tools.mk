@@ -36,7 +36,49 @@ define run_check_simulation
 endef
 
 # EQUIVALENCE
-# $(1) job file, run from the folder that holds it
+# The reference is the RTL as read, without the outputs of EQUIVALENCE_REMOVED, which are taken
+# off a copy of the netlist too. The stages of synthesis guide the search and are not believed.
+# The checker refuses a path through a symbolic link and inputs in the folder it runs in, so each
+# job runs in the real path of its folder with the inputs in in/ below it.
+EQUIVALENCE_BUDGET_S := 600
+EQUIVALENCE_MEMORY_GB := 8
+list_comma := ,
+list_space := $() $()
+yaml_list = $(subst $(list_space),$(list_comma)$(list_space),$(strip $(1)))
+
+# $(1) job folder, $(2) netlist, $(3) command that edits the netlist copy in place (optional)
+define prepare_equivalence
+	rm -rf $(1) && mkdir -p $(1)/in
+	test -f $(EQUIVALENCE_STAGES)/hints.lec || { echo "no synthesis stages in $(EQUIVALENCE_STAGES)"; exit 1; }
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --remove-port ,$(EQUIVALENCE_REMOVED)) \
+		--threads $(THREADS) --findings $(1)/in/ref.findings -o $(1)/in/ref.v $(RTL_FILES) \
+		> $(1)/ref.log 2>&1 || { tail -5 $(1)/ref.log; exit 1; }
+	cp -r $(EQUIVALENCE_STAGES) $(1)/in/stages
+	python3 scripts/remove_ports.py --top $(TOP) $(2) $(1)/in/net.v $(EQUIVALENCE_REMOVED)
+	$(if $(3),$(3) $(1)/in/net.v $(1)/in/net.v)
+	sed -e 's|@TOP@|$(TOP)|' -e 's|@LIBERTY@|$(call yaml_list,$(SYNTH_LIBS))|' \
+		-e 's|@CLOCKS@|$(call yaml_list,$(EQUIVALENCE_CLOCKS))|' \
+		-e 's|@HELD@|$(subst =,:$(list_space),$(call yaml_list,$(addsuffix =0,$(EQUIVALENCE_HELD))))|' \
+		-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' -e 's|@MEMORY_GB@|$(EQUIVALENCE_MEMORY_GB)|' \
+		tools/equivalence.yaml > $(1)/job.yaml
+endef
+
+# The checker's own budget ends the search first; the time limit only catches a hang. Exit 0 is
+# a proof, 1 a difference, 2 no answer.
+# $(1) job folder
+define eqcheck_job
+	(cd $$(readlink -f $(1)) && timeout $$(( $(EQUIVALENCE_BUDGET_S) + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1)
+endef
+
+# $(1) job folder
 define run_equivalence
-	cd $(dir $(1)) && eqcheck --config $(notdir $(1))
+	$(call eqcheck_job,$(1)); status=$$?; grep -h -E "Found difference for|Verdict" $(1)/eqcheck.out; \
+		grep -o '"wall_s":[0-9.]*' $(1)/report.json | head -1; exit $$status
+endef
+
+# Passes only when the checker finds a difference
+# $(1) job folder
+define expect_difference
+	$(call eqcheck_job,$(1)); status=$$?; grep -h -E "Found difference for|Verdict" $(1)/eqcheck.out; \
+		test $$status -eq 1
 endef
