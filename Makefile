@@ -518,3 +518,23 @@ $(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
 pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
 	python3 scripts/compare_seam.py $(PAIR_FLAT) $(FLAT_CORNERS) > $(PAIR_FLAT)/compare.txt; \
 		status=$$?; cat $(PAIR_FLAT)/compare.txt; exit $$status
+
+# EQUIVALENCE
+# The stage's netlist is proved against the RTL in functional mode, with scan_en and test_mode
+# held at 0. The RTL ties scan_out low while the netlist drives it from the chains, so scan_out
+# is taken off both sides.
+.PHONY: equivalence equivalence-test
+EQUIVALENCE_STAGES = $(BUILD)/synth/stages
+EQUIVALENCE_CLOCKS := clk ring_clk
+EQUIVALENCE_HELD := scan_en test_mode
+EQUIVALENCE_REMOVED := scan_out
+
+equivalence: netlist
+	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence,$(NETLIST))
+	$(call run_equivalence,$(BUILD)/$(STAGE)/equivalence)
+
+# The check must find the difference in a copy of the netlist where one AND2 of the update unit,
+# which steers an SRAM pin, has become an OR2.
+equivalence-test: netlist
+	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence_test,$(NETLIST),python3 tests/cases/swap_gate.py --unit u_update)
+	$(call expect_difference,$(BUILD)/$(STAGE)/equivalence_test)
