@@ -58,4 +58,103 @@ The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1
 Hand-off views
 --------------
 
-The Liberty views at SS, TT and FF, the LEF abstract and the two-engine abutment check are not built yet. Until they are, these notes and the pin order are the only integration data of the macro.
+The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish`` (``STAGE=eco`` serves as well). The figures below are from the finished layout of the flow of commit 5a4b9d0, with the view and pair scripts of commit c52b4c7.
+
+- Parasitics are extracted once. The same session writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
+- Each view is written in a session that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
+- The constraints are the engine's own with ``scan_en`` and ``test_mode`` free, so one view serves func and shift. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin.
+- The views carry the engine's clock insertion inside their arcs and as clock tree paths, so the level above balances only its own spine.
+
+``make views`` checks the views against the layout and the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - TT
+     - FF
+   * - Clock-to-output, ``clk`` to ``ray_out_data[0]``, least slew and load
+     - 486.9 ps
+     - 364.0 ps
+     - 296.5 ps
+   * - Engine insertion delay of ``clk`` in the view, shortest to longest
+     - 300 to 358 ps
+     - 233 to 278 ps
+     - 196 to 238 ps
+   * - Worst setup and hold slack in the session
+     - -0.8, +12.8 ps
+     - +129.2, +9.3 ps
+     - +193.8, +2.4 ps
+
+The abstract is 529.20 x 105.84 um, equal to the die, and has 312 signal pins, equal to the RTL's 312 ports, besides VDD and VSS.
+
+Abutment check
+~~~~~~~~~~~~~~
+
+``make pair`` builds ``vega_pair`` from the RTL with both engines as black boxes, by their abstract and views, and streams a GDS that holds the engine's own GDS twice. The die is 550.80 x 224.64 um:
+
+- ``u_south`` stands at (21.60, 6.48) and ``u_north`` on top of it at (21.60, 112.32), both R0, so every south pin of ``u_north`` lies on its north partner of ``u_south``. The 137 chain nets therefore get no routing. Each gets one M5 segment within its two pins, so that extraction annotates it.
+- A strip of 6.48 um north and south holds the buffers of the north and south ports, and each port stands at the x of its engine pin. The west channel of 21.60 um holds the buffers of the west pins and the clock spine.
+- Each shared west pin (``clk``, ``ring_clk``, resets, ``scan_en``, ``test_mode``) stands midway between the two engine pins it feeds. The tree builder puts one leaf buffer in front of each engine pin.
+- The pair's M9 straps stand on the x of the engines' straps, VSS first, 50 um apart. pdngen stops them 2 um short of the engines, so a hook carries each strap on to the engine's edge. The straps of ``u_north`` and ``u_south`` meet end to end at the seam, and the grid check finds both nets connected.
+
+The router left no violation. The seam and the ports were timed twice at SS and FF by ``make pair-flat-timing``, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS views
+     - SS flat
+     - FF views
+     - FF flat
+   * - Insertion delay to both ``clk`` pins, early and late
+     - 42.9, 50.7 ps
+     - 41.2, 48.6 ps
+     - 25.0, 29.2 ps
+     - 23.2, 27.0 ps
+   * - Setup, ``ray_out`` of ``u_north`` into ``u_south``
+     - -4.4 ps
+     - -3.3 ps
+     - +300.3 ps
+     - +300.5 ps
+   * - Hold, ``ray_out`` of ``u_north`` into ``u_south``
+     - +213.3 ps
+     - +210.9 ps
+     - +97.2 ps
+     - +94.5 ps
+   * - Setup, ``ray_in_ready`` of ``u_south`` into ``u_north``
+     - -79.6 ps
+     - -80.1 ps
+     - +240.3 ps
+     - +239.5 ps
+   * - Setup, ``res_out`` of ``u_south`` into ``u_north``
+     - +176.9 ps
+     - +177.2 ps
+     - +419.1 ps
+     - +419.1 ps
+   * - Hold, ``res_out`` of ``u_south`` into ``u_north``
+     - +202.0 ps
+     - +202.1 ps
+     - +77.5 ps
+     - +77.7 ps
+   * - Setup, pair outputs
+     - -350.4 ps
+     - +14.6 ps
+     - -39.9 ps
+     - +184.5 ps
+   * - Hold, pair inputs
+     - -275.2 ps
+     - +59.5 ps
+     - -200.2 ps
+     - +21.2 ps
+
+Across the seam the views and flat timing agree within 3.5 ps. On ``ray_out`` the views read hold 2.4 to 2.7 ps better than flat, so the engine should keep that much hold margin at its ports. At the pair's own ports they do not agree. The pair has no register of its own, so with the views its port budgets count from the clock pin, and the engines' 300 to 358 ps of insertion falls inside them. Flat timing counts them from the mean arrival at the engines' registers, as the engine does. The views also hide the bound on ``rst_n`` across the seam, which misses by 285.2 ps at SS in flat timing, because the view writer leaves out exceptions and its setup arcs hold the engine's insertion.
+
+The check shows these misses. The first, second and last are open in sign-off's list, and the third is seen in flat timing only:
+
+- ``ray_in_ready`` of the south engine into the output registers of the north engine misses setup by 80 ps at SS. Each engine's half meets its own port budget, but the two halves together, with 65 ps between the clock arrivals of the two port registers, are longer than the period.
+- ``ray_out_valid`` into the south engine's input gate misses by 3.3 ps at SS.
+- The north inputs miss by 19.4 ps at SS in flat timing. The port buffer adds 23 ps ahead of the engine's own hold buffers, and the input register is clocked 58 ps before the mean.
+- On 20 chain nets the slew reaches 467 ps at SS against the engine's input limit of 246 ps. Both engines' port wires of such a bit are long (20 fF at ``ray_out_data[71]``), and abutted they hang in series on one output buffer.
