@@ -344,7 +344,7 @@ clean:
 
 # VIEWS
 # Liberty views at SS, TT and FF and a LEF abstract of the routed layout of STAGE (eco or
-# finish). Each corner is written in a session with that corner alone, from the func and shift
+# finish). Each corner is written by a run with that corner alone, from the func and shift
 # constraints with scan_en and test_mode free, and without the input driver.
 .PHONY: views
 VIEWS := $(BUILD)/views
@@ -486,10 +486,10 @@ pair-picture:
 # FLAT TIMING
 # The seam and the outputs of the finished pair, timed with the engines' views and flat, with
 # both engines' final netlists and parasitics under the pair's, at SS and FF, one corner a
-# session. The check fails where a flat check misses. VEGA_PAIR_PERIOD cuts the core period.
+# run. The check fails where a flat check misses. VEGA_PAIR_PERIOD cuts the core period.
 PAIR_FLAT := $(PAIR_BUILD)/flat
 FLAT_CORNERS := ss ff
-PAIR_SESSION = VEGA_PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef VEGA_SDC=$(PAIR_SDC) VEGA_SDC_MODE=func \
+PAIR_TIMING_VARS = VEGA_PAIR_SPEF=$(PAIR_FLAT)/$(PAIR).spef VEGA_SDC=$(PAIR_SDC) VEGA_SDC_MODE=func \
 	$(if $(VEGA_PAIR_PERIOD),VEGA_PAIR_PERIOD=$(VEGA_PAIR_PERIOD))
 
 $(PAIR_FLAT)/inputs.sha: FORCE | $(PAIR_BUILD)/finish/$(PAIR).odb
@@ -504,14 +504,14 @@ $(PAIR_FLAT)/$(PAIR).spef: $(PAIR_FLAT)/inputs.sha
 
 $(PAIR_FLAT)/views_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
 	VEGA_PAIR_MODEL=views VEGA_LIBS="$(call view_libs,$*) $(VIEWS)/$(ENGINE)_$*.lib" \
-		VEGA_PAIR_DB=$(PAIR_BUILD)/finish/$(PAIR).odb $(PAIR_SESSION) \
+		VEGA_PAIR_DB=$(PAIR_BUILD)/finish/$(PAIR).odb $(PAIR_TIMING_VARS) \
 		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 $(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
 	VEGA_PAIR_MODEL=flat VEGA_LEFS="$(LAYOUT_LEFS)" VEGA_LIBS="$(call view_libs,$*)" \
 		VEGA_ENGINE_NETLIST=$(VIEWS)/$(ENGINE).v VEGA_ENGINE_SPEF=$(VIEWS)/$(ENGINE).spef \
-		VEGA_PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v $(PAIR_SESSION) \
+		VEGA_PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v $(PAIR_TIMING_VARS) \
 		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 

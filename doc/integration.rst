@@ -60,8 +60,8 @@ Hand-off views
 
 The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish`` (``STAGE=eco`` serves as well). The figures below are from the finished layout of the flow of commit 5a4b9d0, with the view and pair scripts of commit c52b4c7.
 
-- Parasitics are extracted once. The same session writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
-- Each view is written in a session that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
+- Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
+- Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
 - The constraints are the engine's own with ``scan_en`` and ``test_mode`` free, so one view serves func and shift. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin.
 - The views carry the engine's clock insertion inside their arcs and as clock tree paths, so the level above balances only its own spine.
 
@@ -82,7 +82,7 @@ The engine is handed over as a LEF abstract and one Liberty view for each of SS,
      - 300 to 358 ps
      - 233 to 278 ps
      - 196 to 238 ps
-   * - Worst setup and hold slack in the session
+   * - Worst setup and hold slack of the run
      - -0.8, +12.8 ps
      - +129.2, +9.3 ps
      - +193.8, +2.4 ps

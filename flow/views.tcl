@@ -1,5 +1,6 @@
 # LOAD
-# One corner a session, so that each view keeps its own corner's clock-to-output.
+# Each corner is written by a run of its own, so that its view keeps that corner's
+# clock-to-output.
 foreach lib $::env(VEGA_LIBS) { read_liberty $lib }
 read_db $::env(VEGA_DB)
 source $::env(VEGA_RC)

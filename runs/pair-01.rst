@@ -4,7 +4,7 @@ pair-01: the engine's views and the abutted pair
 We wrote the engine's views from its finished layout (flow of 5a4b9d0) with ``make views
 STAGE=finish``, built ``vega_pair`` on them with ``make pair`` and timed the seam with
 ``make pair-flat-timing``, all with the scripts of c52b4c7 and at most 4 threads. The views took
-67 s for extraction and three corner sessions (1.6 GB each). The pair took under a minute from
+67 s for extraction and three corner runs (1.6 GB each). The pair took under a minute from
 synthesis to the merged GDS, and a flat corner 11 s in 1.9 GB.
 
 .. image:: pair-01.png

@@ -1,6 +1,6 @@
 # LOAD
 # VEGA_PAIR_MODEL views: the engines by their Liberty views. flat: by their final netlists and
-# parasitics, each copy under its own instance. One corner a session.
+# parasitics, each copy under its own instance. One corner a run.
 if {$::env(VEGA_PAIR_MODEL) eq "flat"} {
     foreach lef $::env(VEGA_LEFS) { read_lef $lef }
     foreach lib $::env(VEGA_LIBS) { read_liberty $lib }
