@@ -1,4 +1,3 @@
-"""Check the engine's timing views and LEF abstract against each other, the layout and the RTL."""
 import re
 import sys
 from pathlib import Path

@@ -1,4 +1,3 @@
-"""Compare the seam and output checks of vega_pair timed with the engines' views and flat."""
 import re
 import sys
 from pathlib import Path
