@@ -73,9 +73,9 @@ set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # RESETS
-# Both resets assert asynchronously and are released through a two-flop synchronizer in their
-# own domain, so the pins have no clock. The bound keeps the release within one period of the
-# domain, and no hold check applies. In shift the pins drive the synchronous resets directly,
+# Both reset pins gate the ports at once and reach the registers through a two-flop
+# synchronizer in their own domain, so the pins have no clock. The bound keeps each path within
+# one period of the domain, and no hold check applies. In shift the pins drive the synchronous resets directly,
 # and the flow times those paths too, at the shift period.
 set reset_bound [expr {$sdc_mode eq "func" ? $clk_period : 4000.0}]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -165,15 +165,20 @@ The plan was reviewed by reading, before the RTL was written, by working concret
    * - C2
      - A repeated clock trunk of about 520 um to the east end costs 235 to 440 ps by the kit's wire resistance, so with two local levels and a gate the east registers reach 340 to 420 ps against the limit of 380 ps.
      - high
-     - Not fixed yet: the insertion budget goes into the clock plan, with a trunk on M6 and M7 with repeaters every 80 to 100 um in the row strips and no gates on the trunk.
-     - not run yet: the clock tree of the upright floorplan
+     - The stock tree with SLVT buffers and a leaf slew aim of 50 ps (runs/cts-02). A trunk with double width and spacing on M4 to M7 detoured round the congestion over G1 and came out 95 ps later, so it is not built. At SS the registers see 336.8 to 383.7 ps (skew 46.8 ps), 3.7 ps over the limit; TT and FF meet it.
+     - ``make clock-tree`` on the finish stage; the SS miss is listed in signoff/pending
    * - C3
      - Upright banks have their supply stripes running east-west on M4, so only vertical straps reach them; M9 straps wider apart than a column could miss a bank, and every strap crossing takes M6 tracks with its via stack.
      - medium
-     - Not fixed yet: M5 straps over each column, and the M9 pitch and offset set against the column positions.
-     - sign-off grid check on the routed layout (not run yet)
+     - M5 straps over each column in the bank grid, and M9 straps every 50 um that every bank reaches through M5 to M8.
+     - sign-off grid and IR checks on the finish stage (runs/signoff-01)
    * - C4
      - Two 64-word banks stacked without a gap leave 48 nm between the lower bank's VDD stripe and the upper bank's VSS stripe on M4, against a 72 nm rule that the router does not check between fixed shapes.
      - low
      - Stacked banks stand 2.16 um apart.
      - runs/route-05: routed with no violation
+   * - D1
+     - Sign-off's crossing check found each raw reset pin reaching 581 registers: the synchronizers' flops were cleared asynchronously, and their output reset registers that have only a synchronous reset, so an assertion could reach them in the middle of a clock edge.
+     - medium
+     - The synchronizers sample the pins like any asynchronous input, so the registers see assertion and release two edges after the pin. The ready and valid pins are gated by the raw pins, so they still fall at once.
+     - sign-off crossings on the finish stage (runs/signoff-01); the ``resets`` run and the four-state reset check

@@ -478,7 +478,7 @@ Resets
 
 ``rst_n`` resets the core domain: every register on ``clk``, the phase to IDLE, the view table to invalid, CONFIG, ORIGIN, EXPONENT, SUBSET, TIMEOUT and ERROR to their reset values. It does not clear the SRAMs. The gradient banks are cleared by the tile load, so a tile must be loaded after a core reset before a subset runs. ``ring_rst_n`` resets the ring node and the ring side of the crossing only.
 
-Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain. The port gating follows the assertion without waiting for a clock edge, so a neighbour that keeps running samples the falling ready or valid like any asynchronous signal: a word in the cycle in which ``rst_n`` falls may be lost or taken twice. Recovery from a core reset of one engine is a reset of the whole chain (integration notes). The minimum assertion is 4 cycles of the reset's own clock, while that clock runs (4 x 709 ps for ``rst_n``, 4 x 4 ns for ``ring_rst_n``). Resets may be asserted in any order and overlap. While a reset is asserted and for two cycles of its clock after its release, the ports of its domain accept nothing and offer nothing: ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid`` are low for ``rst_n``, ``ring_out_valid`` is low for ``ring_rst_n``. The first cycle in which ``ray_in_ready`` is high again is a normal cycle.
+Each reset is asserted asynchronously at the pins of its domain: ready and valid fall without waiting for a clock edge. The registers behind them see the assertion and the release through a two-flop synchronizer in the reset's own domain, two edges after the pin. The port gating follows the assertion at once, so a neighbour that keeps running samples the falling ready or valid like any asynchronous signal: a word in the cycle in which ``rst_n`` falls may be lost or taken twice. Recovery from a core reset of one engine is a reset of the whole chain (integration notes). The minimum assertion is 4 cycles of the reset's own clock, while that clock runs (4 x 709 ps for ``rst_n``, 4 x 4 ns for ``ring_rst_n``). Resets may be asserted in any order and overlap. While a reset is asserted and for two cycles of its clock after its release, the ports of its domain accept nothing and offer nothing: ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid`` are low for ``rst_n``, ``ring_out_valid`` is low for ``ring_rst_n``. The first cycle in which ``ray_in_ready`` is high again is a normal cycle.
 
 A core reset alone leaves the ring node running. A request already sent to the core waits for the reset to end. A ring reset alone leaves the core running. A request or answer in flight in the crossing is then lost, and the core side drops its acknowledge when it sees the request fall.
 

@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts asynchronously, releases two edges after the pin.
+// Reset synchronizer: the pin reaches the reset two edges later, on assertion and on release.
 module vega_reset_sync (
     input  wire clk,
     input  wire rst_n,
@@ -6,17 +6,15 @@ module vega_reset_sync (
     output wire rst
 );
 
+    // Scan flops have no asynchronous reset, so every register resets synchronously. An
+    // assertion that reached them unsynchronized could be caught mid-edge; the pins of the
+    // domain are gated at once instead (vega_sqs).
     reg stage1_n;
     reg stage2_n;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1_n <= 1'b0;
-            stage2_n <= 1'b0;
-        end else begin
-            stage1_n <= 1'b1;
-            stage2_n <= stage1_n;
-        end
+    always @(posedge clk) begin
+        stage1_n <= rst_n;
+        stage2_n <= stage1_n;
     end
 
     // In test mode the pin drives the reset directly, so scan controls it

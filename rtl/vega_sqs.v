@@ -62,6 +62,19 @@ module vega_sqs (
         .rst       (ring_rst)
     );
 
+    // PORT GATING
+    // The ready and valid pins fall as soon as a reset pin is asserted, without a clock edge,
+    // while the registers behind them reset two edges later through the synchronizers.
+    wire         ray_ready_out;
+    wire         ray_valid_out;
+    wire         res_valid_out;
+    wire         ring_valid_out;
+
+    assign ray_in_ready   = ray_ready_out & rst_n;
+    assign ray_out_valid  = ray_valid_out & rst_n;
+    assign res_out_valid  = res_valid_out & rst_n;
+    assign ring_out_valid = ring_valid_out & ring_rst_n;
+
     // Chains are stitched into the netlist after placement
     assign scan_out = 16'b0;
 
@@ -192,7 +205,7 @@ module vega_sqs (
         .ring_rst       (ring_rst),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
-        .ring_out_valid (ring_out_valid),
+        .ring_out_valid (ring_valid_out),
         .ring_out_data  (ring_out_data),
         .clk            (clk),
         .rst            (rst),
@@ -251,8 +264,8 @@ module vega_sqs (
         .ray_in_valid   (ray_in_valid),
         .ray_in_kind    (ray_in_kind),
         .ray_in_data    (ray_in_data),
-        .ray_in_ready   (ray_in_ready),
-        .ray_out_valid  (ray_out_valid),
+        .ray_in_ready   (ray_ready_out),
+        .ray_out_valid  (ray_valid_out),
         .ray_out_kind   (ray_out_kind),
         .ray_out_data   (ray_out_data),
         .ray_out_ready  (ray_out_ready),
@@ -388,7 +401,7 @@ module vega_sqs (
         .res_in_valid   (res_in_valid),
         .res_in_index   (res_in_index),
         .res_in_data    (res_in_data),
-        .res_out_valid  (res_out_valid),
+        .res_out_valid  (res_valid_out),
         .res_out_index  (res_out_index),
         .res_out_data   (res_out_data),
         .tail_res_valid (tail_res_valid),
