@@ -25,8 +25,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
-# The outline follows the netlist at 63% until it is frozen in VEGA_CORE_SIZE (width height, um).
+# The outline followed the netlist at 63% until RTL freeze, which fixed the core at the size
+# that 63% gave then (die 529.20 x 105.84 um, 56,010.5 um2).
 export VEGA_UTILIZATION = 0.63
+export VEGA_CORE_SIZE = 524.88 101.52
 export VEGA_ASPECT = 5
 export VEGA_MARGIN = 2.16
 export VEGA_HALO = 2.16
