@@ -52,7 +52,10 @@ export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
 export PLACE_DENSITY = 0.70
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement keeps the classifier's hit decision and the multipliers of the residual
+# unit and the entry transform off long wires: at detailed routing setup went from -60.3 ps to
+# +1.8 ps on the same RTL (runs/place-02).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(VEGA_ROOT)/flow/scan_stitch.tcl
 export HOLD_SLACK_MARGIN = 10
