@@ -7,68 +7,77 @@ read_sdc $::env(VEGA_SDC)
 source $::env(VEGA_RC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(VEGA_DONT_USE)
+set block [ord::get_db_block]
 
-# EXTRACTED PARASITICS
-# Read back from a SPEF file, as the timing report does, so that the repair sees the same slack.
-extract_parasitics -ext_model_file $::env(VEGA_RCX) {*}$::env(VEGA_EXTRACT_ARGS)
-write_spef $::env(VEGA_SPEF)
-read_spef $::env(VEGA_SPEF)
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-
-# CELLS BEFORE REPAIR
 # A swap to another threshold voltage keeps the cell's pins, so cells are compared without the
 # suffix that names it.
 proc cell_shape {inst} {
     regsub {_(L|R|SL)$} [[$inst getMaster] getName] {} footprint
     return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_shape $inst]
-}
 
-# REPAIR
-remove_fillers
-global_route -start_incremental
-# Setup repair keeps to threshold swaps and sizing, which leave most wires in place. It aims
-# above zero because the hold buffers and the new wires that follow take some slack back.
-repair_timing -setup -setup_margin $::env(VEGA_SETUP_MARGIN) -sequence {vt_swap size} -verbose
-repair_timing -hold -hold_margin $::env(VEGA_HOLD_MARGIN) -verbose
-detailed_placement
+# ROUNDS
+# Each round repairs on extracted wires and routes the touched nets again. The new wires take
+# some slack back, so a round that ends short is followed by another, up to VEGA_ECO_ROUNDS.
+for {set round 1} {$round <= $::env(VEGA_ECO_ROUNDS)} {incr round} {
 
-# TOUCHED NETS
-# A net whose pins were added, resized or moved keeps wires that no longer reach them, so its
-# wires are removed and it is routed again.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_shape $inst]} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
-        dict set touched [$net getName] $net
+    # EXTRACTED PARASITICS
+    # Read back from a SPEF file, as the timing report does, so that the repair sees the same slack.
+    extract_parasitics -ext_model_file $::env(VEGA_RCX) {*}$::env(VEGA_EXTRACT_ARGS)
+    write_spef $::env(VEGA_SPEF)
+    read_spef $::env(VEGA_SPEF)
+    set setup_slack [worst_slack -max]
+    set hold_slack [worst_slack -min]
+    puts [format "eco: round %d starts at setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
+    if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} break
+
+    # CELLS BEFORE REPAIR
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [cell_shape $inst]
     }
-}
-foreach net [dict values $touched] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
 
-# ROUTE
-detailed_route -output_drc $::env(VEGA_DRC_REPORT) -droute_end_iter 64 -verbose 1
-for {set call 0} {$call < 2} {incr call} {
-    set stream [open $::env(VEGA_DRC_REPORT)]
-    set left [regexp -all {violation type:} [read $stream]]
-    close $stream
-    if {$left == 0} break
-    puts "eco: $left violations left, routing again"
+    # REPAIR
+    remove_fillers
+    global_route -start_incremental
+    # Setup repair keeps to threshold swaps and sizing, which leave most wires in place. It aims
+    # above zero because the hold buffers and the new wires that follow take some slack back.
+    repair_timing -setup -setup_margin $::env(VEGA_SETUP_MARGIN) -sequence {vt_swap size} -verbose
+    repair_timing -hold -hold_margin $::env(VEGA_HOLD_MARGIN) -verbose
+    detailed_placement
+
+    # TOUCHED NETS
+    # A net whose pins were added, resized or moved keeps wires that no longer reach them, so its
+    # wires are removed and it is routed again.
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_shape $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set touched [$net getName] $net
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+    global_route -end_incremental
+
+    # ROUTE
     detailed_route -output_drc $::env(VEGA_DRC_REPORT) -droute_end_iter 64 -verbose 1
+    for {set call 0} {$call < 2} {incr call} {
+        set stream [open $::env(VEGA_DRC_REPORT)]
+        set left [regexp -all {violation type:} [read $stream]]
+        close $stream
+        if {$left == 0} break
+        puts "eco: $left violations left, routing again"
+        detailed_route -output_drc $::env(VEGA_DRC_REPORT) -droute_end_iter 64 -verbose 1
+    }
+    filler_placement $::env(VEGA_FILL_CELLS)
+    global_connect
 }
-filler_placement $::env(VEGA_FILL_CELLS)
-global_connect
 
 write_db $::env(VEGA_ECO_DB)
