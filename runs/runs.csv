@@ -24,3 +24,4 @@ eco-01-slew,ECO,265549,38097,-16,-139,10.0,,0,leaf slew aim of 50 ps (cts-02); 2
 ci-01,ECO,142718,38199,-0.8,-1.2,8.3,,0,CI of 9f082f9 from a fresh clone; 13 passed in 945 s; clk insertion 337 to 384 ps and 46.8 ps of skew
 synth-02,global route,117496,38137,-173,-62157,0.7,,,synthesis with derate 0.05 and aim 0.88 on the RTL of d2afec7; against -183 ps and -181 ns with the stock estimate
 pair-01,abutment level,351,112117,-80.1,,21.2,,0,two engines by their views on a 550.80 x 224.64 um die; seam setup -80 ps at SS through ray_out_ready in views and flat; clk insertion 42.9 to 50.7 ps at SS on both engines
+place-02,detailed route,,38692,9.5,0,9.2,,0,RTL of 17bd028; timing-driven placement; route +1.8 ps; ECO +9.5 ps setup and +9.2 ps hold (f2 without it: -60.3 routed and -8.9 after the ECO)
