@@ -149,7 +149,40 @@ Each check is seen to fail on a copy of the real netlist with one fault, written
      - the register behind ``ray_in_ready`` takes an open net in place of its next state and reset
      - ``FAIL ray_in_ready is x at 4254 ps``
 
+Equivalence with the RTL
+------------------------
+
+``make equivalence STAGE=eco`` (or ``finish``) proves the stage's netlist, as ``make netlist`` writes it, equal to the RTL. The reference is the RTL as read, flat and word-level, with nothing optimized. The whole netlist is compared in one run. The 14 SRAMs and the clock gate cells are compared at their pins. Registers need not be paired by name, and the checker finds their counterparts with the inner stages of synthesis as hints, which it does not trust. Without the hints it gave no answer within its budget of 10 minutes. The claim is one way: every state in which the netlist can power up behaves as some power-up state of the RTL, so no reset sequence is assumed. Where the RTL holds an unknown value, the netlist must agree whatever that value is.
+
+Both ``scan_en`` and ``test_mode`` are held at 0. ``scan_out`` is taken off the reference and off a copy of the netlist, because the RTL ties it low while the netlist drives it from the chains. All other ports are compared.
+
+Results on commit 8981d87, with the ECO stage built from that commit (``make eco THREADS=3``, 7 min 41 s from synthesis) and 142,552 cells in its netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Wall time (3 threads)
+   * - ``make equivalence STAGE=eco``
+     - equivalent
+     - 39 s, of which 37 s in the checker, 2.4 GB
+   * - ``make equivalence STAGE=finish``
+     - equivalent (the finish stage adds fill only, and its netlist is the same file)
+     - 43 s, 2.2 GB
+   * - ``make equivalence-test STAGE=eco``
+     - not equivalent, first difference at ``u_banks.u_denom0.u_macro.ce_in``
+     - 3 min 14 s
+
+``make equivalence-test`` changes one gate in a copy of the real netlist with ``tests/cases/swap_gate.py``. It takes the first AND2, by instance name, that is fed by registers of the update unit alone and steers an SRAM pin in the same cycle, and makes it the OR2 of the same size. The target passes only when the checker reports a difference. A proof or no answer fails it. The check also caught a real change. The ECO netlist of 3c2b676 against the RTL of 17bd028, which gates the ready and valid pins with the raw reset pins, was found not equivalent at ``ray_in_ready`` in 191 s.
+
+Left unchecked:
+
+- scan shift and test mode. The scan inputs of the flops, the chains and the scan override of the clock gates are held off, and ``make scan-shift`` covers the shift.
+- glitches on clocks and resets, and the crossings between ``clk`` and ``ring_clk``. With two clocks the checker judges neither. Sign-off's crossing check covers the crossings.
+- the inside of the SRAM and clock gate cells, which are compared at their pins.
+
 Coverage and what is not run yet
 --------------------------------
 
-The bench reaches 99.5% of the RTL's lines and 98.9% of its branches in run ci-01, where CI holds it to 90%. Gate-level simulation of the functional runs and equivalence of the netlists have not been run. They belong to the first full pass. The scan and reset checks above are not yet among the CI steps.
+The bench reaches 99.5% of the RTL's lines and 98.9% of its branches in run ci-01, where CI holds it to 90%. Gate-level simulation of the functional runs has not been run. It belongs to the first full pass. The scan, reset and equivalence checks above are not yet among the CI steps.
