@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Turn output ports of a flat Verilog netlist into inner wires."""
 import argparse
 import re
 import sys
@@ -27,7 +26,7 @@ def remove_ports(text, top, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--top", required=True)

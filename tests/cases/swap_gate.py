@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Copy a flat netlist with one AND2 of a unit's logic made an OR2."""
 import argparse
 import re
 import sys
@@ -86,7 +85,7 @@ def unit_gates(instances, unit):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--unit", default="u_update")
