@@ -45,24 +45,13 @@ source /opt/signoff/sdc.tcl
 
 # CHAIN PORTS ON CLK
 set chain_budget [expr {0.35 * $clk_period}]
-set chain_inputs [get_ports {ray_in_kind[*] ray_in_data[*] res_in_valid res_in_index[*] res_in_data[*]}]
-set chain_outputs [get_ports {ray_out_kind[*] ray_out_data[*] res_out_valid res_out_index[*] res_out_data[*]}]
+set chain_inputs [get_ports {ray_in_valid ray_in_kind[*] ray_in_data[*] ray_out_ready res_in_valid res_in_index[*] res_in_data[*]}]
+set chain_outputs [get_ports {ray_out_valid ray_out_kind[*] ray_out_data[*] ray_in_ready res_out_valid res_out_index[*] res_out_data[*]}]
 set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -max $chain_budget $chain_inputs
 set_input_delay {*}$core_outside -min 0 $chain_inputs
 set_output_delay {*}$core_outside -max $chain_budget $chain_outputs
 set_output_delay {*}$core_outside -min 0 $chain_outputs
-
-# The ready of the next engine steers this engine's output registers, and the valid reaches the
-# next engine's input gating, so these two paths cross both engines in one cycle. Each side
-# keeps half the period, so that abutted engines meet it (runs/pair-01: -80 ps at 35%).
-set handshake_budget [expr {0.5 * $clk_period}]
-set handshake_inputs [get_ports {ray_in_valid ray_out_ready}]
-set handshake_outputs [get_ports {ray_out_valid ray_in_ready}]
-set_input_delay {*}$core_outside -max $handshake_budget $handshake_inputs
-set_input_delay {*}$core_outside -min 0 $handshake_inputs
-set_output_delay {*}$core_outside -max $handshake_budget $handshake_outputs
-set_output_delay {*}$core_outside -min 0 $handshake_outputs
 
 # SCAN PORTS ON CLK
 set scan_budget [expr {0.35 * $clk_period}]
