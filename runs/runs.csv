@@ -25,3 +25,6 @@ ci-01,ECO,142718,38199,-0.8,-1.2,8.3,,0,CI of 9f082f9 from a fresh clone; 13 pas
 synth-02,global route,117496,38137,-173,-62157,0.7,,,synthesis with derate 0.05 and aim 0.88 on the RTL of d2afec7; against -183 ps and -181 ns with the stock estimate
 pair-01,abutment level,351,112117,-80.1,,21.2,,0,two engines by their views on a 550.80 x 224.64 um die; seam setup -80 ps at SS through ray_out_ready in views and flat; clk insertion 42.9 to 50.7 ps at SS on both engines
 place-02,detailed route,,38692,9.5,0,9.2,,0,RTL of 17bd028; timing-driven placement; route +1.8 ps; ECO +9.5 ps setup and +9.2 ps hold (f2 without it: -60.3 routed and -8.9 after the ECO)
+port-01-f5,ECO,,,-42.1,-21936,2.4,,,port buffers at the pins and 50% for four handshake ports; ray_in_valid into the slot gate's enable
+port-01-f6,ECO,,,-7.3,-141,8.7,,,port buffers at the pins and 50% for the two ready ports
+port-01-f7,ECO,,,6.3,0,8.9,,,port buffers at the pins alone; committed (9e68e0a)
