@@ -229,7 +229,7 @@ The requirement is at most 56,000. With two dividers (2,048 update cycles) the h
 Floorplan
 ---------
 
-The outline is a strip five times as wide as it is tall, with the long edges north and south, so that engines stack north to south. The 14 macros take 13,760 um2 by their Liberty views (14,045 um2 by their outlines). The first synthesis gave about 117,000 cells (34,000 of them registers) and 32,350 um2 of cells and macros together (runs/synth-01, place-01 and ci-01), and the routed layout about 143,000 cells, against the plan's estimate of 80,000. That is the planned size from now on. The area is about twice the plan's cell estimate, because every ray in flight carries its 92-bit payload and the view table holds 122 bits an entry. At 63% starting utilization the core needs about 51,800 um2, so the die is 529.20 x 105.84 um with a 2.16 um margin (core 524.88 x 101.52 um, 53,286 um2). The outline is frozen at RTL freeze.
+The outline is a strip five times as wide as it is tall, with the long edges north and south, so that engines stack north to south. The 14 macros take 13,760 um2 by their Liberty views (14,045 um2 by their outlines). The first synthesis gave about 117,000 cells (34,000 of them registers) and 32,350 um2 of cells and macros together (runs/synth-01, place-01 and ci-01), and the routed layout about 143,000 cells, against the plan's estimate of 80,000. That is the planned size from now on. The area is about twice the plan's cell estimate, because every ray in flight carries its 92-bit payload and the view table holds 122 bits an entry. At 63% starting utilization the core needs about 51,800 um2, so the die is 529.20 x 105.84 um with a 2.16 um margin (core 524.88 x 101.52 um, 53,286 um2). The RTL was frozen at commit 17bd028, and with it the outline: die 529.20 x 105.84 um (56,010.5 um2), core 524.88 x 101.52 um (``VEGA_CORE_SIZE`` in flow/config.mk). After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
 
 - Every bank stands upright (16.7 um wide, 42 or 84 um tall). The plan first laid the image and gradient banks flat in two rows, but the banks' pins are small M4 squares on one long edge under an M4 obstruction, and turned flat they have no legal access (runs/route-01, review row A2).
 - Stacked 64-word banks stand 2.16 um apart, because abutted banks left M4 faults at the seam (runs/route-02 and route-04). West to east: the residual banks in a facing pair beside the residual pins; three facing pairs of image and gradient banks in the middle of the strip (G0 with I0 over I1, I2 over I3 with G1, G2 with G3), each pair with its pins facing a channel of 51.84 um and the pairs 19.56 um apart; the denominator banks in a facing pair at the east end beside the update unit. The logic that reads and writes a pair (bank registers, lanes, window and merge) sits in its channel, facing the pins, because over a bank only M6 runs east to west and a narrow channel sent that traffic across the banks (runs/route-03). Over the banks the grid keeps the M5 straps that feed them and one M6 pair in four.
