@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE all rtl synth floorplan place cts grt route eco check-route finish bench early check-floorplan check-floorplan-test timing clock-tree clock-tree-test check-cells check-cells-test picture clean
+.PHONY: FORCE all rtl synth floorplan place cts grt route eco check-route finish bench early check-floorplan check-floorplan-test timing clock-tree clock-tree-test check-cells check-cells-test picture pair-early signoff clean
 FORCE:
 
 all: place
@@ -273,6 +273,16 @@ check-route:
 
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def
+
+# Early sign-off of the abutment level on its placed layout
+pair-early: $(BUILD)/pair/place/vega_pair.odb
+	signoff run signoff/vega_pair.toml -j $(THREADS) --early $(BUILD)/pair/place/vega_pair.def --out build/signoff/vega_pair.early
+
+# Whole sign-off runs of both levels, one at a time; the engine's run must exist for the pair's.
+signoff: finish
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP)
+	$(MAKE) --no-print-directory views STAGE=finish pair
+	signoff run signoff/vega_pair.toml -j $(THREADS) --out build/signoff/vega_pair
 
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
