@@ -36,27 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped into each engine after its floorplan and stitched after its placement; the RTL ties scan_out low and leaves scan_in unread"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each released through the reset synchronizer of its own domain in both engines"
-
+# The engines' own crossings lie inside their views and are judged by the engine's sign-off.
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset synchronizers pass the pins straight to the synchronous resets, so that scan controls them"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_north.u_ring.u_crossing.req_level*", "u_north.u_ring.u_crossing.ack_level*", "u_south.u_ring.u_crossing.req_level*", "u_south.u_ring.u_crossing.ack_level*"]
-reason = "request level from ring_clk into clk and acknowledge level back, each through a two-flop synchronizer in each engine"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_north.u_ring.u_crossing.req_held_*", "u_north.u_ring.u_crossing.ans_held_rdata*", "u_south.u_ring.u_crossing.req_held_*", "u_south.u_ring.u_crossing.ans_held_rdata*"]
-reason = "held request and answer words, loaded only while the level that qualifies them is low and read only after it is synchronized"
+reason = "both resets go to the engines' pins, where each engine's two-flop synchronizers take them; the raw reset also reaches the other engine's ready and valid pins, only through the asynchronous clear of a port reset register that is released on its own clock"
 
 # Scan ports take the budget of the chain ports, against the clock of their chain.
 [[timing.port]]
