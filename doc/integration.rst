@@ -158,3 +158,5 @@ The check shows these misses. The first, second and last are open in sign-off's 
 - ``ray_out_valid`` into the south engine's input gate misses by 3.3 ps at SS.
 - The north inputs miss by 19.4 ps at SS in flat timing. The port buffer adds 23 ps ahead of the engine's own hold buffers, and the input register is clocked 58 ps before the mean.
 - On 20 chain nets the slew reaches 467 ps at SS against the engine's input limit of 246 ps. Both engines' port wires of such a bit are long (20 fF at ``ray_out_data[71]``), and abutted they hang in series on one output buffer.
+
+The pair's sign-off passes its function, logic and layout groups, the grid and IR drop included, apart from the mutant score of its bench and the level check, which waits for a whole run of the engine on the same GDS. Its DRC and LVS have not been run, because they need more memory than one process may take here.

@@ -54,6 +54,26 @@ as a least period, and 20 chain nets whose slew reaches 467 ps. ``make pair-flat
 failed as it should with the core period cut to 600 ps by ``VEGA_PAIR_PERIOD``, with five
 misses, down to -394 ps on the reset bound.
 
+A whole sign-off run in one call passed 7.8 GB in sign-off's own process within 90 s, past the
+8 GB that a process may take on this machine, so we stopped it and ran the groups one at a time:
+
+===============================================================  ====================================
+Checks                                                           Result
+===============================================================  ====================================
+lock, design, bench, coverage, gatesim                           pass
+mutants                                                          22 of 30 caught (73%, at least 85)
+size, structure, equiv, rtl, crossings                           pass
+placement, routing, grid, macros, power, ir                      pass, 1.6 GB at most
+corners, parasitics, clocks, sdc, constrained, exceptions        pass
+slack, electrical                                                open, as listed above
+levels                                                           fail, no engine run on its GDS yet
+drc, lvs                                                         not run: 8.2 GB within 2 minutes
+===============================================================  ====================================
+
+The crossings check first failed on the engines' own synchronizers, which the views hide, and
+on the resets, which reach the engines' pins rather than flip-flops. The pair now lists its
+resets as one crossing into the engines, and leaves the rest to the engine's own sign-off.
+
 Not checked. The flat run reads the engine's SPEF once for both corners, since the kit has one
-set of RC rules. The pair's IR drop, DRC and LVS were not judged here, and no engine change was
-tried for the seam miss or the slews.
+set of RC rules. DRC and LVS of the pair did not fit in memory, and no engine change was tried
+for the seam miss or the slews.
