@@ -28,3 +28,6 @@ place-02,detailed route,,38692,9.5,0,9.2,,0,RTL of 17bd028; timing-driven placem
 port-01-f5,ECO,,,-42.1,-21936,2.4,,,port buffers at the pins and 50% for four handshake ports; ray_in_valid into the slot gate's enable
 port-01-f6,ECO,,,-7.3,-141,8.7,,,port buffers at the pins and 50% for the two ready ports
 port-01-f7,ECO,,,6.3,0,8.9,,,port buffers at the pins alone; committed (9e68e0a)
+signoff-02-f8,ECO,,,-9.1,,10.1,,,bank M5 0.312 um and every second M6 pair; IR 3.31% VDD and 3.27% VSS
+signoff-02-f9,ECO,,,-15.6,,3.1,,,f8 with M8 2.0 um every 10.8 um and M9 2.0 um; IR not run
+signoff-02-f10,ECO,,,-16.3,,4.4,,,bank M5 0.312 um with the M8 and M9 of f9; IR not run
