@@ -17,7 +17,9 @@ module vega_reset_sync (
         stage2_n <= stage1_n;
     end
 
-    // In test mode the pin drives the reset directly, so scan controls it
-    assign rst = test_mode ? ~rst_n : ~stage2_n;
+    // In test mode the pin also drives the reset directly, so scan controls it. This is an OR
+    // rather than a select on test_mode: synthesis covered the select with a redundant term
+    // that let the raw pin reach the registers with test_mode held at 0.
+    assign rst = ~stage2_n | (test_mode & ~rst_n);
 
 endmodule
