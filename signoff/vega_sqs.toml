@@ -36,9 +36,9 @@ reason = "asynchronous reset pins, each released through the reset synchronizer 
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers pass the pins straight to the synchronous resets, so that scan controls them"
+reason = "in test mode the reset pin also drives the synchronous resets of its domain directly, so that scan controls them"
 
 [[crossing]]
 scheme = "synchroniser"
