@@ -31,3 +31,4 @@ port-01-f7,ECO,,,6.3,0,8.9,,,port buffers at the pins alone; committed (9e68e0a)
 signoff-02-f8,ECO,,,-9.1,,10.1,,,bank M5 0.312 um and every second M6 pair; IR 3.31% VDD and 3.27% VSS
 signoff-02-f9,ECO,,,-15.6,,3.1,,,f8 with M8 2.0 um every 10.8 um and M9 2.0 um; IR not run
 signoff-02-f10,ECO,,,-16.3,,4.4,,,bank M5 0.312 um with the M8 and M9 of f9; IR not run
+pair-02,detailed route,,,-15.6,,-295,,0,abutment level on the engine of f8ade43; seam data path -8.5 ps flat; ready path +2.7 ps flat; view-based port budgets fail by construction
