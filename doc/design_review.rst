@@ -180,5 +180,5 @@ The plan was reviewed by reading, before the RTL was written, by working concret
    * - D1
      - Sign-off's crossing check found each raw reset pin reaching 581 registers: the synchronizers' flops were cleared asynchronously, and their output reset registers that have only a synchronous reset, so an assertion could reach them in the middle of a clock edge.
      - medium
-     - The synchronizers sample the pins like any asynchronous input, so the registers see assertion and release two edges after the pin. The ready and valid pins are gated by the raw pins, so they still fall at once.
-     - sign-off crossings on the finish stage (runs/signoff-01); the ``resets`` run and the four-state reset check
+     - The synchronizers sample the pins like any asynchronous input, so the registers see assertion and release two edges after the pin. The ready and valid pins are gated by the raw pins, so they still fall at once. The test-mode bypass is an OR: as a select on ``test_mode`` it was synthesized with a redundant term that let the raw pin through with ``test_mode`` held at 0.
+     - sign-off crossings pass on the finish stage (runs/signoff-03); the ``resets`` run and the four-state reset check pass
