@@ -61,12 +61,12 @@ The plan was reviewed by reading, before the RTL was written, by working concret
      - A repeated LVT trunk to the east end gives about 400 ps of insertion and unpadded west taps 180 ps of skew.
      - high
      - SLVT trunk on M6 and M7 at double width, gates at the taps, west taps padded, target 340 ps.
-     - runs/cts-02 and ci-01: 336.8 to 383.7 ps and 46.8 ps of skew at SS with the flow's tree; the SLVT trunk is not built, and insertion is still 3.7 ps over (pending)
+     - runs/cts-02 and signoff-03: 327.9 to 392.3 ps and 64.4 ps of skew at SS with the flow's tree of SLVT buffers; the trunk on M6 and M7 is not built, and insertion and skew are over at SS (pending)
    * - R11
      - One feed point a bump gave 2.7% drop at about 1.6 W/mm2.
      - high
      - Feeds as 16 um pad footprints on the M9 straps every 50 um; straps sized to the current.
-     - not run yet: the first whole sign-off run
+     - runs/signoff-03: 6.64% on VSS at single points in the SRAMs against 2.5%, cells under 2.2% (pending); grid trials in runs/signoff-02
    * - S1
      - A descriptor carries no sinogram index, and {slot, bin} aliases for 4 views of 512 bins; the tail and the ray generator could map differently, and the count still reaches N.
      - high

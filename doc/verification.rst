@@ -182,7 +182,11 @@ Left unchecked:
 - glitches on clocks and resets, and the crossings between ``clk`` and ``ring_clk``. With two clocks the checker judges neither. Sign-off's crossing check covers the crossings.
 - the inside of the SRAM and clock gate cells, which are compared at their pins.
 
-Coverage and what is not run yet
---------------------------------
+Coverage, gate simulation and what is not run
+---------------------------------------------
 
-The bench reaches 99.5% of the RTL's lines and 98.9% of its branches in run ci-01, where CI holds it to 90%. Gate-level simulation of the functional runs has not been run. It belongs to the first full pass. The scan, reset and equivalence checks above are not yet among the CI steps.
+In the whole sign-off run of the final engine (runs/signoff-03, layout of commit f8ade43) the bench reaches 99.5% of the RTL's lines and 99.0% of its branches, and CI holds it to 90%. All ten runs pass on the synthesized netlist and on the final netlist, each from three random start states and from all ones. The mutant check catches 93.3% of its mutants over all modules and 80.0% in control logic, with the six survivors listed above.
+
+On the same layout the scan shift check flushes 34,084 scan flops on 16 chains, the four-state reset check passes on the RTL and the netlist, and the netlist is proved equal to the RTL in 42 s. CI runs all three, each with its failing case, on the finish stage that it builds.
+
+Not run: the pair bench under gate simulation and coverage, a reset run at the abutment level, and scan at the abutment level.
