@@ -58,7 +58,7 @@ The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1
 Hand-off views
 --------------
 
-The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish`` (``STAGE=eco`` serves as well). The figures below are from the finished layout of the flow of commit 5a4b9d0, with the view and pair scripts of commit c52b4c7.
+The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish`` (``STAGE=eco`` serves as well). The figures below are from the finished layout of the flow of commit 5a4b9d0, with the view and pair scripts of commit c52b4c7. The views and the pair were built again on the final engine (layout of commit f8ade43), and runs/pair-02 gives the seam on it: the ready path meets (+2.7 ps flat at SS), the slew at the seam holds, and the data path from ``u_north``'s output registers into ``u_south`` misses by 8.5 ps flat at SS.
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
