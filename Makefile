@@ -526,15 +526,15 @@ $(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
 		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# A flat miss fails unless signoff/pending lists it as vega_pair:flat:CORNER/CHECK/SIDE.
+# A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE.
 pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
 	python3 scripts/compare_seam.py $(PAIR_FLAT) $(FLAT_CORNERS) > $(PAIR_FLAT)/compare.txt; \
 		status=$$?; cat $(PAIR_FLAT)/compare.txt; \
 		if [ $$status -ne 0 ]; then \
 			status=0; grep -q "^flat timing: FAIL" $(PAIR_FLAT)/compare.txt || status=1; \
 			while read -r fail flat corner check side rest; do \
-				if grep -q "^vega_pair:flat:$$corner/$$check/$$side " signoff/pending; then \
-					echo "pending: vega_pair:flat:$$corner/$$check/$$side is listed in signoff/pending"; \
+				if grep -q "^pair_flat:$$corner/$$check/$$side " signoff/pending; then \
+					echo "pending: pair_flat:$$corner/$$check/$$side is listed in signoff/pending"; \
 				else status=1; fi; \
 			done < <(grep "^FAIL flat " $(PAIR_FLAT)/compare.txt); \
 		fi; exit $$status
