@@ -33,3 +33,4 @@ signoff-02-f9,ECO,,,-15.6,,3.1,,,f8 with M8 2.0 um every 10.8 um and M9 2.0 um; 
 signoff-02-f10,ECO,,,-16.3,,4.4,,,bank M5 0.312 um with the M8 and M9 of f9; IR not run
 pair-02,detailed route,,,-15.6,,-295,,0,abutment level on the engine of f8ade43; seam data path -8.5 ps flat; ready path +2.7 ps flat; view-based port budgets fail by construction
 signoff-03,sign-off,147436,24062,14.9,0,6.9,,0,whole sign-off run of f8ade43 (RTL c5ce919); FAIL: ir 6.64%/4.70%, port skew 54.7 ps, record missing; 26 checks pass
+signoff-04,sign-off,147436,24062,14.9,0,6.9,,0,same layout as signoff-03 with --record; writes runs/signoff.csv; same figures

@@ -68,3 +68,8 @@ What stays open, each a row of signoff/pending:
 
 Not judged here: the project's own clock tree figures (insertion 392.3 ps and skew 64.4 ps at
 SS, both over, from ``make clock-tree STAGE=finish``), which are rows of signoff/pending too.
+
+signoff-04, the same run with ``--record`` on the same layout and ``-j 4`` (71 minutes beside
+other runs), wrote runs/signoff.csv (15 figures, written by the sign-off command) and gave the
+same figures and verdicts: 26 checks pass, ir is open, and clocks failed only because the
+port skew row of signoff/pending was added after that run had started.
