@@ -53,5 +53,30 @@ Sign-off's timing group on the pair (excerpt):
    PASS  exceptions   3 of 3 items passed, 40 s
    PASS  sdc          21 of 21 items passed, 41 s
 
-Each miss is a row of signoff/pending. The pair's DRC and LVS were not run: with both engines'
-GDS they need more memory than the machine had beside the engine's own whole run.
+Each miss is a row of signoff/pending.
+
+The whole run of the pair (``signoff run signoff/vega_pair.toml -j 2``) reported every check but
+drc and mutants within 17 minutes; at two jobs the deck had covered 132 of its 258 windows after
+45 minutes, so we stopped it and ran drc and mutants again on their own with 12 jobs (below).
+
+.. code-block:: text
+
+   PASS  equiv        3 of 3 items passed, 22 s
+   PASS  grid         7 of 7 items passed, 72 s
+   PASS  routing      6 of 6 items passed, 102 s
+   PASS  crossings    5 of 5 items passed, 174 s
+   OPEN  slack        26 of 36 items passed, 212 s
+   PASS  electrical   13 of 13 items passed, 212 s
+   PASS  power        4 of 4 items passed, 224 s
+           note: each vega_sqs counts with the 126.4 mW of its own run
+   PASS  bench        6 of 6 items passed, 569 s
+   PASS  clocks       2 of 2 items passed, 590 s
+   PASS  gatesim      4 of 4 items passed, 757 s
+   FAIL  ir           0 of 2 items passed, 796 s
+           fail drop/VDD: 3.1129 % (at most 0.5), 21.8 mV at u_south (283.76, 59.4)
+           fail drop/VSS: 1.3187 % (at most 0.5), 9.23 mV at u_north (283.76, 165.24)
+   PASS  coverage     3 of 3 items passed, 808 s
+   PASS  lvs          7 of 7 items passed, 1006 s
+
+The pair's IR figure takes each engine as one block with its whole power at one point of the
+pair's grid, so it says little about the engines' own drop; it is a row of signoff/pending.
