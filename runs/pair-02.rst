@@ -80,3 +80,14 @@ drc and mutants within 17 minutes; at two jobs the deck had covered 132 of its 2
 
 The pair's IR figure takes each engine as one block with its whole power at one point of the
 pair's grid, so it says little about the engines' own drop; it is a row of signoff/pending.
+
+drc and mutants on their own (``--only drc,mutants -j 12``):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 875 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   PASS  drc          (258 windows; 153,976 markers in 14 rules that stock blocks break too)
+
+The eight mutants that survive lie inside the engines; the pair bench does not reach them, and
+they stay a row of signoff/pending.
