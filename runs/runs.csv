@@ -34,3 +34,6 @@ signoff-02-f10,ECO,,,-16.3,,4.4,,,bank M5 0.312 um with the M8 and M9 of f9; IR 
 pair-02,detailed route,,,-15.6,,-295,,0,abutment level on the engine of f8ade43; seam data path -8.5 ps flat; ready path +2.7 ps flat; view-based port budgets fail by construction
 signoff-03,sign-off,147436,24062,14.9,0,6.9,,0,whole sign-off run of f8ade43 (RTL c5ce919); FAIL: ir 6.64%/4.70%, port skew 54.7 ps, record missing; 26 checks pass
 signoff-04,sign-off,147436,24062,14.9,0,6.9,,0,same layout as signoff-03 with --record; writes runs/signoff.csv; same figures
+signoff-03a,sign-off,,,,,,,,whole run on the layout of 9e68e0a stopped after 20 minutes; crossings found rst_n through a redundant AO222 term and slack rst_n to ray_in_ready -143 ps; led to c5ce919 and f8ade43
+ci-02,CI,,,,,,,,fresh clone of 980dde4; 28 passed and 1 failed (pair pending row keyed as a check)
+ci-03,CI,,,9.9,0,9.7,,0,fresh clone of 5238a57; 29 passed and 0 failed

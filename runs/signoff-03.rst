@@ -6,6 +6,26 @@ c5ce919: reset synchronizers that sample the pins and an OR for the test-mode by
 buffers at the pins; timing-driven placement; ECO in up to three rounds). The run took 41
 minutes and ended ``SIGNOFF FAIL`` with three failed checks: ir, clocks and record.
 
+The run before it, on the layout of the committed flow of 9e68e0a (RTL of 17bd028, port buffers
+at the pins; setup +6.3 ps after the ECO), was stopped after 20 minutes once these had
+reported:
+
+.. code-block:: text
+
+   FAIL  crossings    4 of 6 items passed, 359 s
+           fail reset/rst_n: rst_n reaches u_projector.g_lane[0].u_lane.u_lane_gate.u_icg.ENA, which is no flip-flop ... and 198 more
+           fail other/rst_n: ring_rst_n: matches no crossing that an earlier entry has not taken
+   FAIL  slack        34 of 36 items passed, 745 s
+           fail output_setup/func/SS: -0.14285 ns (at least 0), rst_n to ray_in_ready
+           fail setup/func/SS: -0.034865 ns (at least 0), rst_n to u_control.marker_n[3]$_DFFE_PP_/D
+
+The netlist covered the test-mode select of the reset synchronizers with a redundant AO222 term
+(rst_n AND the other input), which case analysis on test_mode cannot cut. c5ce919 makes the
+bypass an OR, and the shift-mode crossing entry now names rst_n alone. The flow's constraints
+had bounded every rst_n path by the shift mode's 4 ns, so the flow never repaired rst_n to the
+pins it gates; f8ade43 bounds those by one core period in the flow too. Both fixes are in the
+layout of this run, whose flow closed at +9.9 ps setup and +9.7 ps hold after the ECO.
+
 .. image:: signoff-03.png
 
 .. code-block:: text
