@@ -41,22 +41,8 @@ output_ns = [0.0, 1.6]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-[[timing.port]]
-name = "ray_*"
-modes = ["func"]
-input_pct = [0, 35]
-output_pct = [0, 35]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "res_*"
-modes = ["func"]
-input_pct = [0, 35]
-output_pct = [0, 35]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
+# The chain ports of the pair meet only other engines, whose views hide their registers,
+# so their budgets stand in the engine's limits and the seam is timed engine to engine.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"

@@ -69,3 +69,18 @@ macro_mw.fakeram_256x128 = 3.5
 [[goal]]
 figure = "bench_subset_cycles"
 max = 56000
+
+# Outline frozen with the RTL: 529.20 x 105.84 um at 63% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 56011
+
+[[goal]]
+figure = "die_width_um"
+min = 529.1
+max = 529.3
+
+[[goal]]
+figure = "die_height_um"
+min = 105.8
+max = 105.9
