@@ -74,9 +74,8 @@ set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # RESETS
-# Both resets assert asynchronously and are released through each engine's two-flop
-# synchronizers, so the pins have no clock. The bound keeps the release within one period of
-# the domain, and no hold check applies.
+# Both reset pins reach only the two-flop synchronizers of each engine, so the pins have no
+# clock. The bound keeps the release within one period of the domain, and no hold check applies.
 set reset_bound [expr {$sdc_mode eq "func" ? $clk_period : 4000.0}]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

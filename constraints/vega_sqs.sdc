@@ -73,17 +73,13 @@ set_output_delay {*}$ring_outside -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # RESETS
-# Both reset pins gate the ports at once and reach the registers through a two-flop
-# synchronizer in their own domain, so the pins have no clock. The bound keeps each path within
-# one period of the domain, and no hold check applies. In shift the pins drive the synchronous resets directly,
-# and the flow times those paths too, at the shift period.
+# Both reset pins reach only two-flop synchronizers in their own domain, so the pins have no
+# clock. The bound keeps each path within one period of the domain, and no hold check applies.
+# In shift the pins drive the synchronous resets directly, and the flow times those paths too,
+# at the shift period.
 set reset_bound [expr {$sdc_mode eq "func" ? $clk_period : 4000.0}]
 set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# The flow times both modes at once, so the pins that rst_n gates keep the bound of func there.
-if {$sdc_mode eq "flow"} {
-    set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [get_ports {ray_in_ready ray_out_valid res_out_valid}]
-}
 set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

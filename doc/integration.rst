@@ -30,7 +30,7 @@ Host rules
 Errors and recovery
 -------------------
 
-Each engine sets a sticky bit of ERROR for a timeout, a load word that ran past the tail, a tail descriptor whose bin lies outside its view, and a load or unload that arrived outside IDLE. A core reset of one engine alone loses the words inside it, including residuals passing through, and the other engines then stop on their TIMEOUT. Recovery is a reset of the whole chain, followed by the set-up above, tile loads included.
+Each engine sets a sticky bit of ERROR for a timeout, a load word that ran past the tail, a tail descriptor whose bin lies outside its view, and a load or unload that arrived outside IDLE. A core reset of one engine alone loses the words inside it, and the subset in flight ends with an undefined result in every engine. The neighbours' ports stall at a clock edge, so no other engine needs a reset. Recovery follows the interface page, section "Resets": a marker with N = 0, all engines back in IDLE, the reset engine set up again, SUBSET written in every engine, every tile and its denominators loaded again from the host's copy, ERROR cleared, and the interrupted subset sent again. At the south end of a chain the return path must accept every word (``ray_out_ready`` held high), since a tail that was reset forwards descriptors until CONFIG.TAIL is written again, and the last engine's ``res_in_valid`` is tied low. Do not assert one engine's core reset while an addressed ring request to it is outstanding: the core may perform the request again after its reset and rewrite the answer while the ring side captures it (design review row E10).
 
 Abutment level
 --------------

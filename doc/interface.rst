@@ -469,7 +469,7 @@ These are the cases in which two requests meet on one address or resource.
    * - a ring packet during a ring reset
      - lost; bytes are ignored until the first gap after the release
    * - a core reset of one engine in a chain
-     - words inside it are lost, including residuals passing through; the others stop on TIMEOUT
+     - words inside it are lost; the subset in flight ends with an undefined result in every engine; the other engines need no reset, and the host recovers as section "Resets" describes
    * - a descriptor arriving after a marker
      - held at the north pins until the update ends
 
@@ -478,7 +478,42 @@ Resets
 
 ``rst_n`` resets the core domain: every register on ``clk``, the phase to IDLE, the view table to invalid, CONFIG, ORIGIN, EXPONENT, SUBSET, TIMEOUT and ERROR to their reset values. It does not clear the SRAMs. The gradient banks are cleared by the tile load, so a tile must be loaded after a core reset before a subset runs. ``ring_rst_n`` resets the ring node and the ring side of the crossing only.
 
-Each reset is asserted asynchronously at the pins of its domain: ready and valid fall without waiting for a clock edge. The registers behind them see the assertion and the release through a two-flop synchronizer in the reset's own domain, two edges after the pin. The port gating follows the assertion at once, so a neighbour that keeps running samples the falling ready or valid like any asynchronous signal: a word in the cycle in which ``rst_n`` falls may be lost or taken twice. Recovery from a core reset of one engine is a reset of the whole chain (integration notes). The minimum assertion is 4 cycles of the reset's own clock, while that clock runs (4 x 709 ps for ``rst_n``, 4 x 4 ns for ``ring_rst_n``). Resets may be asserted in any order and overlap. While a reset is asserted and for two cycles of its clock after its release, the ports of its domain accept nothing and offer nothing: ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid`` are low for ``rst_n``, ``ring_out_valid`` is low for ``ring_rst_n``. The first cycle in which ``ray_in_ready`` is high again is a normal cycle.
+Each reset pin is sampled by a two-flop synchronizer in its own domain, and the pins of the domain follow the synchronized reset, never the reset pin itself. ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid`` are each a register on ``clk`` gated by a port copy of the synchronized core reset. ``ring_out_valid`` is a register on ``ring_clk`` gated by the synchronized ring reset. Counting the edges of the domain's clock from a pin change that falls between edge 0 and edge 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pin falls (assertion)
+     - Pin rises (release)
+   * - 1
+     - first synchronizer stage samples the pin
+     - first synchronizer stage samples the pin
+   * - 2
+     - last edge at which a word can pass the ports; the synchronized reset rises after it and the ports are closed from then on
+     - the synchronized reset falls after it; the ports stay closed, since their registers still hold their reset values
+   * - 3
+     - every register of the domain takes its reset value; a word accepted at edge 1 or 2 is lost with the others inside the engine
+     - first edge at which the registers leave reset
+   * - 4
+     -
+     - first edge at which a word can pass the ports; the cycle before it is a normal cycle
+
+A word that the engine offers before edge 3 and that the neighbour takes is delivered whole, and no word is taken twice or in part. Since ``ray_out_valid`` can fall at edge 2 without a transfer, a neighbour must not assume that an offered word stays offered across a reset. The core has two synchronizers on ``rst_n``: the core one, whose output fans out to every register, and the port one, which gates the three pins. A pin edge inside the sampling window can make them differ by one edge. Either order is safe, because the ready and valid registers reset to 0 and the ports accept and send only on the gated pins: a port reset alone is a stall, and a core reset alone leaves the pins at the registers' reset values. A pulse shorter than the minimum may be caught by one synchronizer only and leaves the engine in an undefined state, so it must be followed by a reset of full length.
+
+The synchronized core reset is timed as a single-cycle path from its synchronizer to every register. Registers behind a clock gate that have a reset value see the clock during the reset, because the reset enables their gate (the lanes). Every other gated register holds data whose use is qualified by a register on the free-running clock.
+
+The minimum assertion is 4 cycles of the reset's own clock, while that clock runs (4 x 709 ps for ``rst_n``, 4 x 4 ns for ``ring_rst_n``), which gives at least four cycles of synchronized reset. Resets may be asserted in any order and overlap.
+
+A core reset of one engine in a chain loses the words inside it: rays, the marker, residual words passing through, load words for engines south of it and unload answers. The host waits for unload answers with a time-out of its own, since a lost answer never arrives. The ports of its neighbours stall at a clock edge, so the neighbours keep consistent state and need no reset. The subset in flight, however, ends with an undefined result in every engine. An engine may finish it, from projections without the reset engine's share or with residuals missing, or abandon it on TIMEOUT, or wait in FORWARD for a marker that was lost. The reset engine comes out of reset in IDLE with an invalid view table, ``CONFIG.TAIL`` cleared and ``SUBSET.BASE`` at 0, so it forwards descriptors without adding its share. The host, which drives the reset pins, recovers as follows:
+
+#. Keep TIMEOUT non-zero in every engine (its reset value is non-zero). With TIMEOUT at 0 an engine short of residuals waits in RESIDUAL for ever.
+#. After the reset has ended, send an end-of-rays marker with N = 0. Engines that wait in FORWARD take it as the end of the subset, and engines already in IDLE run an empty subset. Every engine then returns to IDLE by its update or by TIMEOUT.
+#. Read STATUS.PHASE of every engine over the ring until every engine is in IDLE.
+#. Set up the reset engine again: CONFIG (``TAIL`` included if it is the tail), ORIGIN, EXPONENT, TIMEOUT and its view table entries.
+#. Write SUBSET in every engine, since engines that finished the subset advanced their base and the others did not.
+#. Load the tile and denominators of every engine again from the host's copy taken before the interrupted subset, since any engine may have updated its image from an incomplete subset, and load words to engines south of the reset engine may have been lost. Clear ERROR in every engine.
+#. Send the interrupted subset again. It then runs normally in every engine.
 
 A core reset alone leaves the ring node running. A request already sent to the core waits for the reset to end. A ring reset alone leaves the core running. A request or answer in flight in the crossing is then lost, and the core side drops its acknowledge when it sees the request fall.
 

@@ -254,7 +254,7 @@ Clocks, resets and scan
 
 The only crossing is the ring node's request and acknowledge pair, each through a two-flop synchronizer, with the request and answer data held stable in registers that have no reset. Only the request and acknowledge flops reset, so a reset on one side never corrupts data that the other side samples.
 
-Each reset pin gates the ready and valid pins of its domain at once, without a clock edge, and reaches the registers through a two-flop synchronizer in its own domain, on assertion and on release. The kit's scan flops have no asynchronous reset, so every register resets synchronously, and an assertion that reached them unsynchronized could be caught in the middle of a clock edge. The synchronized reset also keeps the pins gated for two cycles after the release. The minimum assertion of each reset is 4 cycles of its clock, which covers the two synchronizer stages and two cycles of synchronous reset in every register of the domain. A core reset clears every pipeline, FIFO and handshake of the core in that cycle. The effect of each reset alone is given in the interface page, section "Resets".
+Each reset pin reaches only two-flop synchronizers in its own domain, on assertion and on release, and in test mode the OR that lets the pin drive the resets directly. The kit's scan flops have no asynchronous reset, so every register resets synchronously. ``rst_n`` feeds two synchronizers on ``clk``: the core one, whose output fans out to every register of the core and is timed as a single-cycle path, and the port one, whose short net gates the registers behind ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``. Both sample the pin at the same edges, so the ports close when the synchronized reset rises, one edge before the core registers take their reset, and open again once the registers behind them leave it. The interface page, section "Resets", gives the edges and why a one-edge difference between the two synchronizers is safe. The ring node gates ``ring_out_valid`` by the synchronized ring reset. The minimum assertion of each reset is 4 cycles of its clock, which gives at least four cycles of synchronous reset in every register of the domain. The clock gates of registers with a reset value are enabled by the reset. A core reset clears every pipeline, FIFO and handshake of the core in that cycle. The effect of each reset alone, and how a chain recovers from the reset of one engine, are given in the interface page, section "Resets".
 
 Full scan uses 16 chains: 15 on ``clk`` and one on ``ring_clk``. Clock gates (wrapper ``vega_clock_gate``, with the test enable on ``scan_en``) sit on the view table entries, idle lanes, patch registers, FIFOs and the update unit. Shift runs at 250 MHz on both clocks.
 

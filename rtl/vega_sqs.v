@@ -34,6 +34,11 @@ module vega_sqs (
 );
 
     // RESETS
+    // Each reset pin reaches only its synchronizers. The ready and valid pins are lowered by
+    // the port synchronizer, which has a short net of its own while the core reset fans out to
+    // every register. Both sample the pin at the same edges, so the ports close in the cycle in
+    // which the core reset takes effect, or a cycle apart when the pin changes at the sampling
+    // edge. Either way every handshake at the pins ends and resumes at a clock edge.
     wire         rst;
     wire         port_rst;
     wire         ring_rst;
@@ -45,9 +50,6 @@ module vega_sqs (
         .rst       (rst)
     );
 
-    // The port gating has a synchronizer of its own, so that its reset net stays short while
-    // the core reset fans out to every register. Either may release a cycle before the other,
-    // and the port registers are held by the core reset meanwhile.
     vega_reset_sync u_port_reset (
         .clk       (clk),
         .rst_n     (rst_n),
@@ -55,25 +57,13 @@ module vega_sqs (
         .rst       (port_rst)
     );
 
+    // The ring node lowers its valid pin by the synchronized ring reset.
     vega_reset_sync u_ring_reset (
         .clk       (ring_clk),
         .rst_n     (ring_rst_n),
         .test_mode (test_mode),
         .rst       (ring_rst)
     );
-
-    // PORT GATING
-    // The ready and valid pins fall as soon as a reset pin is asserted, without a clock edge,
-    // while the registers behind them reset two edges later through the synchronizers.
-    wire         ray_ready_out;
-    wire         ray_valid_out;
-    wire         res_valid_out;
-    wire         ring_valid_out;
-
-    assign ray_in_ready   = ray_ready_out & rst_n;
-    assign ray_out_valid  = ray_valid_out & rst_n;
-    assign res_out_valid  = res_valid_out & rst_n;
-    assign ring_out_valid = ring_valid_out & ring_rst_n;
 
     // Chains are stitched into the netlist after placement
     assign scan_out = 16'b0;
@@ -205,7 +195,7 @@ module vega_sqs (
         .ring_rst       (ring_rst),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),
-        .ring_out_valid (ring_valid_out),
+        .ring_out_valid (ring_out_valid),
         .ring_out_data  (ring_out_data),
         .clk            (clk),
         .rst            (rst),
@@ -264,8 +254,8 @@ module vega_sqs (
         .ray_in_valid   (ray_in_valid),
         .ray_in_kind    (ray_in_kind),
         .ray_in_data    (ray_in_data),
-        .ray_in_ready   (ray_ready_out),
-        .ray_out_valid  (ray_valid_out),
+        .ray_in_ready   (ray_in_ready),
+        .ray_out_valid  (ray_out_valid),
         .ray_out_kind   (ray_out_kind),
         .ray_out_data   (ray_out_data),
         .ray_out_ready  (ray_out_ready),
@@ -401,7 +391,7 @@ module vega_sqs (
         .res_in_valid   (res_in_valid),
         .res_in_index   (res_in_index),
         .res_in_data    (res_in_data),
-        .res_out_valid  (res_valid_out),
+        .res_out_valid  (res_out_valid),
         .res_out_index  (res_out_index),
         .res_out_data   (res_out_data),
         .tail_res_valid (tail_res_valid),
