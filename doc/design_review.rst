@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1, and the abutment level gave row E1. The reset section that E1 changed was read by two readers who had only the requirements and the specification, which gave rows E2 to E12. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,63 @@ The plan was reviewed by reading, before the RTL was written, by working concret
      - medium
      - The synchronizers sample the pins like any asynchronous input, so the registers see assertion and release two edges after the pin. The ready and valid pins are gated by the raw pins, so they still fall at once. The test-mode bypass is an OR: as a select on ``test_mode`` it was synthesized with a redundant term that let the raw pin through with ``test_mode`` held at 0.
      - sign-off crossings pass on the finish stage (runs/signoff-03); the ``resets`` run and the four-state reset check pass
+   * - E1
+     - The ready and valid pins were gated by the raw reset pins (row D1). When one engine of a chain was reset alone in mid-traffic, its ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid`` fell at an instant unrelated to ``clk``, and the neighbour's output register enable, input slots and FIFO pointers sampled that edge without a synchronizer. The neighbour, not in reset, could keep a half-updated pointer or a metastable valid. The abutment level's flat timing showed the path at -33.1 ps against a bound of one period that only the constraints gave it (runs/pair-02).
+     - high
+     - Every handshake pin is driven from registers on its own clock and lowered by the port synchronizer of the core reset, which takes effect at the edge at which the core registers are reset. The reset pins reach only their synchronizers, at both levels. The interface page states what a transfer in the two cycles before the reset takes effect does, and how a chain recovers from the reset of one engine without resetting the others.
+     - pair bench run ``resetalone``; sign-off crossings and the flat timing of the abutment level
+   * - E2
+     - After the core reset of one engine in mid-subset, the reset engine forwards later descriptors without its share of the projection, so the tail can still return all N residuals and every engine updates its image from an incomplete subset, with no error set.
+     - high
+     - The interface page states that the subset in flight ends with an undefined result in every engine. Recovery loads every tile and its denominators again from the host's copy taken before the subset, and sends the subset again.
+     - pair bench run ``resetalone``
+   * - E3
+     - A marker lost inside the reset engine leaves the engines south of it in FORWARD, which has no time-out, and with TIMEOUT at 0 the engines north of it wait in RESIDUAL for ever.
+     - high
+     - Recovery sends a marker with N = 0 after every lone reset and waits until STATUS.PHASE reads IDLE in every engine. TIMEOUT must stay non-zero (its reset value is).
+     - pair bench run ``resetalone``
+   * - E4
+     - Engines that finish the interrupted subset advance SUBSET.BASE and the others do not, so one view slot selects different table entries in different engines afterwards.
+     - high
+     - Recovery writes SUBSET in every engine.
+     - pair bench run ``resetalone``
+   * - E5
+     - Load words for engines south of the reset engine and unload answers are lost without a sign.
+     - high
+     - Recovery loads every tile again, and the host keeps a time-out of its own on unload answers.
+     - pair bench run ``resetalone`` (tile loads after the reset)
+   * - E6
+     - The host cannot learn which engines updated their image with the interrupted subset: MARKER holds the last accepted marker, not the last completed update.
+     - medium
+     - Not needed by the recovery, which loads every tile again. A register of the last completed update was not added.
+     - none; open as a possible addition
+   * - E7
+     - Two synchronizers on one pin can differ by one edge, and a pulse shorter than the minimum can be caught by one of them only.
+     - medium
+     - The interface page states why either order is safe (the ready and valid registers reset to 0 and the ports act on the gated pins) and that a short pulse must be followed by a full reset.
+     - reasoning; the ``resets`` run covers pulses of the minimum length only
+   * - E8
+     - The edges at which the ports close and open, and the last and first transfers, could be read two ways.
+     - medium
+     - The interface page gives a table of the edges from the pin change.
+     - engine bench run ``resets`` (port checks from the third edge after the pin falls)
+   * - E9
+     - Registers behind clock gates reset only while their gate is open, and the timing of the synchronized reset to 34,000 registers was not stated.
+     - medium
+     - The specification states that the reset enables the gates of registers with a reset value, and that the synchronized reset is a single-cycle path, which the flow and sign-off time.
+     - engine bench run ``resets``; sign-off slack
+   * - E10
+     - A core reset after the core has raised its acknowledge makes it perform the ring request again after the reset, and rewrite the answer register while the ring side may still capture it.
+     - medium
+     - Not fixed. A write is performed twice with the same data. A read answer may be corrupted, and the host cannot detect it. The integration notes list it as a restriction.
+     - none; open
+   * - E11
+     - A tail that was reset clears CONFIG.TAIL and forwards descriptors out of its south pins, which the chain's end had no rule for.
+     - medium
+     - The integration notes require the return path to accept every word at the south end of a chain and the last engine's ``res_in_valid`` to be tied low.
+     - pair bench run ``resetalone`` (tail reset)
+   * - E12
+     - Wording: ``ray_out_valid`` can fall without a transfer at a reset, the reset engine does not forward every word as a miss, and the test-mode bypass was not named.
+     - low
+     - Fixed in the specification and the interface page.
+     - reading

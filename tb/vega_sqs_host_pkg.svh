@@ -148,6 +148,8 @@ package vega_sqs_host_pkg;
     bit     monitors_on = 0;
     int     core_quiet = 0;
     bit     core_gated = 1;
+    int     core_low_edges = 0;
+    bit     core_closed = 1;
     longint pipe_armed = 0;
     bit     held_out_valid = 0;
     ray_word_t held_out_word;
@@ -480,9 +482,13 @@ package vega_sqs_host_pkg;
       if (!rst_n || reset_event) core_quiet = 3;
       else if (core_quiet > 0) core_quiet--;
 
+      // The ports may still trade in the two cycles before the reset takes effect.
+      core_low_edges = rst_n ? 0 : core_low_edges + 1;
+      core_closed = rst_n ? core_gated : core_low_edges >= 3;
+
       // port checks
       if (monitors_on) begin
-        if (core_gated) begin
+        if (core_closed) begin
           if (ray_in_ready) fail("ray_in_ready high in a core reset or the two cycles after it");
           if (ray_out_valid) fail("ray_out_valid high in a core reset or the two cycles after it");
           if (res_out_valid) fail("res_out_valid high in a core reset or the two cycles after it");

@@ -133,6 +133,8 @@ module vega_sqs_tb;
   bit         ring_reset_event = 0;
   int         ring_quiet = 0;
   bit         ring_gated = 1;
+  bit         ring_closed = 1;
+  int         ring_low_edges = 0;
   ring_packet ring_rx[$];
   ring_packet ring_cur;
   bit         ring_in_last = 0;
@@ -145,6 +147,9 @@ module vega_sqs_tb;
   always @(posedge ring_clk) begin
     ring_cycle++;
     ring_gated = !ring_rst_n || ring_reset_event || ring_quiet > 0;
+    // The port may still send in the two cycles before the reset takes effect.
+    ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
+    ring_closed = ring_rst_n ? ring_gated : ring_low_edges >= 3;
     if (!ring_rst_n || ring_reset_event) ring_quiet = 3;
     else if (ring_quiet > 0) ring_quiet--;
     ring_reset_event = 1'b0;
@@ -153,7 +158,7 @@ module vega_sqs_tb;
                ring_in_data, ring_out_valid, ring_out_data, rst_n, ring_rst_n, ray_in_ready);
 
     if (host.monitors_on) begin
-      assert (!(ring_gated && ring_out_valid))
+      assert (!(ring_closed && ring_out_valid))
       else host.fail("ring_out_valid high in a ring reset or the two cycles after it");
       assert (!$isunknown(ring_out_valid)) else host.fail("unknown value on ring_out_valid");
       assert (!ring_out_valid || !$isunknown(ring_out_data)) else host.fail("unknown value on ring_out_data");
@@ -314,9 +319,13 @@ module vega_sqs_tb;
     @(posedge clk);
     #(period_ns * 0.3);
     rst_n = 1'b0;
+    // The engine runs on, and may still trade at its ports, until the reset takes effect two
+    // edges after the pin falls.
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.1);
     host.core_reset_bookkeeping();
-    repeat (cycles) @(posedge clk);
-    #(period_ns * 0.3);
+    repeat (cycles - 2) @(posedge clk);
+    #(period_ns * 0.2);
     rst_n = 1'b1;
   endtask
 
