@@ -514,13 +514,13 @@ $(PAIR_FLAT)/$(PAIR).spef: $(PAIR_FLAT)/inputs.sha
 	mv $@.tmp $@
 
 $(PAIR_FLAT)/views_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
-	VEGA_PAIR_MODEL=views VEGA_LIBS="$(call view_libs,$*) $(VIEWS)/$(ENGINE)_$*.lib" \
+	VEGA_PAIR_MODEL=views VEGA_PAIR_CORNER=$* VEGA_LIBS="$(call view_libs,$*) $(VIEWS)/$(ENGINE)_$*.lib" \
 		VEGA_PAIR_DB=$(PAIR_BUILD)/finish/$(PAIR).odb $(PAIR_TIMING_VARS) \
 		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
 $(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
-	VEGA_PAIR_MODEL=flat VEGA_LEFS="$(LAYOUT_LEFS)" VEGA_LIBS="$(call view_libs,$*)" \
+	VEGA_PAIR_MODEL=flat VEGA_PAIR_CORNER=$* VEGA_LEFS="$(LAYOUT_LEFS)" VEGA_LIBS="$(call view_libs,$*)" \
 		VEGA_ENGINE_NETLIST=$(VIEWS)/$(ENGINE).v VEGA_ENGINE_SPEF=$(VIEWS)/$(ENGINE).spef \
 		VEGA_PAIR_NETLIST=$(PAIR_FLAT)/$(PAIR).v $(PAIR_TIMING_VARS) \
 		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
@@ -551,6 +551,20 @@ EQUIVALENCE_REMOVED := scan_out
 
 equivalence: netlist
 	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence,$(NETLIST))
+# The pair's chain port delays in its constraints must be the figures of the current views.
+.PHONY: pair-chain-delays pair-chain-delays-test
+pair-chain-delays:
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(PAIR_SDC)
+
+# The check must fail on constraints where one figure is off by a picosecond.
+pair-chain-delays-test:
+	mkdir -p $(BUILD)/tests
+	sed 's/ray_in_data {691.9 /ray_in_data {690.9 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_moved.sdc
+	! cmp -s $(PAIR_SDC) $(BUILD)/tests/vega_pair_moved.sdc
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_moved.sdc > $(BUILD)/tests/chain_delays.log; \
+		status=$$?; tail -1 $(BUILD)/tests/chain_delays.log; \
+		test $$status -eq 1 && grep -q "^FAIL: .* does not hold these figures" $(BUILD)/tests/chain_delays.log
+
 	$(call run_equivalence,$(BUILD)/$(STAGE)/equivalence)
 
 # The check must find the difference in a copy of the netlist where one AND2 of the update unit,

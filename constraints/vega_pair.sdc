@@ -38,20 +38,128 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 
 # CHAIN PORTS ON CLK
-# The pair's own registers are all inside the engines, so with the engines' views the budgets
-# count from the clock port, and in flat timing from the mean arrival at the engines' registers.
-set chain_budget [expr {0.35 * $clk_period}]
+# The neighbour outside the pair is another engine, so each chain port is timed against that
+# engine's views: an input by the clock-to-output of the neighbour's output that drives it, an
+# output by the setup (-max) and hold (-min, negated) of the neighbour's input that it feeds. The
+# figures (ps, max and min) are the worst over the bits of each bus at clock-pin slews up to 80
+# ps, from scripts/chain_budgets.py on build/flow/views. Loads are the neighbour's own port wire
+# and the partner pin, and data slews reach that output's transition at that load. The abutment
+# level of the integration notes gives the derivation.
+set chain_delays {
+    SS {
+        ray_in_valid {592.0 490.1}
+        ray_in_kind {553.8 494.4}
+        ray_in_data {691.9 436.0}
+        ray_out_ready {631.1 548.1}
+        res_in_valid {581.3 473.5}
+        res_in_index {514.5 426.8}
+        res_in_data {584.6 433.2}
+        ray_out_valid {48.4 -192.6}
+        ray_out_kind {39.4 -228.8}
+        ray_out_data {3.2 -296.9}
+        ray_in_ready {35.8 -218.2}
+        res_out_valid {-111.5 -219.6}
+        res_out_index {-94.9 -240.2}
+        res_out_data {-83.6 -233.6}
+    }
+    TT {
+        ray_in_valid {434.7 375.5}
+        ray_in_kind {406.3 370.9}
+        ray_in_data {505.2 331.2}
+        ray_out_ready {474.8 422.3}
+        res_in_valid {437.7 361.0}
+        res_in_index {376.5 320.5}
+        res_in_data {421.1 324.8}
+        ray_out_valid {20.3 -171.2}
+        ray_out_kind {-13.2 -191.1}
+        ray_out_data {-38.0 -221.6}
+        ray_in_ready {2.7 -179.1}
+        res_out_valid {-106.5 -185.2}
+        res_out_index {-100.6 -196.8}
+        res_out_data {-96.5 -195.7}
+    }
+    FF {
+        ray_in_valid {348.5 311.4}
+        ray_in_kind {325.5 302.1}
+        ray_in_data {401.6 274.4}
+        ray_out_ready {388.8 351.9}
+        res_in_valid {359.1 296.3}
+        res_in_index {301.4 261.9}
+        res_in_data {331.3 265.4}
+        ray_out_valid {-1.7 -161.8}
+        ray_out_kind {-39.2 -171.1}
+        ray_out_data {-33.6 -184.3}
+        ray_in_ready {-11.0 -158.6}
+        res_out_valid {-105.3 -167.8}
+        res_out_index {-104.8 -178.3}
+        res_out_data {-100.6 -175.9}
+    }
+}
+
+# Sign-off times one corner a session and names it, and make pair-flat-timing names it in
+# VEGA_PAIR_CORNER. Where no corner is named, each delay takes its worst over the three corners:
+# the largest -max and the smallest -min, which are at least as hard as each corner's own figure.
+set chain_corner ""
+if {[info exists ::env(VEGA_PAIR_CORNER)]} { set chain_corner [string toupper $::env(VEGA_PAIR_CORNER)] }
+if {[info exists ::env(SIGNOFF_CORNER)]} { set chain_corner $::env(SIGNOFF_CORNER) }
+if {[info exists ::SIGNOFF_CORNER]} { set chain_corner $::SIGNOFF_CORNER }
+if {$chain_corner ne "" && ![dict exists $chain_delays $chain_corner]} { error "vega_pair.sdc: no chain delays for corner $chain_corner" }
+proc chain_delay {corner group side} {
+    set index [expr {$side eq "max" ? 0 : 1}]
+    if {$corner ne ""} { return [lindex [dict get $::chain_delays $corner $group] $index] }
+    set figures [lmap {name groups} $::chain_delays { lindex [dict get $groups $group] $index }]
+    return [tcl::mathfunc::$side {*}$figures]
+}
+
+# The neighbour's clk pin is fed with the latency of this pair's engines, so the delays count
+# from the clock at the engine's own clk pin, taken at the leaf buffer that drives it. Before the
+# tree the clock port drives the pin and the delays count from the clock's edge.
+proc engine_clock {engine} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $engine/clk]] -filter "direction == output"]
+    if {[llength $drivers] != 1} { return [list -clock clk] }
+    return [list -clock clk -reference_pin $drivers]
+}
+
 set chain_inputs [get_ports {ray_in_valid ray_in_kind[*] ray_in_data[*] ray_out_ready res_in_valid res_in_index[*] res_in_data[*]}]
 set chain_outputs [get_ports {ray_out_valid ray_out_kind[*] ray_out_data[*] ray_in_ready res_out_valid res_out_index[*] res_out_data[*]}]
-set core_outside [at_mean_arrival clk]
-set_input_delay {*}$core_outside -max $chain_budget $chain_inputs
-set_input_delay {*}$core_outside -min 0 $chain_inputs
-set_output_delay {*}$core_outside -max $chain_budget $chain_outputs
-set_output_delay {*}$core_outside -min 0 $chain_outputs
+# In shift the chain ports keep 35% of the shift period from the mean arrival. The layout flow
+# keeps the same 35% of the core period: with the views' figures its repair moved the port buffers
+# and the tree builder then put 27 ps between the engines' clk pins, which broke the ready path
+# across the seam at SS.
+if {$sdc_mode in {shift flow}} {
+    set chain_budget [expr {0.35 * $clk_period}]
+    set core_outside [at_mean_arrival clk]
+    set_input_delay {*}$core_outside -max $chain_budget $chain_inputs
+    set_input_delay {*}$core_outside -min 0 $chain_inputs
+    set_output_delay {*}$core_outside -max $chain_budget $chain_outputs
+    set_output_delay {*}$core_outside -min 0 $chain_outputs
+} else {
+    foreach {group engine kind ports} {
+        ray_in_valid u_north input ray_in_valid
+        ray_in_kind u_north input ray_in_kind[*]
+        ray_in_data u_north input ray_in_data[*]
+        ray_out_ready u_south input ray_out_ready
+        res_in_valid u_south input res_in_valid
+        res_in_index u_south input res_in_index[*]
+        res_in_data u_south input res_in_data[*]
+        ray_out_valid u_south output ray_out_valid
+        ray_out_kind u_south output ray_out_kind[*]
+        ray_out_data u_south output ray_out_data[*]
+        ray_in_ready u_north output ray_in_ready
+        res_out_valid u_north output res_out_valid
+        res_out_index u_north output res_out_index[*]
+        res_out_data u_north output res_out_data[*]
+    } {
+        foreach side {max min} {
+            set_${kind}_delay {*}[engine_clock $engine] -$side [chain_delay $chain_corner $group $side] [get_ports $ports]
+        }
+    }
+}
 
 # SCAN PORTS
 # Chains 15 and 31 are on ring_clk, the rest on clk.
 set scan_budget [expr {0.35 * $clk_period}]
+set core_outside [at_mean_arrival clk]
 set core_chains {}
 for {set chain 0} {$chain < 32} {incr chain} {
     if {$chain % 16 != 15} { lappend core_chains $chain }

@@ -159,4 +159,73 @@ The check shows these misses. The first, second and last are open in sign-off's 
 - The north inputs miss by 19.4 ps at SS in flat timing. The port buffer adds 23 ps ahead of the engine's own hold buffers, and the input register is clocked 58 ps before the mean.
 - On 20 chain nets the slew reaches 467 ps at SS against the engine's input limit of 246 ps. Both engines' port wires of such a bit are long (20 fF at ``ray_out_data[71]``), and abutted they hang in series on one output buffer.
 
+Chain ports of the pair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Outside the pair the chain ports meet another engine, so we constrain them from the engine's own views (``build/flow/views/vega_sqs_{ss,tt,ff}.lib``) rather than with a port budget:
+
+- An input of the pair is driven by the neighbour's output register. Its input delay is the view's clock-to-output of the neighbour's pin of the opposite name (``ray_out_data`` for ``ray_in_data``, ``ray_in_ready`` for ``ray_out_ready``). The late arc gives ``-max`` and the early arc ``-min``, at a load of the output's own port wire (the table's first index) and the partner pin.
+- An output of the pair feeds the neighbour's input register. Its output delay is the view's setup of that input (``-max``) and minus its hold (``-min``), at data slews up to the transition of the output that drives it at the seam.
+- Each figure is the worst over the bits of a bus and over clock slews at the engine's ``clk`` pin from 0 to 80 ps. Sign-off's clocks check holds the clock-pin slew to 60 ps at TT.
+- The delays count from the clock at the engine's own ``clk`` pin (``-reference_pin`` on the leaf buffer in front of it), because the array feeds every engine's clock with matched latency. The views already hold the engine's insertion delay in their arcs.
+
+Sign-off times one corner in each session and names it, so the constraints take that corner's figures. ``make pair-flat-timing`` names the corner in ``VEGA_PAIR_CORNER``. Without a corner the worst over the three corners applies, which is at least as hard as each corner's own figure. The layout flow and shift mode keep 35% of the period from the mean arrival: with the views' figures the flow's repair moved the port buffers, and the tree builder then put 27 ps between the two engines' ``clk`` pins, which broke the ready path across the seam. ``scripts/chain_budgets.py`` prints the figures from the views, and with ``--check`` fails when the constraints no longer hold them.
+
+Worst slack of the pair's own chain ports, before (port budgets of 35%, runs/pair-02) and after, with the views and flat (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS views
+     - SS flat
+     - TT views
+     - TT flat
+     - FF views
+     - FF flat
+   * - Setup into the outputs, before
+     - -313.3
+     - +43.8
+     - -115.0
+     - +152.8
+     - -11.2
+     - +219.8
+   * - Setup into the outputs, after
+     - -33.8
+     - -33.5
+     - +170.5
+     - +170.6
+     - +278.1
+     - +278.2
+   * - Setup from the inputs, before
+     - +422.2
+     - +17.8
+     - +441.2
+     - +129.9
+     - +458.1
+     - +197.9
+   * - Setup from the inputs, after
+     - -26.0
+     - -25.9
+     - +192.4
+     - +192.5
+     - +297.4
+     - +297.4
+   * - Hold from the inputs, before
+     - -294.3
+     - +45.3
+     - -229.0
+     - +38.6
+     - -201.0
+     - +25.1
+   * - Hold from the inputs, after
+     - +190.0
+     - +182.8
+     - +132.8
+     - +132.8
+     - +90.5
+     - +90.5
+
+The views and flat timing now agree within 7.2 ps at the pair's ports. Hold passes at every corner. At SS four setup paths miss: ``ray_in_ready`` into the neighbour's ``ray_out_ready`` by 33.5 ps, ``ray_in_data[55]`` into ``u_north`` by 25.9 ps, ``ray_out_data[54]`` by 11.0 ps and ``ray_out_ready`` into ``u_south`` by 6.0 ps, flat. They are engine-to-engine paths like the seam's, with the pair's port buffers added and the worst bit of each bus.
+
 The pair's sign-off passes its function, logic and layout groups, the grid and IR drop included, apart from the mutant score of its bench and the level check, which waits for a whole run of the engine on the same GDS. Its DRC and LVS have not been run, because they need more memory than one process may take here.
