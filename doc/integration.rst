@@ -228,4 +228,11 @@ Worst slack of the pair's own chain ports, before (port budgets of 35%, runs/pai
 
 The views and flat timing now agree within 7.2 ps at the pair's ports. Hold passes at every corner. At SS four setup paths miss: ``ray_in_ready`` into the neighbour's ``ray_out_ready`` by 33.5 ps, ``ray_in_data[55]`` into ``u_north`` by 25.9 ps, ``ray_out_data[54]`` by 11.0 ps and ``ray_out_ready`` into ``u_south`` by 6.0 ps, flat. They are engine-to-engine paths like the seam's, with the pair's port buffers added and the worst bit of each bus.
 
-The pair's sign-off passes its function, logic and layout groups, the grid and IR drop included, apart from the mutant score of its bench and the level check, which waits for a whole run of the engine on the same GDS. Its DRC and LVS have not been run, because they need more memory than one process may take here.
+Supply feed of the pair
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The array feeds each engine through its own M9 straps under its bumps, and we feed the pair the same way. The pair's M9 straps run from die edge to die edge, over each engine on the engine's own strap, so that sign-off can take feed points at the engines' pad footprints. That metal is drawn twice in the merged GDS and adds none. ``scripts/power_sources.py`` writes ``signoff/vega_pair.power.toml`` from the routed DEF with ``--over vega_sqs``: two 16 um pads on each strap of each engine, at the engine's own footprints.
+
+The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (126.4 mW from the engine's own run) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries about 5 mA over 17 um of the engine's own M9 to that node, which then reads 2.89% on VDD and 2.62% on VSS. The clock spine's leaf buffers in the channel read the worst, 3.28% on VDD and 3.05% on VSS, because the strips tie the channel to the ends of the engines' straps. The engine's own sign-off judges its drop with its real cells.
+
+The pair's sign-off passes its function, logic and layout groups, the grid included, apart from the IR drop above, the mutant score of its bench and the level check, which waits for a whole run of the engine on the same GDS. Its DRC and LVS have not been run, because they need more memory than one process may take here.

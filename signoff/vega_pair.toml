@@ -1,4 +1,4 @@
-include = ["signoff/vega_pair.limits.toml"]
+include = ["signoff/vega_pair.limits.toml", "signoff/vega_pair.power.toml"]
 design = "designs/vega_pair.json"
 
 [files]
