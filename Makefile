@@ -33,7 +33,7 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "stage inputs changed: $(1)"; fi
 endef
 
-.PHONY: FORCE all rtl synth floorplan place cts grt route eco check-route finish bench early check-floorplan check-floorplan-test timing clock-tree clock-tree-test check-cells check-cells-test picture pair-early signoff clean
+.PHONY: FORCE all rtl synth floorplan place cts grt route eco check-route check-route-test finish bench early check-floorplan check-floorplan-test timing clock-tree clock-tree-test check-cells check-cells-test picture pair-early signoff clean
 FORCE:
 
 all: place
@@ -184,6 +184,7 @@ $(BUILD)/finish/$(TOP).odb: $(BUILD)/finish/inputs.sha
 
 # CHECKS
 STAGE ?= place
+PENDING ?= signoff/pending
 LAYOUT_LEFS := $(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS)
 
 # Wires are estimated from placement up to the clock tree, from the global routes at global
@@ -218,15 +219,13 @@ clock-tree:
 			( $(call clock_tree_run,$${corner},$${mode},$(CLOCK_LIMITS),$$log) ) & \
 		done; wait; \
 	done; \
-	for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
+	misses=""; for corner in $(CLOCK_CORNERS); do for mode in $(CLOCK_MODES); do \
 		log=$(BUILD)/$(STAGE)/clock_tree_$${corner}_$${mode}.log; \
 		grep -E "^(corner|clk |FAIL)" $$log || { echo "FAIL no result in $$log"; status=1; }; \
 		grep -q "^clk  *registers" $$log || { echo "FAIL $$log has no register line for clk"; status=1; }; \
-		while read -r fail what kind rest; do \
-			if grep -q "^clock_$$kind " signoff/pending; then echo "pending: clock_$$kind is listed in signoff/pending"; \
-			else status=1; fi; \
-		done < <(grep "^FAIL" $$log); \
-	done; done; exit $$status
+		misses="$$misses $$(awk '/^FAIL/ { print "clock_" $$3 }' $$log)"; \
+	done; done; \
+	python3 scripts/pending.py $(PENDING) --family 'clock_*' $$misses || status=1; exit $$status
 
 # The check must fail on limits that the layout misses.
 clock-tree-test:
@@ -269,7 +268,33 @@ check-floorplan-test:
 # Router violations, unrouted nets and negative slack of the ECO's layout fail unless
 # signoff/pending lists them.
 check-route:
-	python3 scripts/check_route.py $(BUILD)/eco signoff/pending
+	python3 scripts/check_route.py $(BUILD)/eco $(PENDING)
+
+# The check must fail on the ECO's layout with a setup miss that no row lists.
+check-route-test:
+	rm -rf $(BUILD)/tests/route_miss && mkdir -p $(BUILD)/tests/route_miss
+	ln -s $(abspath $(BUILD)/eco/5_route_drc.rpt $(BUILD)/eco/$(TOP).def) $(BUILD)/tests/route_miss/
+	sed 's/^worst slack max .*/worst slack max -12.0/' $(BUILD)/eco/timing.log > $(BUILD)/tests/route_miss/timing.log
+	python3 scripts/check_route.py $(BUILD)/tests/route_miss $(PENDING) > $(BUILD)/tests/route_miss/check.log; \
+		status=$$?; cat $(BUILD)/tests/route_miss/check.log; \
+		test $$status -eq 1 && grep -q "^FAIL: slack:setup/func/SS -12 ps" $(BUILD)/tests/route_miss/check.log
+
+# PENDING LIST
+# The lookup of clock-tree, pair-flat-timing and check-route. It must fail on a miss that no row
+# lists, pass one that a row lists, report a row that names no miss, and fail on a missing list.
+.PHONY: pending-test
+pending-test:
+	mkdir -p $(BUILD)/tests
+	printf 'clock_skew  reason\npair_flat:ss/reset_across/setup  reason\nvega_sqs:routing:rules/*  reason\n' > $(BUILD)/tests/pending_rows
+	python3 scripts/pending.py $(BUILD)/tests/pending_rows --family 'clock_*' clock_insertion > $(BUILD)/tests/pending_miss.log; \
+		status=$$?; cat $(BUILD)/tests/pending_miss.log; test $$status -eq 1 && grep -q "^FAIL: clock_insertion has no row" $(BUILD)/tests/pending_miss.log
+	python3 scripts/pending.py $(BUILD)/tests/pending_rows --family 'clock_*' clock_insertion clock_skew > $(BUILD)/tests/pending_miss.log; \
+		status=$$?; test $$status -eq 1 && grep -q "^pending: clock_skew is listed" $(BUILD)/tests/pending_miss.log
+	python3 scripts/pending.py $(BUILD)/tests/pending_rows --family 'pair_flat:*' pair_flat:ss/reset_across/setup vega_sqs:routing:rules/x/M2 \
+		> $(BUILD)/tests/pending_pass.log; status=$$?; cat $(BUILD)/tests/pending_pass.log; test $$status -eq 0
+	python3 scripts/pending.py $(BUILD)/tests/pending_rows --family 'clock_*' > $(BUILD)/tests/pending_unused.log; \
+		test $$? -eq 0 && grep -q "^note: nothing under the pending row clock_skew fails here" $(BUILD)/tests/pending_unused.log
+	python3 scripts/pending.py $(BUILD)/tests/no_such_list clock_skew > $(BUILD)/tests/pending_missing.log; test $$? -eq 2
 
 early: $(BUILD)/place/$(TOP).odb
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(BUILD)/place/$(TOP).def
@@ -526,31 +551,6 @@ $(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
 		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE.
-pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
-	python3 scripts/compare_seam.py $(PAIR_FLAT) $(FLAT_CORNERS) > $(PAIR_FLAT)/compare.txt; \
-		status=$$?; cat $(PAIR_FLAT)/compare.txt; \
-		if [ $$status -ne 0 ]; then \
-			status=0; grep -q "^flat timing: FAIL" $(PAIR_FLAT)/compare.txt || status=1; \
-			while read -r fail flat corner check side rest; do \
-				if grep -q "^pair_flat:$$corner/$$check/$$side " signoff/pending; then \
-					echo "pending: pair_flat:$$corner/$$check/$$side is listed in signoff/pending"; \
-				else status=1; fi; \
-			done < <(grep "^FAIL flat " $(PAIR_FLAT)/compare.txt); \
-		fi; exit $$status
-
-# EQUIVALENCE
-# The stage's netlist is proved against the RTL in functional mode, with scan_en and test_mode
-# held at 0. The RTL ties scan_out low while the netlist drives it from the chains, so scan_out
-# is taken off both sides.
-.PHONY: equivalence equivalence-test
-EQUIVALENCE_STAGES = $(BUILD)/synth/stages
-EQUIVALENCE_CLOCKS := clk ring_clk
-EQUIVALENCE_HELD := scan_en test_mode
-EQUIVALENCE_REMOVED := scan_out
-
-equivalence: netlist
-	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence,$(NETLIST))
 # The pair's chain port delays in its constraints must be the figures of the current views.
 .PHONY: pair-chain-delays pair-chain-delays-test
 pair-chain-delays:
@@ -565,6 +565,26 @@ pair-chain-delays-test:
 		status=$$?; tail -1 $(BUILD)/tests/chain_delays.log; \
 		test $$status -eq 1 && grep -q "^FAIL: .* does not hold these figures" $(BUILD)/tests/chain_delays.log
 
+# A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE.
+pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
+	python3 scripts/compare_seam.py $(PAIR_FLAT) $(FLAT_CORNERS) > $(PAIR_FLAT)/compare.txt; \
+		status=$$?; cat $(PAIR_FLAT)/compare.txt; \
+		if [ $$status -ne 0 ] && ! grep -q "^flat timing: FAIL" $(PAIR_FLAT)/compare.txt; then exit 1; fi; \
+		python3 scripts/pending.py $(PENDING) --family 'pair_flat:*' \
+			$$(awk '/^FAIL flat / { print "pair_flat:" $$3 "/" $$4 "/" $$5 }' $(PAIR_FLAT)/compare.txt)
+
+# EQUIVALENCE
+# The stage's netlist is proved against the RTL in functional mode, with scan_en and test_mode
+# held at 0. The RTL ties scan_out low while the netlist drives it from the chains, so scan_out
+# is taken off both sides.
+.PHONY: equivalence equivalence-test
+EQUIVALENCE_STAGES = $(BUILD)/synth/stages
+EQUIVALENCE_CLOCKS := clk ring_clk
+EQUIVALENCE_HELD := scan_en test_mode
+EQUIVALENCE_REMOVED := scan_out
+
+equivalence: netlist
+	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence,$(NETLIST))
 	$(call run_equivalence,$(BUILD)/$(STAGE)/equivalence)
 
 # The check must find the difference in a copy of the netlist where one AND2 of the update unit,

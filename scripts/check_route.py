@@ -1,30 +1,12 @@
 #!/usr/bin/env python3
 import collections
-import fnmatch
 import re
 import sys
 from pathlib import Path
 
+import pending
+
 DESIGN = "vega_sqs"
-
-
-def pending_rows(path):
-    rows = []
-    if path.exists():
-        for line in path.read_text().splitlines():
-            if line.strip() and not line.lstrip().startswith("#"):
-                rows.append(line.split()[0])
-    return rows
-
-
-def listed(rows, check, item):
-    for key in rows:
-        parts = key.split(":", 2)
-        if len(parts) < 2 or not fnmatch.fnmatch(DESIGN, parts[0]) or parts[1] != check:
-            continue
-        if len(parts) == 2 or fnmatch.fnmatch(item, parts[2]):
-            return key
-    return None
 
 
 def router_violations(report):
@@ -74,12 +56,12 @@ def slacks(timing_log):
 
 def main():
     stage = Path(sys.argv[1])
-    rows = pending_rows(Path(sys.argv[2]))
+    rows = pending.read_rows(sys.argv[2])
     misses = []
     used = set()
 
     def judge(check, item, figure):
-        key = listed(rows, check, item)
+        key = pending.covering(rows, f"{DESIGN}:{check}:{item}")
         if key:
             used.add(key)
             print(f"pending: {check}:{item} {figure} (listed as {key})")
@@ -97,9 +79,8 @@ def main():
     if hold < 0:
         judge("slack", "hold/func/FF", f"{hold:.1f} ps")
 
-    for key in rows:
-        if key.split(":")[1:2] in (["routing"], ["slack"]) and key not in used:
-            print(f"note: nothing under the pending row {key} fails here, so it can go")
+    for key in pending.unused(rows, used, [f"{DESIGN}:routing*", f"{DESIGN}:slack*"]):
+        print(f"note: nothing under the pending row {key} fails here, so it can go")
     print(f"router and timing at {stage}: setup {setup:.0f} ps, hold {hold:.1f} ps, {len(unrouted)} unrouted nets")
     for miss in misses:
         print(f"FAIL: {miss}")
