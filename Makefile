@@ -279,10 +279,13 @@ pair-early: $(BUILD)/pair/place/vega_pair.odb
 	signoff run signoff/vega_pair.toml -j $(THREADS) --early $(BUILD)/pair/place/vega_pair.def --out build/signoff/vega_pair.early
 
 # Whole sign-off runs of both levels, one at a time; the engine's run must exist for the pair's.
+# The views are compared with the engine's own timing at the end, so that a difference does not
+# keep the pair from its run.
 signoff: finish
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory views STAGE=finish pair
+	$(MAKE) --no-print-directory views-build STAGE=finish pair
 	signoff run signoff/vega_pair.toml -j $(THREADS) --out build/signoff/vega_pair
+	$(MAKE) --no-print-directory views STAGE=finish
 
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out build/signoff/bench
@@ -357,12 +360,15 @@ clean:
 # Liberty views at SS, TT and FF and a LEF abstract of the routed layout of STAGE (eco or
 # finish). Each corner is written by a run with that corner alone, from the func and shift
 # constraints with scan_en and test_mode free, and without the input driver.
-.PHONY: views
+.PHONY: views views-build views-test
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
+VIEW_SDC_VARS := VEGA_SDC=$(SDC) VEGA_SDC_MODE=flow VEGA_SDC_VIEWS=1
 view_libs = $(call kit_libs,$(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF)))
 
-views: $(VIEWS)/check.log
+views: views-build $(VIEWS)/compare.log
+
+views-build: $(VIEWS)/check.log
 
 $(VIEWS)/inputs.sha: FORCE
 	@case "$(STAGE)" in eco|finish) ;; *) echo "views: STAGE must be eco or finish, not $(STAGE)"; exit 1 ;; esac
@@ -378,13 +384,61 @@ $(VIEWS)/$(TOP).spef: $(VIEWS)/inputs.sha
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef
 	VEGA_LIBS="$(call view_libs,$*)" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
-		VEGA_SPEF=$< VEGA_SDC=$(SDC) VEGA_SDC_MODE=flow VEGA_SDC_VIEWS=1 VEGA_CORNER=$* VEGA_LIB_OUT=$@.tmp \
+		VEGA_SPEF=$< $(VIEW_SDC_VARS) VEGA_CORNER=$* VEGA_LIB_OUT=$@.tmp \
 		$(PNR) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 	mv $@.tmp $@
 
 $(VIEWS)/check.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 	python3 scripts/check_views.py $(VIEWS) $(VIEWS)/$(TOP).def rtl/$(TOP).v $(TOP) > $@.tmp; \
 		status=$$?; cat $@.tmp; test $$status -eq 0 && mv $@.tmp $@
+
+# VIEWS AGAINST THE LAYOUT
+# Every setup, hold and clock-to-output arc of each view is compared with the router's timer on
+# the same layout and SPEF, at the same corner, one corner a run. Both sides are read at
+# VIEW_SLEW (ps) on every input and VIEW_LOAD (fF) on every output, which are the constraints'
+# own: no input driver and 4 fF. An arc that differs by more than VIEW_TOLERANCE (ps), or that
+# one side lacks, fails.
+VIEW_SLEW := 0
+VIEW_LOAD := 4
+VIEW_TOLERANCE := 5
+
+$(VIEWS)/compare/timing.sha: FORCE
+	$(call stamp,$@,scripts/view_timing.tcl,$(VIEW_SLEW) $(VIEW_LOAD))
+
+$(VIEWS)/compare/compare.sha: FORCE
+	$(call stamp,$@,scripts/compare_views.py,$(VIEW_TOLERANCE))
+
+# $(1) corner, $(2) output
+view_timing_run = VEGA_LIBS="$(call view_libs,$(1))" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
+	VEGA_SPEF=$(VIEWS)/$(TOP).spef $(VIEW_SDC_VARS) VEGA_CORNER=$(1) VEGA_VIEW_SLEW=$(VIEW_SLEW) \
+	VEGA_VIEW_LOAD=$(VIEW_LOAD) VEGA_VIEW_TIMING_OUT=$(2) $(PNR) scripts/view_timing.tcl
+
+$(VIEWS)/compare/timing_%.txt: $(VIEWS)/$(TOP).spef $(VIEWS)/compare/timing.sha
+	$(call view_timing_run,$*,$@.tmp) > $(VIEWS)/compare/timing_$*.log 2>&1 || { tail -20 $(VIEWS)/compare/timing_$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(VIEWS)/compare.log: $(VIEWS)/compare/compare.sha $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/compare/timing_$(corner).txt)
+	python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) --tables $(VIEWS)/compare \
+		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/compare/timing_$(corner).txt) > $@.tmp; \
+		status=$$?; grep -v "^FAIL" $@.tmp; grep "^FAIL" $@.tmp | head -20; \
+		echo "every arc: $(VIEWS)/compare/compare_$(TOP)_*.txt, every failure: $@.tmp"; test $$status -eq 0 && mv $@.tmp $@
+
+# The comparison must fail on an SS view written by a run that read the FF libraries after the
+# SS ones, which then time every cell, and on a view whose table has lost a row.
+VIEWS_TEST := $(BUILD)/tests/views
+
+views-test: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/compare/timing_ss.txt
+	mkdir -p $(VIEWS_TEST)
+	VEGA_LIBS="$(call view_libs,ss) $(call view_libs,ff)" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
+		VEGA_SPEF=$(VIEWS)/$(TOP).spef $(VIEW_SDC_VARS) VEGA_CORNER=ss VEGA_LIB_OUT=$(VIEWS_TEST)/two_corners_ss.lib \
+		$(PNR) flow/views.tcl > $(VIEWS_TEST)/two_corners_ss.log 2>&1
+	python3 scripts/compare_views.py $(VIEWS_TEST)/two_corners_ss.lib $(VIEWS)/compare/timing_ss.txt > $(VIEWS_TEST)/two_corners.txt; \
+		status=$$?; grep -m 1 "^FAIL ss at output_max rise ray_out_valid " $(VIEWS_TEST)/two_corners.txt; tail -1 $(VIEWS_TEST)/two_corners.txt; \
+		test $$status -ne 0 && grep -q "^FAIL ss at output_max rise ray_out_valid from clk: .* differs by" $(VIEWS_TEST)/two_corners.txt
+	awk '/^ values\(.*\\$$/ && !cut { cut = 1; print; getline; next } { print }' $(VIEWS)/$(TOP)_ss.lib > $(VIEWS_TEST)/cut_ss.lib
+	python3 scripts/compare_views.py $(VIEWS_TEST)/cut_ss.lib $(VIEWS)/compare/timing_ss.txt > $(VIEWS_TEST)/cut.txt; \
+		status=$$?; grep "^FAIL" $(VIEWS_TEST)/cut.txt | head -1; \
+		test $$status -ne 0 && grep -q "^FAIL .*values are not" $(VIEWS_TEST)/cut.txt
 
 # ABUTMENT LEVEL
 # vega_pair holds two engines as black boxes, by their LEF abstract and Liberty views. Its
