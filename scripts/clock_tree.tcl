@@ -31,11 +31,13 @@ switch $::env(VEGA_PARASITICS) {
 # ARRIVALS BY CLOCK AND KIND
 # The late arrival at each clock pin is taken, derates included. Clock gates sit higher in the
 # tree, so they are listed but left out of the registers' skew. VEGA_CLOCK_LIMITS (a dict of
-# insertion and skew in ps) makes the script fail on clk above them.
+# insertion and skew in ps) makes the script fail on clk above them; without it, or empty, the
+# arrivals are only measured.
 set limits [dict create insertion 1e9 skew 1e9]
-if {[info exists ::env(VEGA_CLOCK_LIMITS)]} { set limits $::env(VEGA_CLOCK_LIMITS) }
+if {[info exists ::env(VEGA_CLOCK_LIMITS)] && $::env(VEGA_CLOCK_LIMITS) ne ""} { set limits $::env(VEGA_CLOCK_LIMITS) }
 set failed 0
-puts [format "%-10s %-8s %7s %9s %9s %9s %9s" clock kind pins "min ps" "max ps" "skew ps" "slew ps"]
+proc mean {arrivals} { expr {[tcl::mathop::+ {*}[lmap arrival $arrivals { lindex $arrival 0 }]] / [llength $arrivals]} }
+puts [format "%-10s %-8s %7s %9s %9s %9s %9s %9s" clock kind pins "min ps" "max ps" "skew ps" "slew ps" "mean ps"]
 foreach clock {clk ring_clk} {
     set arrivals [dict create flop {} sram {} gate {}]
     foreach pin [get_pins -quiet [all_registers -clock $clock -clock_pins]] {
@@ -62,14 +64,14 @@ foreach clock {clk ring_clk} {
         set low [lindex $sorted 0 0]
         set high [lindex $sorted end 0]
         set slew [lindex [lsort -real -index 2 $sorted] end 2]
-        puts [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $sorted] $low $high [expr {$high - $low}] $slew]
+        puts [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f %9.1f" $clock $kind [llength $sorted] $low $high [expr {$high - $low}] $slew [mean $sorted]]
     }
     set registers [lsort -real -index 0 $registers]
     set low [lindex $registers 0 0]
     set high [lindex $registers end 0]
     set skew [expr {$high - $low}]
     set slew [lindex [lsort -real -index 2 $registers] end 2]
-    puts [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $clock registers [llength $registers] $low $high $skew $slew]
+    puts [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f %9.1f" $clock registers [llength $registers] $low $high $skew $slew [mean $registers]]
     puts "  earliest [lindex $registers 0 1]"
     puts "  latest   [lindex $registers end 1]"
     if {$clock eq "clk"} {
