@@ -440,6 +440,80 @@ views-test: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/compare/timing_ss.txt
 		status=$$?; grep "^FAIL" $(VIEWS_TEST)/cut.txt | head -1; \
 		test $$status -ne 0 && grep -q "^FAIL .*values are not" $(VIEWS_TEST)/cut.txt
 
+# HAND-OFF
+# build/handoff holds what the array's owner places the engine from, taken from committed files
+# and the finished layout alone: GDS, LEF abstract, final netlist, Liberty views and SPEF at SS,
+# TT and FF, the resolved constraints of func and shift, the pin order and the layout note. The
+# work folder keeps the runs behind them, and the folder is replaced as a whole when the
+# content of its inputs changes. LAYOUT_NAME names the layout in the note.
+.PHONY: handoff layout-note
+HANDOFF := build/handoff
+HANDOFF_WORK := $(BUILD)/handoff
+HANDOFF_MODES := func shift
+LAYOUT_NAME ?=
+FINISH := $(BUILD)/finish/$(TOP)
+HANDOFF_VIEWS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) pin_order.txt layout_note.rst
+
+handoff layout-note: STAGE := finish
+
+handoff: $(HANDOFF)/SHA256SUMS
+
+$(HANDOFF_WORK)/inputs.sha: FORCE | $(VIEWS)/check.log
+	@test "$(STAGE)" = finish || { echo "handoff: STAGE must be finish, not $(STAGE)"; exit 1; }
+	$(call stamp,$@,$(FINISH).odb $(FINISH).gds $(HANDOFF_VIEWS) $(SDC) flow/pin_order.txt flow/views.tcl \
+		scripts/write_netlist.tcl scripts/write_mode_sdc.tcl scripts/clock_tree.tcl scripts/check_cells.tcl scripts/layout_note.py tools/tools.mk,$(LAYOUT_NAME))
+
+# The kit has one set of RC rules, but the extractor splits a few dozen nets differently with
+# each corner's libraries loaded, so each corner is extracted in a run of its own.
+$(HANDOFF_WORK)/$(TOP)_%.spef: $(HANDOFF_WORK)/inputs.sha
+	VEGA_LIBS="$(call view_libs,$*)" VEGA_DB=$(FINISH).odb VEGA_RC=$(KIT)/setRC.tcl \
+		VEGA_RCX=$(KIT)/rcx_patterns.rules VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" \
+		VEGA_SPEF_OUT=$@.tmp VEGA_NETLIST_OUT=$(HANDOFF_WORK)/extract_$*.v VEGA_LEF_OUT=$(HANDOFF_WORK)/extract_$*.lef \
+		$(PNR) flow/views.tcl > $(HANDOFF_WORK)/extract_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract_$*.log; exit 1; }
+	rm $(HANDOFF_WORK)/extract_$*.v $(HANDOFF_WORK)/extract_$*.lef
+	mv $@.tmp $@
+
+# Port budgets are tied to the reference registers chosen on the SS extraction.
+$(HANDOFF_WORK)/$(TOP)_%.sdc: $(HANDOFF_WORK)/$(TOP)_ss.spef
+	VEGA_LIBS="$(call view_libs,ss)" VEGA_DB=$(FINISH).odb VEGA_RC=$(KIT)/setRC.tcl VEGA_SPEF=$< \
+		VEGA_SDC=$(SDC) VEGA_MODE=$* VEGA_SDC_OUT=$@.tmp \
+		$(PNR) scripts/write_mode_sdc.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_WORK)/$(TOP).v: $(HANDOFF_WORK)/inputs.sha
+	VEGA_DB=$(FINISH).odb VEGA_NETLIST=$@.tmp $(PNR) scripts/write_netlist.tcl > $(HANDOFF_WORK)/netlist.log 2>&1 \
+		|| { tail -5 $(HANDOFF_WORK)/netlist.log; exit 1; }
+	mv $@.tmp $@
+
+# LAYOUT NOTE
+# The cell check and the clock tree check measure the finished layout, the latter in func at each
+# corner without limits; their logs become the note.
+$(HANDOFF_WORK)/check_cells.log: $(HANDOFF_WORK)/inputs.sha
+	VEGA_DB=$(FINISH).odb $(PNR) scripts/check_cells.tcl > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_WORK)/clock_tree_%.log: $(HANDOFF_WORK)/inputs.sha
+	$(call clock_tree_run,$*,func,,$@.tmp) || { tail -5 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+$(HANDOFF_WORK)/layout_note.rst: $(HANDOFF_WORK)/check_cells.log $(foreach corner,$(CLOCK_CORNERS),$(HANDOFF_WORK)/clock_tree_$(corner).log)
+	python3 scripts/layout_note.py --database $(FINISH).odb --layout "$(LAYOUT_NAME)" --cells $(HANDOFF_WORK)/check_cells.log \
+		--clock-tree $(foreach corner,$(CLOCK_CORNERS),$(corner)=$(HANDOFF_WORK)/clock_tree_$(corner).log) > $@.tmp
+	mv $@.tmp $@
+
+$(HANDOFF)/SHA256SUMS: $(HANDOFF_WORK)/$(TOP).v $(HANDOFF_WORK)/layout_note.rst \
+		$(foreach corner,$(VIEW_CORNERS),$(HANDOFF_WORK)/$(TOP)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(TOP)_$(mode).sdc)
+	rm -rf $(HANDOFF).tmp && mkdir -p $(HANDOFF).tmp
+	cp $(FINISH).gds $(HANDOFF_VIEWS) flow/pin_order.txt $^ $(HANDOFF).tmp/
+	cd $(HANDOFF).tmp && sha256sum $(HANDOFF_FILES) > SHA256SUMS
+	rm -rf $(HANDOFF) && mv $(HANDOFF).tmp $(HANDOFF)
+	ls -l $(HANDOFF)
+
+layout-note: $(HANDOFF)/SHA256SUMS
+	cp $(HANDOFF)/layout_note.rst doc/layout_note.rst
+
 # ABUTMENT LEVEL
 # vega_pair holds two engines as black boxes, by their LEF abstract and Liberty views. Its
 # stages follow the engine's, in a stock flow of their own under $(BUILD)/pair.
