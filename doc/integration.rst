@@ -62,7 +62,7 @@ The engine is handed over as a LEF abstract and one Liberty view for each of SS,
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
-- The constraints are the engine's own with ``scan_en`` and ``test_mode`` free, so one view serves func and shift. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin.
+- The constraints are the engine's own with ``scan_en`` and ``test_mode`` free, so one view serves func and shift. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin. With the router's present version an SS view written with the driving cell is the same file as one written without it, so the setting now only guards against a change of the writer.
 - The views carry the engine's clock insertion inside their arcs and as clock tree paths, so the level above balances only its own spine.
 
 ``make views`` checks the views against the layout and the RTL:
@@ -88,6 +88,46 @@ The engine is handed over as a LEF abstract and one Liberty view for each of SS,
      - +193.8, +2.4 ps
 
 The abstract is 529.20 x 105.84 um, equal to the die, and has 312 signal pins, equal to the RTL's 312 ports, besides VDD and VSS.
+
+Views against the engine's timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` also compares every setup, hold and clock-to-output arc of each view with the router's timer on the same routed layout and SPEF, at the same corner and with only that corner loaded; ``make signoff`` runs the comparison after the pair's run. Both sides are read at the slew and load of the engine's constraints, 0 ps at every input and 4 fF at every output. Clock uncertainty is left out on both sides, because the level above applies its own. The view's clock-to-output arcs carry no derate, since the level above derates the engine as a cell, while its setup and hold arcs carry the engine's 5%, and the timer is set up the same way for each kind. An arc fails where the two differ by more than 5 ps or where one side lacks it. ``make views-test`` shows the comparison failing on an SS view written by a run that read the FF libraries after the SS ones (1,178 of 1,236 arcs fail) and on a view with one table row cut.
+
+On the layout of signoff-03, built in a checkout of commit 7c71ff3, the comparison fails at every corner. Differences are the view less the timer, so a negative one is a view that is optimistic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arcs
+     - SS
+     - TT
+     - FF
+   * - All 1,236 arcs, failing
+     - 67
+     - 41
+     - 40
+   * - Worst of all
+     - -298.5 ps, setup of ``test_mode`` rising against ``clk``
+     - -237.3 ps, setup of ``test_mode`` rising against ``clk``
+     - -201.9 ps, setup of ``rst_n`` falling against ``clk``
+   * - Setup of the 4 bounded inputs, 12 arcs
+     - 12 fail, -70.0 to -298.5 ps
+     - 12 fail
+     - 12 fail
+   * - Clock-to-output, 612 arcs
+     - 55 fail on 16 ports, worst -84.6 ps at ``ray_out_data[64]``
+     - 29 fail on 8 ports, worst -75.0 ps at ``ray_out_data[64]``
+     - 28 fail on 7 ports, worst -70.1 ps at ``ray_out_data[64]``
+   * - Setup and hold of the clocked inputs, 612 arcs
+     - none fail, within 0.1 ps
+     - none fail, within 0.1 ps
+     - none fail, within 0.1 ps
+
+There are two causes, and both make the views optimistic:
+
+- ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` have no input delay. The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 300 ps for ``clk`` and 70 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds and not by the views.
+- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. Read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]`` and 9.9 fF for ``ray_out_data[71]``), the view gives the timer's figure within 0.3 ps at SS. The ports that fail are chain outputs whose last driver stands away from the pin. The error grows with that wire, from 7 ps at 6 fF (``ray_out_data[26]``) to 85 ps at 27 fF.
 
 Abutment check
 ~~~~~~~~~~~~~~
@@ -160,3 +200,36 @@ The check shows these misses. The first, second and last are open in sign-off's 
 - On 20 chain nets the slew reaches 467 ps at SS against the engine's input limit of 246 ps. Both engines' port wires of such a bit are long (20 fF at ``ray_out_data[71]``), and abutted they hang in series on one output buffer.
 
 The pair's sign-off passes its function, logic and layout groups, the grid and IR drop included, apart from the mutant score of its bench and the level check, which waits for a whole run of the engine on the same GDS. Its DRC and LVS have not been run, because they need more memory than one process may take here.
+
+Hand-off folder
+---------------
+
+``make handoff`` collects in ``build/handoff`` what the array's owner places and times the engine from. It is built from committed files and the finished layout alone, rebuilt only when the content of its inputs changes, and never committed. ``SHA256SUMS`` lists every file with its checksum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``vega_sqs.gds``
+     - GDS of the finished layout, with the SRAMs as empty cells
+   * - ``vega_sqs.lef``
+     - LEF abstract
+   * - ``vega_sqs.v``
+     - Final netlist without tap, fill and decap cells, the same file that ``make netlist`` writes for the equivalence check
+   * - ``vega_sqs_ss.lib``, ``vega_sqs_tt.lib``, ``vega_sqs_ff.lib``
+     - Liberty views
+   * - ``vega_sqs_ss.spef``, ``vega_sqs_tt.spef``, ``vega_sqs_ff.spef``
+     - Extracted parasitics, one extraction for each corner
+   * - ``vega_sqs_func.sdc``, ``vega_sqs_shift.sdc``
+     - Constraints of each mode, resolved
+   * - ``pin_order.txt``
+     - Pin order of the flow
+   * - ``layout_note.rst``
+     - The layout note below
+
+ASAP7 has one set of RC rules, so every net has the same total capacitance in the three SPEF files. The extractor still splits 45 of the 150,714 nets differently with the TT libraries loaded, and 55 with the FF ones, so each corner's file comes from an extraction of its own. The SS file is the one the views are written from.
+
+The constraints of each mode are written by the router's timer after it has read the committed SDC in that mode on the finished layout. Each port budget is tied to its reference register as chosen on the SS extraction, so the files need neither the mode variable nor the sign-off helpers. Read alone with the SS libraries and SPEF, they give the same worst slack as the committed SDC: +9.9 ps setup and +23.0 ps hold in func, +1667.2 ps and +23.0 ps in shift. Both carry the input driving cell of the engine's own sign-off.
+
+.. include:: layout_note.rst
