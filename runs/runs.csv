@@ -37,3 +37,6 @@ signoff-04,sign-off,147436,24062,14.9,0,6.9,,0,same layout as signoff-03 with --
 signoff-03a,sign-off,,,,,,,,whole run on the layout of 9e68e0a stopped after 20 minutes; crossings found rst_n through a redundant AO222 term and slack rst_n to ray_in_ready -143 ps; led to c5ce919 and f8ade43
 ci-02,CI,,,,,,,,fresh clone of 980dde4; 28 passed and 1 failed (pair pending row keyed as a check)
 ci-03,CI,,,9.9,0,9.7,,0,fresh clone of 5238a57; 29 passed and 0 failed
+cts-03-stock,global route,,,,,,,,stock tree on the placement of the RTL of 096f8da in runs/cts-03/trial.tcl; clk 350.3 to 432.2 ps and 81.9 ps of skew on global routes at SS
+cts-03-trunk,global route,,,,,,,,planned trunk of runs/cts-03/clock_trunk.tcl on the same placement; taps at 226.8 to 229.2 ps; clk 341.1 to 512.7 ps and 171.6 ps of skew; not built into the flow
+flow-e1,ECO,,,9.9,0,8.6,,0,stock flow of 87d53d5 on the RTL of 096f8da at 8 threads; clk 311.1 to 360.0 ps and 48.9 ps of skew at SS extracted
