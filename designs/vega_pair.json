@@ -69,7 +69,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=chain",
-      "+test=chainstress"
+      "+test=chainstress",
+      "+test=resetalone",
+      "+test=chainangles",
+      "+test=chainedges",
+      "+test=groups",
+      "+test=northtail"
     ]
   },
   "spec": "doc/spec.rst",

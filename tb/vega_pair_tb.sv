@@ -39,9 +39,31 @@ module vega_pair_tb;
   wire         ring_out_valid;
   wire  [7:0]  ring_out_data;
 
+  // The resetalone run needs a core reset pin for each engine, which the pair does not have. It
+  // runs on a second pair built here from two engines, wired as the integration notes wire the
+  // pair, and the bench stops the clocks of whichever pair a run does not use.
+  bit          split_run = 0;
+
+  initial split_run = $test$plusargs("test=resetalone");
+
+  wire         pair_clk = clk & ~split_run;
+  wire         pair_ring_clk = ring_clk & ~split_run;
+  wire         split_clk = clk & split_run;
+  wire         split_ring_clk = ring_clk & split_run;
+
+  wire         pair_ray_in_ready;
+  wire         pair_ray_out_valid;
+  wire  [1:0]  pair_ray_out_kind;
+  wire  [79:0] pair_ray_out_data;
+  wire         pair_res_out_valid;
+  wire  [10:0] pair_res_out_index;
+  wire  [31:0] pair_res_out_data;
+  wire         pair_ring_out_valid;
+  wire  [7:0]  pair_ring_out_data;
+
   vega_pair dut (
-    .clk           (clk),
-    .ring_clk      (ring_clk),
+    .clk           (pair_clk),
+    .ring_clk      (pair_ring_clk),
     .rst_n         (rst_n),
     .ring_rst_n    (ring_rst_n),
     .scan_en       (scan_en),
@@ -51,22 +73,119 @@ module vega_pair_tb;
     .ray_in_valid  (ray_in_valid),
     .ray_in_kind   (ray_in_kind),
     .ray_in_data   (ray_in_data),
-    .ray_in_ready  (ray_in_ready),
-    .ray_out_valid (ray_out_valid),
-    .ray_out_kind  (ray_out_kind),
-    .ray_out_data  (ray_out_data),
+    .ray_in_ready  (pair_ray_in_ready),
+    .ray_out_valid (pair_ray_out_valid),
+    .ray_out_kind  (pair_ray_out_kind),
+    .ray_out_data  (pair_ray_out_data),
     .ray_out_ready (ray_out_ready),
     .res_in_valid  (res_in_valid),
     .res_in_index  (res_in_index),
     .res_in_data   (res_in_data),
-    .res_out_valid (res_out_valid),
-    .res_out_index (res_out_index),
-    .res_out_data  (res_out_data),
+    .res_out_valid (pair_res_out_valid),
+    .res_out_index (pair_res_out_index),
+    .res_out_data  (pair_res_out_data),
     .ring_in_valid (ring_in_valid),
     .ring_in_data  (ring_in_data),
-    .ring_out_valid(ring_out_valid),
-    .ring_out_data (ring_out_data)
+    .ring_out_valid(pair_ring_out_valid),
+    .ring_out_data (pair_ring_out_data)
   );
+
+  // SPLIT PAIR
+
+  logic        north_alone_n = 1'b1;
+  logic        south_alone_n = 1'b1;
+  wire         split_north_rst_n = rst_n & north_alone_n;
+  wire         split_south_rst_n = rst_n & south_alone_n;
+
+  wire         split_ray_in_ready;
+  wire         split_ray_out_valid;
+  wire  [1:0]  split_ray_out_kind;
+  wire  [79:0] split_ray_out_data;
+  wire         split_res_out_valid;
+  wire  [10:0] split_res_out_index;
+  wire  [31:0] split_res_out_data;
+  wire         split_ring_out_valid;
+  wire  [7:0]  split_ring_out_data;
+  wire  [15:0] split_north_scan_out;
+  wire  [15:0] split_south_scan_out;
+
+  wire         seam_ray_valid;
+  wire  [1:0]  seam_ray_kind;
+  wire  [79:0] seam_ray_data;
+  wire         seam_ray_ready;
+  wire         seam_res_valid;
+  wire  [10:0] seam_res_index;
+  wire  [31:0] seam_res_data;
+  wire         seam_ring_valid;
+  wire  [7:0]  seam_ring_data;
+
+  vega_sqs split_north (
+    .clk           (split_clk),
+    .ring_clk      (split_ring_clk),
+    .rst_n         (split_north_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[15:0]),
+    .scan_out      (split_north_scan_out),
+    .ray_in_valid  (ray_in_valid),
+    .ray_in_kind   (ray_in_kind),
+    .ray_in_data   (ray_in_data),
+    .ray_in_ready  (split_ray_in_ready),
+    .ray_out_valid (seam_ray_valid),
+    .ray_out_kind  (seam_ray_kind),
+    .ray_out_data  (seam_ray_data),
+    .ray_out_ready (seam_ray_ready),
+    .res_in_valid  (seam_res_valid),
+    .res_in_index  (seam_res_index),
+    .res_in_data   (seam_res_data),
+    .res_out_valid (split_res_out_valid),
+    .res_out_index (split_res_out_index),
+    .res_out_data  (split_res_out_data),
+    .ring_in_valid (ring_in_valid),
+    .ring_in_data  (ring_in_data),
+    .ring_out_valid(seam_ring_valid),
+    .ring_out_data (seam_ring_data)
+  );
+
+  vega_sqs split_south (
+    .clk           (split_clk),
+    .ring_clk      (split_ring_clk),
+    .rst_n         (split_south_rst_n),
+    .ring_rst_n    (ring_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in[31:16]),
+    .scan_out      (split_south_scan_out),
+    .ray_in_valid  (seam_ray_valid),
+    .ray_in_kind   (seam_ray_kind),
+    .ray_in_data   (seam_ray_data),
+    .ray_in_ready  (seam_ray_ready),
+    .ray_out_valid (split_ray_out_valid),
+    .ray_out_kind  (split_ray_out_kind),
+    .ray_out_data  (split_ray_out_data),
+    .ray_out_ready (ray_out_ready),
+    .res_in_valid  (res_in_valid),
+    .res_in_index  (res_in_index),
+    .res_in_data   (res_in_data),
+    .res_out_valid (seam_res_valid),
+    .res_out_index (seam_res_index),
+    .res_out_data  (seam_res_data),
+    .ring_in_valid (seam_ring_valid),
+    .ring_in_data  (seam_ring_data),
+    .ring_out_valid(split_ring_out_valid),
+    .ring_out_data (split_ring_out_data)
+  );
+
+  assign ray_in_ready = split_run ? split_ray_in_ready : pair_ray_in_ready;
+  assign ray_out_valid = split_run ? split_ray_out_valid : pair_ray_out_valid;
+  assign ray_out_kind = split_run ? split_ray_out_kind : pair_ray_out_kind;
+  assign ray_out_data = split_run ? split_ray_out_data : pair_ray_out_data;
+  assign res_out_valid = split_run ? split_res_out_valid : pair_res_out_valid;
+  assign res_out_index = split_run ? split_res_out_index : pair_res_out_index;
+  assign res_out_data = split_run ? split_res_out_data : pair_res_out_data;
+  assign ring_out_valid = split_run ? split_ring_out_valid : pair_ring_out_valid;
+  assign ring_out_data = split_run ? split_ring_out_data : pair_ring_out_data;
 
   // CLOCKS
 
@@ -111,6 +230,7 @@ module vega_pair_tb;
                    ray_out_ready, res_in_valid, res_in_index, res_in_data, res_out_valid, res_out_index,
                    res_out_data);
     core_reset_event = 1'b0;
+    if (split_run) seam_edge();
     if (host.monitors_on) begin
       assert (!$isunknown({ray_in_ready, ray_out_valid, res_out_valid}))
       else host.fail("unknown value on ray_in_ready, ray_out_valid or res_out_valid");
@@ -127,6 +247,105 @@ module vega_pair_tb;
       res_in_data <= host.next_res_data;
     end
   end
+
+  // SEAM OF THE SPLIT PAIR
+
+  // Each engine's ports close from the third edge after its pin falls and open again at the
+  // fourth edge after it rises (interface page, section "Resets"), counted as the host counts them.
+  int        split_low_edges[2] = '{0, 0};
+  int        split_quiet[2] = '{3, 3};
+  bit        split_closed[2] = '{1, 1};
+  int        north_calm = 0;          // edges in a row with u_north's pin high and its ports open
+  bit        seam_held = 0;
+  ray_word_t seam_held_word;
+  bit [43:0] seam_res_hist[4] = '{4{44'd0}};
+  longint    seam_last_res = -10;
+  longint    seam_rays = 0;
+  longint    seam_residuals = 0;
+  longint    seam_ray_cycle = -1;
+  longint    seam_marker_cycle = -1;
+  bit        seam_taken[ray_word_t];
+  bit        north_reset_seen = 0;
+  int        lone_engine = -1;
+  longint    lone_fall_cycle = -1;
+  longint    lone_rise_cycle = -1;
+  longint    lone_last_edge = -1;     // last transfer at the reset engine's ports, from the fall
+  longint    lone_first_edge = -1;    // first after the release, from the release
+
+  function automatic void lone_transfer(int engine);
+    if (engine != lone_engine || lone_fall_cycle < 0) return;
+    if (lone_rise_cycle < 0 || host.cycle <= lone_rise_cycle) lone_last_edge = host.cycle - lone_fall_cycle;
+    else if (lone_first_edge < 0) lone_first_edge = host.cycle - lone_rise_cycle;
+  endfunction
+
+  function automatic void seam_edge();
+    bit        pins[2];
+    bit        gated;
+    bit [43:0] source;
+    ray_word_t word;
+    pins[0] = split_north_rst_n;
+    pins[1] = split_south_rst_n;
+    for (int e = 0; e < 2; e++) begin
+      gated = !pins[e] || split_quiet[e] > 0;
+      if (!pins[e]) split_quiet[e] = 3;
+      else if (split_quiet[e] > 0) split_quiet[e]--;
+      split_low_edges[e] = pins[e] ? 0 : split_low_edges[e] + 1;
+      split_closed[e] = pins[e] ? gated : split_low_edges[e] >= 3;
+    end
+    north_calm = (!pins[0] || split_closed[0]) ? 0 : north_calm + 1;
+    if (!host.monitors_on) return;
+
+    // ports of an engine in reset
+    if (split_closed[0] && (split_ray_in_ready || seam_ray_valid || split_res_out_valid))
+      host.fail($sformatf("u_north's ports open at edge %0d of its reset: ray_in_ready %0d, ray_out_valid %0d, res_out_valid %0d",
+                          host.cycle - lone_fall_cycle, split_ray_in_ready, seam_ray_valid, split_res_out_valid));
+    if (split_closed[1] && (seam_ray_ready || split_ray_out_valid || seam_res_valid))
+      host.fail($sformatf("u_south's ports open at edge %0d of its reset: ray_in_ready %0d, ray_out_valid %0d, res_out_valid %0d",
+                          host.cycle - lone_fall_cycle, seam_ray_ready, split_ray_out_valid, seam_res_valid));
+    if (ray_in_valid && split_ray_in_ready) lone_transfer(0);
+    if (split_ray_out_valid && ray_out_ready) lone_transfer(1);
+    if (split_res_out_valid) lone_transfer(0);
+
+    // ray words: held until taken, taken once and whole
+    word = {seam_ray_kind, seam_ray_data};
+    if (seam_held && !split_closed[0] && (!seam_ray_valid || word != seam_held_word))
+      host.fail($sformatf("u_north withdrew or changed the word it offered at the seam: kind %0d data %h",
+                          seam_held_word[81:80], seam_held_word[79:0]));
+    if (seam_ray_valid && seam_ray_ready) begin
+      seam_rays++;
+      seam_ray_cycle = host.cycle;
+      if (word[81:80] == KIND_MARKER) seam_marker_cycle = host.cycle;
+      lone_transfer(0);
+      lone_transfer(1);
+      if (word[81:80] == KIND_RAY) begin
+        if (!host.seam_codes.exists(word))
+          host.fail($sformatf("descriptor at the seam that u_north could not have sent: %h", word[79:0]));
+        else if (host.seam_codes[word] == 2 && !north_reset_seen)
+          host.fail($sformatf("descriptor crossed the seam without u_north's share: %h", word[79:0]));
+        if (seam_taken.exists(word))
+          host.fail($sformatf("descriptor taken twice at the seam: %h", word[79:0]));
+        seam_taken[word] = 1;
+      end
+    end
+    seam_held = seam_ray_valid && !seam_ray_ready;
+    seam_held_word = word;
+
+    // residual words: north three cycles after they cross, none invented, none lost by a running u_north
+    if (seam_res_valid) begin
+      if (host.cycle - seam_last_res < 2) host.fail("residual words less than two cycles apart at the seam");
+      seam_last_res = host.cycle;
+      seam_residuals++;
+      lone_transfer(1);
+    end
+    source = seam_res_hist[(host.cycle + 1) % 4];
+    if (split_res_out_valid && (!source[43] || {split_res_out_index, split_res_out_data} != source[42:0]))
+      host.fail($sformatf("res_out word %0d:%h did not cross the seam three cycles earlier", split_res_out_index,
+                          split_res_out_data));
+    if (source[43] && !split_res_out_valid && north_calm >= 4)
+      host.fail($sformatf("residual word %0d:%h crossed the seam and did not leave res_out", source[42:32],
+                          source[31:0]));
+    seam_res_hist[host.cycle % 4] = {seam_res_valid, seam_res_index, seam_res_data};
+  endfunction
 
   // RING MONITOR
 
@@ -244,6 +463,29 @@ module vega_pair_tb;
     if (packet == null) host.fail($sformatf("broadcast write of register %02h did not leave the chain", addr));
     else if (packet.bytes != bytes) host.fail($sformatf("broadcast write of register %02h left changed", addr));
     repeat ((addr == REG_VIEW_COMMIT) ? 640 : 32) @(posedge ring_clk);
+  endtask
+
+  // Addressed writes, which end when the engine has answered; a commit is answered after its derivation.
+  task automatic write_view_to(int hop, int entry, view_cfg_t v);
+    if (v.c0 >= (longint'(1) <<< 23) || v.c0 < -(longint'(1) <<< 23))
+      host.model.problem($sformatf("entry %0d: C0 %0d does not fit 24 bits", entry, v.c0));
+    for (int k = 0; k < 4; k++) reg_write(hop, REG_VIEW_DATA0 + k, view_data(v, k));
+    reg_write(hop, REG_VIEW_COMMIT, 32'(entry));
+    if (hop == 0) host.north.commit(entry, v);
+    else host.south.commit(entry, v);
+  endtask
+
+  task automatic write_view_each(int entry, view_cfg_t v);
+    write_view_to(0, entry, v);
+    write_view_to(1, entry, v);
+  endtask
+
+  task automatic clear_errors(int hop);
+    bit [31:0] value;
+    reg_access(hop, ACCESS_RAW, REG_ERROR, 32'hF, value);
+    host.check(value == 0, $sformatf("ERROR of hop %0d answered %08h after a write of ones", hop, value));
+    if (hop == 0) host.north_errors = '0;
+    else host.expected_errors = '0;
   endtask
 
   // CHAIN SETUP
@@ -370,8 +612,8 @@ module vega_pair_tb;
     end
     reg_read(0, REG_CYCLES, north_value);
     reg_read(1, REG_CYCLES, south_value);
-    $display("FIGURE %s %0d", south_figure, south_value);
-    $display("FIGURE %s %0d", north_figure, north_value);
+    if (south_figure != "") $display("FIGURE %s %0d", south_figure, south_value);
+    if (north_figure != "") $display("FIGURE %s %0d", north_figure, north_value);
     $display("u_north: %0d cycles at the pins, %0d hits; u_south: %0d hits, residual words from cycle %0d to %0d",
              host.last_subset_cycles, host.north_hits, host.south_hits, host.first_res_cycle - subset_start,
              host.last_res_cycle - subset_start);
@@ -419,6 +661,11 @@ module vega_pair_tb;
     case (test)
       "chain":       run_chain();
       "chainstress": run_chainstress();
+      "resetalone":  run_resetalone();
+      "chainangles": run_chainangles();
+      "chainedges":  run_chainedges();
+      "groups":      run_groups();
+      "northtail":   run_northtail();
       default:       host.fail({"unknown run ", test});
     endcase
     finish_run();
