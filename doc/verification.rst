@@ -60,7 +60,7 @@ The sign-off mutant check caught 28 of 30 mutants over all modules (bar 26) and 
 Abutment level
 --------------
 
-The bench ``tb/vega_pair_tb.sv`` drives the pins of ``vega_pair`` and was written from the same documents, without the RTL. It reuses the engine bench's host for the pins and the ring, and steps two copies of the reference model for every word: ``u_north`` at hop 0 and ``u_south`` at hop 1, the tail. A descriptor goes through ``u_north``'s model first, and ``u_south``'s model forms the residual from the p that comes out. Both models capture every residual word, as both engines do. The view table, SUBSET and the tile loads are set up as the integration notes describe, with the view table and SUBSET written by broadcast.
+The bench ``tb/vega_pair_tb.sv`` drives the pins of ``vega_pair`` and was written from the same documents, without the RTL. It reuses the engine bench's host for the pins and the ring, and steps two copies of the reference model for every word: ``u_north`` at hop 0 and ``u_south`` at hop 1, the tail. A descriptor goes through ``u_north``'s model first, and ``u_south``'s model forms the residual from the p that comes out. Both models capture every residual word, as both engines do. The view table, SUBSET and the tile loads are set up as the integration notes describe. ``chain`` and ``chainstress`` write the view table by broadcast, and the later runs write it to each engine by addressed packets, which are answered when the derivation ends and so take a third of the time.
 
 .. list-table::
    :header-rows: 1
@@ -71,6 +71,16 @@ The bench ``tb/vega_pair_tb.sv`` drives the pins of ``vega_pair`` and was writte
      - tiles side by side in x; a first subset of 2,048 rays that is the budget workload for ``u_south`` (all hits there, half-voxel offsets, axes alternating), of which 1,056 also hit ``u_north``; a second subset of sloped views whose rays hit neither engine, one or both, ending in five rays of one view that hit both engines, so that the marker reaches ``u_north`` while their group is still open (review S4); every residual word at ``res_out``, the marker behind the residuals of its subset, both tiles unloaded after each update, and RAYS, HITS, MARKER, RESIDUALS, SUBSET and ERROR of both engines; prints both figures
    * - ``chainstress``
      - tiles one above the other, ``ray_out_ready`` high 35% of cycles and residual words at ``res_in``, which the tail must ignore, some after the marker at the subset's own indices; ring packets that leave the chain (hop counts 2 and 4, a broadcast read, an answer); load and unload words for a busy ``u_north`` and a busy ``u_south``, past the tail (hop count 2 and 7) and with hop counts 30 and 31; a bin outside its view; ERROR of each engine read and cleared, then a clean subset
+   * - ``resetalone``
+     - the core reset of one engine alone, on the split pair described below: ``u_north`` while rays cross the seam, ``u_south`` (the tail) while rays cross it, ``u_north`` while residual words cross it with its marker already gone, and ``u_south`` likewise, for 4 to 11 cycles; every seam and pin transfer against the edge table of the interface page, section "Resets"; the recovery steps of that section as written; the other engine's registers untouched and the reset one's at reset values; the interrupted subset sent again and checked as in ``chain``, with both images unloaded
+   * - ``chainangles``
+     - tiles side by side at x = -64 and 0; 24 views at slopes from -1 to 1 on both axes with pitch of either sign, on entries 20 to 43, whose 2,016 rays cover residual indices 0 to 2,015 and come with up to six views mixed; residuals up to about 2^19, so the update moves most voxels, with denominators over the whole 16-bit range; both tiles and their denominators unloaded after the load and after the update, and odd denominator words sent without their even partner in each engine
+   * - ``chainedges``
+     - tiles one above the other; in each engine eight views whose bins, 1/1024 voxel apart, straddle the upper or lower limit of the hit test at slopes from -1 to 1 (HITS of each engine against the model); views with pitch 1017 to 1024 (and negative) whose rays come in rising, falling and shuffled order; then positive residuals that saturate the scaled residual and the gradient, at E = 15
+   * - ``groups``
+     - in each engine, one view of 4, 7, 8 and 9 rays: 9 rays must take at least 128 cycles more than 8 (a second group), and 4 or 7 rays, flushed by the marker, at most 2 more; each engine as the tail with TIMEOUT from 6 cycles below the marker's time in DRAIN up to it
+   * - ``northtail``
+     - ``u_north`` made the tail after the tile loads: its residual words at ``res_out`` against the model, one descriptor every second cycle; ``u_south`` backprojects the same residual words given at ``res_in``; unloads of ``u_south`` pass the tail, and a load word for it sets LOAD_PAST in ``u_north``
 
 The tail sends the marker on after its last residual word, and that word needs three more cycles through ``u_north``, so a residual word of the marker's subset may reach ``res_out`` up to two cycles after the marker reaches ``ray_out``. The bench fails any later word. In both runs the last residual word arrived no later than the marker.
 
@@ -93,7 +103,32 @@ Figures of the ``chain`` run on commit 2505171:
 
 ``u_south`` takes 72 cycles more than the single engine on the same workload (55,747), although it receives ``u_north``'s hits a group at a time (review B2). That leaves 181 cycles below the 56,000 of the budget. ``u_north`` waits for the tail, whose last residual word reaches ``res_out`` 18,468 cycles after ``u_north``'s first descriptor, and then backprojects its own 1,056 rays. That wait is in its figure and not in the budget (review B1).
 
-Both runs pass the sign-off command's bench check with the pair's configuration, in 5.6 s of simulation and 28 s in all with the build. They also pass in the simulator of ``tools/``. The pair bench has no reset run, does not exercise scan, and cannot see the seam, so hits that ``u_north`` sends to ``u_south`` are checked only through the residual words and the counters of ``u_south``.
+The pair has one ``rst_n`` for both engines, and a bench that reaches inside the design fails sign-off's design check, so ``resetalone`` cannot reset one engine of ``vega_pair`` alone. Forcing ``dut.u_south.rst_n`` was also tried outside the project: the simulator of ``tools/`` forced the shared net and reset both engines, while Verilator reset ``u_south`` alone. The run therefore uses a split pair: two ``vega_sqs`` instances in the bench, wired to each other and to the bench's pins as the integration notes wire the pair, each with ``rst_n`` ANDed with a reset of its own. The bench stops the clocks of the pair that a run does not use, and picks the outputs of the other. The split pair shows the seam, so every word that crosses it is checked:
+
+- While an engine's ports are closed (from the third edge after its pin falls to the third edge after it rises), its ready and valid pins are low.
+- A word that ``u_north`` offers stays offered and unchanged until ``u_south`` takes it, unless ``u_north``'s ports have closed.
+- A descriptor crosses at most once, and only as ``u_north``'s model sends it on, or unchanged after ``u_north`` was reset.
+- Every residual word at ``res_out`` is the one that crossed the seam three cycles earlier, and none is lost while ``u_north`` runs.
+
+During the interrupted subset every word at ``ray_out`` must be one that the engines could send, and the host stops sending the subset but holds the word it offers. Each reset is followed by the recovery steps: the marker with N = 0, STATUS of hop 0 and then hop 1 until both read IDLE (in that order, so that the marker cannot lie between the two readings), CONFIG, ORIGIN, EXPONENT, TIMEOUT and the eight view entries of the reset engine by addressed writes, SUBSET by broadcast, both tiles and their denominators from the host's copy, ERROR cleared in both, and the subset sent again. TIMEOUT is 8,000 cycles in both engines, so the recovery after a reset of ``u_south`` behind the marker waits 8,000 cycles for ``u_north`` to give up. In the four cases the last transfer at the reset engine's ports was at edge 1 or 2 after the fall and the first after the release, where one came within eight cycles, at edge 4 to 7, and ERROR read 0001 in ``u_north`` only after the reset of ``u_south`` behind the marker.
+
+``groups`` compares the engines with each other at the TIMEOUT boundary, because the engine does not count the DRAIN of the phase table to the cycle. An empty marker spends 3 cycles in DRAIN, and TIMEOUT = 1 does not expire. With eight hits in the tail and the marker sent after them, ``u_south`` spends 77 cycles in DRAIN as seen at the pins, and it abandons the subset with TIMEOUT 74 or less and keeps it with 75 or more. ``u_north`` as the tail, with its marker 72 cycles in DRAIN, keeps it from 70 on. The page states that the engine abandons after more than TIMEOUT cycles, so both engines count two cycles fewer than the page. The run requires that both engines agree, that TIMEOUT 6 cycles below the time in DRAIN expires and that TIMEOUT equal to it does not.
+
+The sign-off mutant check of the pair, with all seven runs, catches 29 of 30 mutants over all modules (96.7%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), against 22 of 30 and 17 of 20 with ``chain`` and ``chainstress`` alone. Three survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - What was tried
+   * - clock of bank read register 4 of ``u_north`` inverted (the gradient read path of the voxel window)
+     - y-dominant and x-dominant views over ``u_north`` at every slope, in forward projection and backprojection, with an update that moves most voxels. The register then loads half a cycle early, and it differs only when the same bank is read in two consecutive cycles, which the gradient reads of backprojection (every second cycle) never do.
+   * - ``odd_sample`` inverted in lane 6 of ``u_south`` (the residual read)
+     - full groups in every run, residual indices on both halves of every bank word, residuals up to about 2^19 of either sign, and residuals that saturate the scaled residual at E = 15. No change showed at the pins.
+   * - drain counter of lane 3 of ``u_north`` after a flush, reset to 2
+     - groups of 4 and 7 rays flushed by the marker, with the cycle bound of ``groups``, and flushes at the end of every backprojection. Lanes 0 to 2 of the same group drain in the same cycles, so the engine waits for them as long as before.
+
+All seven runs pass the sign-off command's bench check with the pair's configuration, in 27 s of simulation and 100 s in all with the build. They also pass in the simulator of ``tools/``. The pair bench does not exercise scan, and in the runs on ``vega_pair`` it checks the hits that ``u_north`` sends to ``u_south`` only through the residual words and the counters of ``u_south``.
 
 Unit benches
 ------------
@@ -189,4 +224,4 @@ In the whole sign-off run of the final engine (runs/signoff-03, layout of commit
 
 On the same layout the scan shift check flushes 34,084 scan flops on 16 chains, the four-state reset check passes on the RTL and the netlist, and the netlist is proved equal to the RTL in 42 s. CI runs all three, each with its failing case, on the finish stage that it builds.
 
-Not run: the pair bench under gate simulation and coverage, a reset run at the abutment level, and scan at the abutment level.
+Not run: the pair bench under gate simulation and coverage, a lone reset of an engine inside ``vega_pair`` itself (``resetalone`` runs on the split pair), and scan at the abutment level.
