@@ -431,7 +431,7 @@ $(VIEWS)/compare/timing.sha: FORCE
 	$(call stamp,$@,scripts/view_timing.tcl,$(VIEW_SLEW) $(VIEW_LOAD))
 
 $(VIEWS)/compare/compare.sha: FORCE
-	$(call stamp,$@,scripts/compare_views.py,$(VIEW_TOLERANCE))
+	$(call stamp,$@,scripts/compare_views.py scripts/pending.py $(PENDING),$(VIEW_TOLERANCE))
 
 # $(1) corner, $(2) output
 view_timing_run = VEGA_LIBS="$(call view_libs,$(1))" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
@@ -443,7 +443,7 @@ $(VIEWS)/compare/timing_%.txt: $(VIEWS)/$(TOP).spef $(VIEWS)/compare/timing.sha
 	mv $@.tmp $@
 
 $(VIEWS)/compare.log: $(VIEWS)/compare/compare.sha $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/compare/timing_$(corner).txt)
-	python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) --tables $(VIEWS)/compare \
+	python3 scripts/compare_views.py --tolerance $(VIEW_TOLERANCE) --tables $(VIEWS)/compare --pending $(PENDING) \
 		$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/compare/timing_$(corner).txt) > $@.tmp; \
 		status=$$?; grep -v "^FAIL" $@.tmp; grep "^FAIL" $@.tmp | head -20; \
 		echo "every arc: $(VIEWS)/compare/compare_$(TOP)_*.txt, every failure: $@.tmp"; test $$status -eq 0 && mv $@.tmp $@

@@ -3,6 +3,8 @@ import re
 import sys
 from pathlib import Path
 
+import pending
+
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[(){}:;,]|[^\s(){}:;,"]+')
 VIEW_KINDS = {"setup_rising": "setup", "hold_rising": "hold"}
 TABLE_EDGES = {"rise_constraint": "rise", "fall_constraint": "fall", "cell_rise": "rise", "cell_fall": "fall"}
@@ -230,6 +232,15 @@ def timer_arcs(path):
 
 
 # COMPARISON
+class Difference(str):
+    """A difference beyond the tolerance, with its key for the pending list: views:KIND:PORT/CLOCK/EDGE/CORNER."""
+
+    def __new__(cls, text, miss):
+        self = super().__new__(cls, text)
+        self.miss = miss
+        return self
+
+
 def label(key):
     kind, port, clock, edge = key
     return "%s %s %s from %s" % (kind, edge, port, clock)
@@ -262,8 +273,8 @@ def compare(view_path, timing_path, tolerance, table_path):
         if worst is None or abs(difference) > abs(worst[0]):
             worst = (difference, key)
         if abs(difference) > tolerance:
-            failures.append("%s at %s: view %.2f ps, timing %.2f ps, differs by %+.2f ps" % (
-                corner, label(key), viewed[key], timed[key], difference))
+            failures.append(Difference("%s at %s: view %.2f ps, timing %.2f ps, differs by %+.2f ps" % (
+                corner, label(key), viewed[key], timed[key], difference), "views:%s:%s/%s/%s/%s" % (key[0], key[1], key[2], key[3], corner)))
     if table_path:
         Path(table_path).write_text("%-10s %-5s %-20s %-9s %9s %9s %7s\n" % ("arc", "edge", "port", "clock", "view", "timing", "diff")
                                     + "\n".join(rows) + "\n")
@@ -277,6 +288,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tolerance", type=float, default=5.0)
     parser.add_argument("--tables", help="folder for a table of every arc, one file a corner")
+    parser.add_argument("--pending", help="pending list: a difference that a row names is reported and passes")
     parser.add_argument("pairs", nargs="+", help="view.lib timing.txt, a pair for each corner")
     options = parser.parse_args()
     if len(options.pairs) % 2:
@@ -288,6 +300,19 @@ def main():
             failures += compare(view_path, timing_path, options.tolerance, table)
         except (ParseError, OSError) as error:
             failures.append(str(error))
+    if options.pending:
+        rows = pending.read_rows(options.pending)
+        used, left = set(), []
+        for failure in failures:
+            row = pending.covering(rows, failure.miss) if isinstance(failure, Difference) else None
+            if row:
+                used.add(row)
+                print("pending: %s (%s)" % (failure, row))
+            else:
+                left.append(failure)
+        for row in pending.unused(rows, used, ["views:*"]):
+            print("note: pending row %s names no difference" % row)
+        failures = left
     for failure in failures:
         print("FAIL " + failure)
     print("views against timing: %s (%d failures, tolerance %g ps)" % ("FAIL" if failures else "PASS", len(failures), options.tolerance))
