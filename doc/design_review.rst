@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1, and the abutment level gave row E1. The reset section that E1 changed was read by two readers who had only the requirements and the specification, which gave rows E2 to E12. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1, and the abutment level gave row E1. The reset section that E1 changed was read by two readers who had only the requirements and the specification, which gave rows E2 to E12, and the pair bench gave row E13. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -242,3 +242,8 @@ The plan was reviewed by reading, before the RTL was written, by working concret
      - low
      - Fixed in the specification and the interface page.
      - reading
+   * - E13
+     - The pair bench found that both engines abandon a subset only after TIMEOUT + 3 cycles in DRAIN as seen at the pins, two cycles later than the phase section said, and that recovery step 3 gave no order for reading the engines, so two engines could both read IDLE while the recovery marker sat between them.
+     - low
+     - The phase section now states TIMEOUT + 2 cycles, as the design counts. Step 3 reads from hop 0 upward once engine 0 has taken the marker.
+     - pair bench runs ``groups`` and ``resetalone``

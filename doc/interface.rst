@@ -270,7 +270,7 @@ Phases
      - UPDATE
      - no
 
-Only a marker ends FORWARD. If the engine spends more than TIMEOUT cycles in DRAIN or RESIDUAL, it sets ERROR.TIMEOUT, abandons the subset without backprojection or update, and returns to IDLE (TIMEOUT = 0 disables this). The image is then unchanged, and residuals already captured stay in the residual banks.
+Only a marker ends FORWARD. If the engine spends more than TIMEOUT + 2 cycles in DRAIN or RESIDUAL, as seen at its pins, it sets ERROR.TIMEOUT, abandons the subset without backprojection or update, and returns to IDLE (TIMEOUT = 0 disables this). The image is then unchanged, and residuals already captured stay in the residual banks.
 
 Input flow control
 ~~~~~~~~~~~~~~~~~~
@@ -509,7 +509,7 @@ A core reset of one engine in a chain loses the words inside it: rays, the marke
 
 #. Keep TIMEOUT non-zero in every engine (its reset value is non-zero). With TIMEOUT at 0 an engine short of residuals waits in RESIDUAL for ever.
 #. After the reset has ended, send an end-of-rays marker with N = 0. Engines that wait in FORWARD take it as the end of the subset, and engines already in IDLE run an empty subset. Every engine then returns to IDLE by its update or by TIMEOUT.
-#. Read STATUS.PHASE of every engine over the ring until every engine is in IDLE.
+#. Read STATUS.PHASE of every engine over the ring, from hop 0 upward and only once engine 0 has accepted the marker, until every engine is in IDLE. TIMEOUT may be lowered in every engine beforehand, since its reset value makes an engine wait about a million cycles.
 #. Set up the reset engine again: CONFIG (``TAIL`` included if it is the tail), ORIGIN, EXPONENT, TIMEOUT and its view table entries.
 #. Write SUBSET in every engine, since engines that finished the subset advanced their base and the others did not.
 #. Load the tile and denominators of every engine again from the host's copy taken before the interrupted subset, since any engine may have updated its image from an incomplete subset, and load words to engines south of the reset engine may have been lost. Clear ERROR in every engine.
