@@ -40,3 +40,6 @@ ci-03,CI,,,9.9,0,9.7,,0,fresh clone of 5238a57; 29 passed and 0 failed
 cts-03-stock,global route,,,,,,,,stock tree on the placement of the RTL of 096f8da in runs/cts-03/trial.tcl; clk 350.3 to 432.2 ps and 81.9 ps of skew on global routes at SS
 cts-03-trunk,global route,,,,,,,,planned trunk of runs/cts-03/clock_trunk.tcl on the same placement; taps at 226.8 to 229.2 ps; clk 341.1 to 512.7 ps and 171.6 ps of skew; not built into the flow
 flow-e1,ECO,,,9.9,0,8.6,,0,stock flow of 87d53d5 on the RTL of 096f8da at 8 threads; clk 311.1 to 360.0 ps and 48.9 ps of skew at SS extracted
+g1,ECO,,,8.0,0,9.1,,0,grid of 114a87f on the RTL of 096f8da at 8 threads; IR 1.85% VDD and 1.94% VSS in sign-off; clk 326.7 to 376.5 ps and 49.8 ps of skew at SS; committed
+g2,ECO,,,4.0,0,7.6,,37,g1 with M8 every 5.4 um at 6 threads; 37 router violations left; not run further
+g3,ECO,,,-14.0,-1301,7.7,,0,g1 with the chain port registers placed at their pins (runs/port-02); clk 331.1 to 404.2 ps and 73.2 ps of skew; 138.7 ps clock slew
