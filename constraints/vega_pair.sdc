@@ -47,52 +47,52 @@ source /opt/signoff/sdc.tcl
 # level of the integration notes gives the derivation.
 set chain_delays {
     SS {
-        ray_in_valid {592.0 490.1}
-        ray_in_kind {553.8 494.4}
-        ray_in_data {691.9 436.0}
-        ray_out_ready {631.1 548.1}
-        res_in_valid {581.3 473.5}
-        res_in_index {514.5 426.8}
-        res_in_data {584.6 433.2}
-        ray_out_valid {48.4 -192.6}
-        ray_out_kind {39.4 -228.8}
-        ray_out_data {3.2 -296.9}
-        ray_in_ready {35.8 -218.2}
-        res_out_valid {-111.5 -219.6}
-        res_out_index {-94.9 -240.2}
-        res_out_data {-83.6 -233.6}
+        ray_in_valid {603.4 474.2}
+        ray_in_kind {496.3 453.9}
+        ray_in_data {683.2 430.2}
+        ray_out_ready {708.2 631.9}
+        res_in_valid {570.0 500.8}
+        res_in_index {543.1 443.9}
+        res_in_data {598.0 439.3}
+        ray_out_valid {55.9 -254.5}
+        ray_out_kind {-17.5 -184.4}
+        ray_out_data {9.7 -271.9}
+        ray_in_ready {8.3 -272.2}
+        res_out_valid {-125.7 -231.8}
+        res_out_index {-95.1 -232.2}
+        res_out_data {-92.6 -230.3}
     }
     TT {
-        ray_in_valid {434.7 375.5}
-        ray_in_kind {406.3 370.9}
-        ray_in_data {505.2 331.2}
-        ray_out_ready {474.8 422.3}
-        res_in_valid {437.7 361.0}
-        res_in_index {376.5 320.5}
-        res_in_data {421.1 324.8}
-        ray_out_valid {20.3 -171.2}
-        ray_out_kind {-13.2 -191.1}
-        ray_out_data {-38.0 -221.6}
-        ray_in_ready {2.7 -179.1}
-        res_out_valid {-106.5 -185.2}
-        res_out_index {-100.6 -196.8}
-        res_out_data {-96.5 -195.7}
+        ray_in_valid {439.5 355.2}
+        ray_in_kind {366.7 339.2}
+        ray_in_data {498.8 323.4}
+        ray_out_ready {524.7 477.4}
+        res_in_valid {422.0 378.2}
+        res_in_index {394.8 331.1}
+        res_in_data {430.0 327.9}
+        ray_out_valid {22.6 -205.1}
+        ray_out_kind {-44.6 -154.9}
+        ray_out_data {-15.7 -217.8}
+        ray_in_ready {-4.9 -207.7}
+        res_out_valid {-118.1 -194.0}
+        res_out_index {-96.0 -194.4}
+        res_out_data {-99.9 -196.9}
     }
     FF {
-        ray_in_valid {348.5 311.4}
-        ray_in_kind {325.5 302.1}
-        ray_in_data {401.6 274.4}
-        ray_out_ready {388.8 351.9}
-        res_in_valid {359.1 296.3}
-        res_in_index {301.4 261.9}
-        res_in_data {331.3 265.4}
-        ray_out_valid {-1.7 -161.8}
-        ray_out_kind {-39.2 -171.1}
-        ray_out_data {-33.6 -184.3}
-        ray_in_ready {-11.0 -158.6}
-        res_out_valid {-105.3 -167.8}
-        res_out_index {-104.8 -178.3}
-        res_out_data {-100.6 -175.9}
+        ray_in_valid {347.3 289.8}
+        ray_in_kind {295.5 276.2}
+        ray_in_data {398.2 264.6}
+        ray_out_ready {422.5 388.1}
+        res_in_valid {338.8 309.5}
+        res_in_index {312.9 268.5}
+        res_in_data {337.6 266.6}
+        ray_out_valid {0.0 -178.4}
+        ray_out_kind {-52.1 -142.0}
+        ray_out_data {-30.3 -189.7}
+        ray_in_ready {-10.5 -173.2}
+        res_out_valid {-111.7 -175.5}
+        res_out_index {-96.3 -176.6}
+        res_out_data {-99.4 -179.2}
     }
 }
 

@@ -6,7 +6,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
 # The engines' M9 straps run their full height, so the straps of u_north and u_south join end to
-# end. The pair's M9 straps stand on the same x and reach them from the die edges through the
+# end. The pair's M9 straps stand on the same x, at the same width, and reach them from the die edges through the
 # strips. They keep the engine's order and pitch, with VSS first, centred 12.16 um into the engine.
 lassign $::env(VEGA_ENGINE_SIZE) width height
 set channel $::env(VEGA_CHANNEL)
@@ -23,7 +23,7 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offse
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.832 -pitch 10.752 -offset 2.0
 # M8 pairs every 21.896 um put one pair into each strip, where they cross the M9 straps.
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch [expr {($north_strip - 0.2) / 10}] -offset 1.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset $m9_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 23.0 -pitch 50.0 -offset $m9_offset -extend_to_boundary
 # One M9 pair over the channel, where the engines' straps don't reach.
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 6.0 -pitch 50.0 -offset 5.0 -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
