@@ -42,9 +42,9 @@ foreach inst [$block getInsts] {
 }
 set units {core {} ring {}}
 dict for {name inst} $flops {
-    if {[regexp {\.stage2(\$|$)} $name]} continue
+    if {[regexp {\.stage2(_n)?(\$|$)} $name]} continue
     set members [list $inst]
-    if {[regexp {^(.*\.)stage1(\$.*)?$} $name -> prefix]} {
+    if {[regexp {^(.*\.)stage1(_n)?(\$.*)?$} $name -> prefix]} {
         set partner [dict filter $flops key "${prefix}stage2*"]
         if {[dict size $partner] != 1} { error "scan_stitch: no second stage beside $name" }
         lappend members {*}[dict values $partner]
@@ -54,7 +54,7 @@ dict for {name inst} $flops {
     dict lappend units $domain [list $x $y $members]
 }
 dict for {name inst} $flops {
-    if {[regexp {^(.*\.)stage2(\$.*)?$} $name -> prefix] && ![dict size [dict filter $flops key "${prefix}stage1*"]]} {
+    if {[regexp {^(.*\.)stage2(_n)?(\$.*)?$} $name -> prefix] && ![dict size [dict filter $flops key "${prefix}stage1*"]]} {
         lassign [$inst getLocation] x y
         dict lappend units [expr {[clock_root $inst] eq "ring_clk" ? "ring" : "core"}] [list $x $y [list $inst]]
     }
