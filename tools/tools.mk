@@ -19,6 +19,9 @@ PNR_EXTRACT_ARGS := -allow_connection_faults
 # takes one level and about 440 buffers out of the tree.
 PNR_CTS_ARGS := -max_slew 50
 
+# The ECO stage evens out the routed clock tree first, with the router's own command.
+PNR_ECO_CLOCK_TCL := tools/eco_clock.tcl
+
 # SIMULATION
 # $(1) file list, $(2) testbench top, $(3) seed
 define run_simulation
