@@ -16,6 +16,13 @@ proc cell_shape {inst} {
     return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# CLOCK TREE ON ROUTED WIRES
+# The tree was balanced on estimated wires, and routing spreads it by 10 to 20 ps. A hook of the
+# tools evens the routed tree out on extracted wires before timing is repaired.
+if {$::env(VEGA_ECO_CLOCK_TCL) ne ""} {
+    source $::env(VEGA_ECO_CLOCK_TCL)
+}
+
 # ROUNDS
 # Each round repairs on extracted wires and routes the touched nets again. The new wires take
 # some slack back, so a round that ends short is followed by another, up to VEGA_ECO_ROUNDS.
