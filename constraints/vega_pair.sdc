@@ -47,52 +47,52 @@ source /opt/signoff/sdc.tcl
 # level of the integration notes gives the derivation.
 set chain_delays {
     SS {
-        ray_in_valid {603.4 474.2}
-        ray_in_kind {496.3 453.9}
-        ray_in_data {683.2 430.2}
-        ray_out_ready {708.2 631.9}
-        res_in_valid {570.0 500.8}
-        res_in_index {543.1 443.9}
-        res_in_data {598.0 439.3}
-        ray_out_valid {55.9 -254.5}
-        ray_out_kind {-17.5 -184.4}
-        ray_out_data {9.7 -271.9}
-        ray_in_ready {8.3 -272.2}
-        res_out_valid {-125.7 -231.8}
-        res_out_index {-95.1 -232.2}
-        res_out_data {-92.6 -230.3}
+        ray_in_valid {615.6 512.3}
+        ray_in_kind {528.5 485.6}
+        ray_in_data {702.0 461.2}
+        ray_out_ready {708.3 614.5}
+        res_in_valid {598.3 533.6}
+        res_in_index {567.8 470.1}
+        res_in_data {617.5 468.5}
+        ray_out_valid {58.1 -258.5}
+        ray_out_kind {23.6 -245.7}
+        ray_out_data {-18.8 -283.7}
+        ray_in_ready {-7.1 -290.9}
+        res_out_valid {-120.7 -235.8}
+        res_out_index {-122.4 -262.6}
+        res_out_data {-108.9 -242.5}
     }
     TT {
-        ray_in_valid {439.5 355.2}
-        ray_in_kind {366.7 339.2}
-        ray_in_data {498.8 323.4}
-        ray_out_ready {524.7 477.4}
-        res_in_valid {422.0 378.2}
-        res_in_index {394.8 331.1}
-        res_in_data {430.0 327.9}
-        ray_out_valid {22.6 -205.1}
-        ray_out_kind {-44.6 -154.9}
-        ray_out_data {-15.7 -217.8}
-        ray_in_ready {-4.9 -207.7}
-        res_out_valid {-118.1 -194.0}
-        res_out_index {-96.0 -194.4}
-        res_out_data {-99.9 -196.9}
+        ray_in_valid {452.4 378.9}
+        ray_in_kind {387.7 360.1}
+        ray_in_data {516.3 343.2}
+        ray_out_ready {520.4 459.9}
+        res_in_valid {437.9 396.3}
+        res_in_index {409.6 348.1}
+        res_in_data {440.7 347.0}
+        ray_out_valid {24.9 -210.5}
+        ray_out_kind {-18.9 -203.7}
+        ray_out_data {-31.4 -214.2}
+        ray_in_ready {-21.4 -224.4}
+        res_out_valid {-112.7 -195.2}
+        res_out_index {-115.2 -213.7}
+        res_out_data {-110.0 -201.1}
     }
     FF {
-        ray_in_valid {347.3 289.8}
-        ray_in_kind {295.5 276.2}
-        ray_in_data {398.2 264.6}
-        ray_out_ready {422.5 388.1}
-        res_in_valid {338.8 309.5}
-        res_in_index {312.9 268.5}
-        res_in_data {337.6 266.6}
-        ray_out_valid {0.0 -178.4}
-        ray_out_kind {-52.1 -142.0}
-        ray_out_data {-30.3 -189.7}
-        ray_in_ready {-10.5 -173.2}
-        res_out_valid {-111.7 -175.5}
-        res_out_index {-96.3 -176.6}
-        res_out_data {-99.4 -179.2}
+        ray_in_valid {360.8 305.1}
+        ray_in_kind {309.8 290.8}
+        ray_in_data {413.6 278.1}
+        ray_out_ready {416.5 371.7}
+        res_in_valid {348.8 319.1}
+        res_in_index {322.7 280.5}
+        res_in_data {343.1 279.8}
+        ray_out_valid {0.1 -184.3}
+        ray_out_kind {-39.5 -178.4}
+        ray_out_data {-33.5 -186.8}
+        ray_in_ready {-27.2 -188.6}
+        res_out_valid {-107.2 -174.4}
+        res_out_index {-109.2 -188.2}
+        res_out_data {-103.8 -179.8}
     }
 }
 

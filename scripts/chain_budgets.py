@@ -91,13 +91,15 @@ def clock_rows(template, rows):
 
 
 def at(axis, values, point):
-    """values along axis, read at point by straight lines between the indexes."""
+    """values along axis, read at point by straight lines between the indexes, and past the last
+    index along the last line, as the timer reads a table."""
     if point <= axis[0]:
         return values[0]
     for low, high, below, above in zip(axis, axis[1:], values, values[1:]):
         if point <= high:
             return below + (above - below) * (point - low) / (high - low)
-    raise SystemExit(f"chain_budgets: {point:.1f} lies past the table's last index {axis[-1]}")
+    low, high, below, above = axis[-2], axis[-1], values[-2], values[-1]
+    return below + (above - below) * (point - low) / (high - low)
 
 
 def up_to(axis, values, point):
