@@ -145,7 +145,7 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_HOLD_MARGIN := 5
 ECO_SETUP_MARGIN := 10
-ECO_ROUNDS := 3
+ECO_ROUNDS := 4
 
 eco: $(BUILD)/eco/$(TOP).odb
 

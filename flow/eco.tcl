@@ -25,7 +25,9 @@ if {$::env(VEGA_ECO_CLOCK_TCL) ne ""} {
 
 # ROUNDS
 # Each round repairs on extracted wires and routes the touched nets again. The new wires take
-# some slack back, so a round that ends short is followed by another, up to VEGA_ECO_ROUNDS.
+# some slack back, so a round that ends short of the setup margin is followed by another, up to
+# VEGA_ECO_ROUNDS. Sign-off's extraction read setup 4 ps below this stage's (runs/signoff-05), so
+# a layout that ends between zero and the margin is not taken as closed.
 for {set round 1} {$round <= $::env(VEGA_ECO_ROUNDS)} {incr round} {
 
     # EXTRACTED PARASITICS
@@ -36,7 +38,7 @@ for {set round 1} {$round <= $::env(VEGA_ECO_ROUNDS)} {incr round} {
     set setup_slack [worst_slack -max]
     set hold_slack [worst_slack -min]
     puts [format "eco: round %d starts at setup %.1f ps, hold %.1f ps" $round $setup_slack $hold_slack]
-    if {$round > 1 && $setup_slack >= 0 && $hold_slack >= 0} break
+    if {$round > 1 && $setup_slack >= $::env(VEGA_SETUP_MARGIN) && $hold_slack >= 0} break
 
     # CELLS BEFORE REPAIR
     set before [dict create]
