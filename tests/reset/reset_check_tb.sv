@@ -59,8 +59,10 @@ module reset_check_tb;
     end
 
     // CHECKS
-    // A valid must stay low for the whole run, since nothing is offered. ray_in_ready must be
-    // low until two cycles after the release and known afterwards.
+    // The pins follow the synchronized reset, which takes effect at the second edge of the
+    // domain's clock after the pin falls, so they are checked from the sample after that edge.
+    // A valid must then stay low for the whole run, since nothing is offered. ray_in_ready must
+    // be low until two cycles after the release and known afterwards.
     int errors = 0;
     int samples = 0;
 
@@ -72,7 +74,7 @@ module reset_check_tb;
     endfunction
 
     initial begin
-        #(ASSERT_TIME + 50);
+        #(ASSERT_TIME + 2 * CLK_PERIOD);
         forever begin
             check("ray_in_ready", ray_in_ready, $time < CORE_RELEASE + 2 * CLK_PERIOD);
             check("ray_out_valid", ray_out_valid, 1'b1);
@@ -83,7 +85,7 @@ module reset_check_tb;
     end
 
     initial begin
-        #(ASSERT_TIME + 50);
+        #(ASSERT_TIME + 2 * RING_PERIOD);
         forever begin
             check("ring_out_valid", ring_out_valid, 1'b1);
             @(negedge ring_clk);
