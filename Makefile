@@ -69,7 +69,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
-FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl) flow/pin_order.txt $(SDC) tools/tools.mk $(PNR_ECO_CLOCK_TCL)
+FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl) flow/pin_order.txt $(SDC) tools/tools.mk $(PNR_ECO_CLOCK_TCL) $(PNR_ECO_FINAL_TCL)
 
 # $(1) stage, $(2) stock flow's result name
 define save_stage
@@ -157,7 +157,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 		VEGA_RCX=$(KIT)/rcx_patterns.rules VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" VEGA_DONT_USE="$(DONT_USE)" \
 		VEGA_DB=$(BUILD)/route/$(TOP).odb VEGA_SDC=$(BUILD)/route/$(TOP).sdc VEGA_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VEGA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VEGA_ECO_ROUNDS=$(ECO_ROUNDS) \
 		VEGA_FILL_CELLS="$(FILL_CELLS)" VEGA_DRC_REPORT=$(BUILD)/eco/$(TOP)_drc.rpt VEGA_SPEF=$(BUILD)/eco/route.spef \
-		VEGA_ECO_DB=$(BUILD)/eco/$(TOP).tmp.odb VEGA_ECO_CLOCK_TCL=$(PNR_ECO_CLOCK_TCL) \
+		VEGA_ECO_DB=$(BUILD)/eco/$(TOP).tmp.odb VEGA_ECO_CLOCK_TCL=$(PNR_ECO_CLOCK_TCL) VEGA_ECO_FINAL_TCL=$(PNR_ECO_FINAL_TCL) \
 		$(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	cp $(BUILD)/route/$(TOP).sdc $(BUILD)/eco/$(TOP).sdc
 	cp $(BUILD)/eco/$(TOP)_drc.rpt $(BUILD)/eco/5_route_drc.rpt

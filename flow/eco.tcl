@@ -89,4 +89,11 @@ for {set round 1} {$round <= $::env(VEGA_ECO_ROUNDS)} {incr round} {
     global_connect
 }
 
+# LAST VIOLATIONS
+# A hook of the tools repairs what the rounds left on the routed layout, with its own extraction
+# and routing, and keeps a round only where it gains.
+if {$::env(VEGA_ECO_FINAL_TCL) ne ""} {
+    source $::env(VEGA_ECO_FINAL_TCL)
+}
+
 write_db $::env(VEGA_ECO_DB)
