@@ -47,52 +47,52 @@ source /opt/signoff/sdc.tcl
 # level of the integration notes gives the derivation.
 set chain_delays {
     SS {
-        ray_in_valid {615.6 512.3}
+        ray_in_valid {615.6 512.5}
         ray_in_kind {528.5 485.6}
-        ray_in_data {702.0 461.2}
-        ray_out_ready {708.3 614.5}
-        res_in_valid {598.3 533.6}
+        ray_in_data {700.0 461.2}
+        ray_out_ready {708.7 614.5}
+        res_in_valid {598.8 533.7}
         res_in_index {567.8 470.1}
         res_in_data {617.5 468.5}
-        ray_out_valid {58.1 -258.5}
-        ray_out_kind {23.6 -245.7}
-        ray_out_data {-18.8 -283.7}
+        ray_out_valid {58.1 -258.6}
+        ray_out_kind {23.5 -245.7}
+        ray_out_data {-18.8 -283.3}
         ray_in_ready {-7.1 -290.9}
-        res_out_valid {-120.7 -235.8}
-        res_out_index {-122.4 -262.6}
-        res_out_data {-108.9 -242.5}
+        res_out_valid {-120.9 -236.0}
+        res_out_index {-122.4 -257.6}
+        res_out_data {-108.9 -243.0}
     }
     TT {
-        ray_in_valid {452.4 378.9}
-        ray_in_kind {387.7 360.1}
-        ray_in_data {516.3 343.2}
-        ray_out_ready {520.4 459.9}
-        res_in_valid {437.9 396.3}
-        res_in_index {409.6 348.1}
+        ray_in_valid {452.3 379.0}
+        ray_in_kind {387.8 359.9}
+        ray_in_data {516.5 343.2}
+        ray_out_ready {520.7 459.9}
+        res_in_valid {438.2 396.3}
+        res_in_index {409.5 348.0}
         res_in_data {440.7 347.0}
         ray_out_valid {24.9 -210.5}
         ray_out_kind {-18.9 -203.7}
-        ray_out_data {-31.4 -214.2}
+        ray_out_data {-31.4 -214.0}
         ray_in_ready {-21.4 -224.4}
-        res_out_valid {-112.7 -195.2}
-        res_out_index {-115.2 -213.7}
-        res_out_data {-110.0 -201.1}
+        res_out_valid {-112.8 -195.4}
+        res_out_index {-115.4 -209.8}
+        res_out_data {-110.0 -201.4}
     }
     FF {
         ray_in_valid {360.8 305.1}
-        ray_in_kind {309.8 290.8}
-        ray_in_data {413.6 278.1}
-        ray_out_ready {416.5 371.7}
-        res_in_valid {348.8 319.1}
+        ray_in_kind {309.8 290.7}
+        ray_in_data {413.7 278.1}
+        ray_out_ready {416.6 371.7}
+        res_in_valid {348.9 319.1}
         res_in_index {322.7 280.5}
         res_in_data {343.1 279.8}
         ray_out_valid {0.1 -184.3}
         ray_out_kind {-39.5 -178.4}
-        ray_out_data {-33.5 -186.8}
+        ray_out_data {-33.5 -185.9}
         ray_in_ready {-27.2 -188.6}
-        res_out_valid {-107.2 -174.4}
-        res_out_index {-109.2 -188.2}
-        res_out_data {-103.8 -179.8}
+        res_out_valid {-107.3 -174.5}
+        res_out_index {-109.2 -185.6}
+        res_out_data {-103.8 -180.1}
     }
 }
 
