@@ -3,13 +3,42 @@ Integration notes
 
 These notes are for the owner of the array, who places 32 copies of the engine in two chains of 16. The pins, words and registers are specified in the interface page.
 
+What the engine needs and guarantees
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Item
+     - Need or guarantee
+   * - Outline
+     - 529.20 x 105.84 um, placed R0 only, the long edges north and south; the LEF abstract blocks M1 to M9 over the whole outline.
+   * - Abutment
+     - Engines stack north to south with no gap: every south pin lies at the x of its north partner (``flow/pin_order.txt``), so the chain nets need no routing. Clock, reset, scan and ring pins are on the west edge.
+   * - Supply
+     - VDD and VSS are M9 straps 2.0 um wide, 50 um apart per net and the full height, VSS centred 12.16 um and VDD 37.16 um from the west edge, so abutted engines join them end to end. A bump belongs on each strap pair at the middle of the engine's height, with a 16 um pad footprint (signoff/vega_sqs.power.toml gives the points sign-off fed).
+   * - Power and drop
+     - POWER_MW mW at TT in the bench's workload (runs/signoff-05). The engine's own static drop is IR_VDD on VDD and IR_VSS on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
+   * - Clocks
+     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 354.3 to 394.1 ps at SS (over the 380 ps limit, see signoff/pending), and it is held inside the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam has no setup margin at SS (below), so any spread between neighbours adds to the miss, and at FF the seam's hold margin of SEAM_HOLD_FF ps bounds the spread the other way.
+   * - Resets
+     - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers and are bounded by one period of their domain. The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
+   * - Chain ends
+     - The host sets CONFIG.TAIL in the last engine. At the south end the return path holds ``ray_out_ready`` high and takes every word, and the last engine's ``res_in_valid`` is tied low. Engine 0's north pins meet the host.
+   * - Ring
+     - One addressed packet outstanding at a time, 32 idle ring cycles after a broadcast and 640 after a broadcast VIEW_COMMIT; a dropped packet is never answered (interface page, section "Register ring").
+   * - Timing views
+     - Liberty views at SS, TT and FF, one corner a run, and a LEF abstract (``make views``, ``make handoff``). They agree with the engine's own timing within 5 ps except on the arcs listed below and in signoff/pending.
+   * - Not signed off
+     - The items of signoff/pending, each with its figure and cause; the README lists them.
+
 Placing the chain
 -----------------
 
 - Engines stack north to south. Each south pin sits at the x of its north partner (the pin order is kept in ``flow/pin_order.txt``), so the south pins of engine k touch the north pins of engine k + 1 without routing.
 - Clock, reset and scan pins are on the west edge and are fed from the chip's clock spine. ``clk`` and ``ring_clk`` of all engines of a chain come from the spine with matched latency, because the chain ports are timed as abutted registers with 35% of the period on each side.
 - VDD and VSS are M9 straps that run the full height of the macro, so abutted engines join their straps end to end. The array's supply bumps land on those straps.
-- The array has its own share of the static IR drop (0.5%); the engine keeps 2.5%.
 
 Setting up a chain
 ------------------
@@ -58,43 +87,21 @@ The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1
 Hand-off views
 --------------
 
-The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish`` (``STAGE=eco`` serves as well). The figures below are from the finished layout of the flow of commit 5a4b9d0, with the view and pair scripts of commit c52b4c7. The views and the pair were built again on the final engine (layout of commit f8ade43), and runs/pair-02 gives the seam on it: the ready path meets (+2.7 ps flat at SS), the slew at the seam holds, and the data path from ``u_north``'s output registers into ``u_south`` misses by 8.5 ps flat at SS.
+The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-05 (commit 1a126d6).
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
 - The constraints are the engine's own with ``scan_en`` and ``test_mode`` free, so one view serves func and shift. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin. With the router's present version an SS view written with the driving cell is the same file as one written without it, so the setting now only guards against a change of the writer.
 - The views carry the engine's clock insertion inside their arcs and as clock tree paths, so the level above balances only its own spine.
 
-``make views`` checks the views against the layout and the RTL:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - SS
-     - TT
-     - FF
-   * - Clock-to-output, ``clk`` to ``ray_out_data[0]``, least slew and load
-     - 486.9 ps
-     - 364.0 ps
-     - 296.5 ps
-   * - Engine insertion delay of ``clk`` in the view, shortest to longest
-     - 300 to 358 ps
-     - 233 to 278 ps
-     - 196 to 238 ps
-   * - Worst setup and hold slack of the run
-     - -0.8, +12.8 ps
-     - +129.2, +9.3 ps
-     - +193.8, +2.4 ps
-
-The abstract is 529.20 x 105.84 um, equal to the die, and has 312 signal pins, equal to the RTL's 312 ports, besides VDD and VSS.
+``make views`` also checks the abstract against the layout and the RTL. The abstract is 529.20 x 105.84 um, equal to the die, and has 312 signal pins, equal to the RTL's 312 ports, besides VDD and VSS.
 
 Views against the engine's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make views`` also compares every setup, hold and clock-to-output arc of each view with the router's timer on the same routed layout and SPEF, at the same corner and with only that corner loaded; ``make signoff`` runs the comparison after the pair's run. Both sides are read at the slew and load of the engine's constraints, 0 ps at every input and 4 fF at every output. Clock uncertainty is left out on both sides, because the level above applies its own. The view's clock-to-output arcs carry no derate, since the level above derates the engine as a cell, while its setup and hold arcs carry the engine's 5%, and the timer is set up the same way for each kind. An arc fails where the two differ by more than 5 ps or where one side lacks it. ``make views-test`` shows the comparison failing on an SS view written by a run that read the FF libraries after the SS ones (1,178 of 1,236 arcs fail) and on a view with one table row cut.
 
-On the layout of signoff-03, built in a checkout of commit 7c71ff3, the comparison fails at every corner. Differences are the view less the timer, so a negative one is a view that is optimistic:
+On the layout of signoff-05 the comparison passes only with the misses that signoff/pending lists. Differences are the view less the timer, so a negative one is a view that is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -103,31 +110,27 @@ On the layout of signoff-03, built in a checkout of commit 7c71ff3, the comparis
      - SS
      - TT
      - FF
-   * - All 1,236 arcs, failing
-     - 67
-     - 41
-     - 40
-   * - Worst of all
-     - -298.5 ps, setup of ``test_mode`` rising against ``clk``
-     - -237.3 ps, setup of ``test_mode`` rising against ``clk``
-     - -201.9 ps, setup of ``rst_n`` falling against ``clk``
+   * - All 1,236 arcs, over 5 ps
+     - 58
+     - 42
+     - 36
    * - Setup of the 4 bounded inputs, 12 arcs
-     - 12 fail, -70.0 to -298.5 ps
-     - 12 fail
-     - 12 fail
-   * - Clock-to-output, 612 arcs
-     - 55 fail on 16 ports, worst -84.6 ps at ``ray_out_data[64]``
-     - 29 fail on 8 ports, worst -75.0 ps at ``ray_out_data[64]``
-     - 28 fail on 7 ports, worst -70.1 ps at ``ray_out_data[64]``
+     - 12, -82.6 to -244.5 ps
+     - 12, -65.3 to -207.0 ps
+     - 12, -55.8 to -185.6 ps
+   * - Clock-to-output of ``ray_out_data``, late and early
+     - 21 and 25, worst -72.3 ps
+     - 14 and 16, worst -59.1 ps
+     - 12 and 12, worst -53.1 ps
    * - Setup and hold of the clocked inputs, 612 arcs
-     - none fail, within 0.1 ps
-     - none fail, within 0.1 ps
-     - none fail, within 0.1 ps
+     - none, within 0.02 ps
+     - none, within 0.01 ps
+     - none, within 0.01 ps
 
 There are two causes, and both make the views optimistic:
 
-- ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` have no input delay. The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 300 ps for ``clk`` and 70 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds and not by the views.
-- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. Read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]`` and 9.9 fF for ``ray_out_data[71]``), the view gives the timer's figure within 0.3 ps at SS. The ports that fail are chain outputs whose last driver stands away from the pin. The error grows with that wire, from 7 ps at 6 fF (``ray_out_data[26]``) to 85 ps at 27 fF.
+- ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` have no input delay. The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 350 ps for ``clk`` and 80 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds (one period of their domain from the pin to the synchronizer) and not by the views.
+- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The ports that fail are chain outputs whose last driver stands away from the pin, and the error grows with that wire. Placing the port registers at their pins was tried and not kept (runs/port-02).
 
 Abutment check
 ~~~~~~~~~~~~~~
@@ -139,65 +142,48 @@ Abutment check
 - Each shared west pin (``clk``, ``ring_clk``, resets, ``scan_en``, ``test_mode``) stands midway between the two engine pins it feeds. The tree builder puts one leaf buffer in front of each engine pin.
 - The pair's M9 straps stand on the x of the engines' straps, VSS first, 50 um apart. pdngen stops them 2 um short of the engines, so a hook carries each strap on to the engine's edge. The straps of ``u_north`` and ``u_south`` meet end to end at the seam, and the grid check finds both nets connected.
 
-The router left no violation. The seam and the ports were timed twice at SS and FF by ``make pair-flat-timing``, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south``:
+The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-05):
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
+   * - Worst slack (ps)
      - SS views
      - SS flat
      - FF views
      - FF flat
-   * - Insertion delay to both ``clk`` pins, early and late
-     - 42.9, 50.7 ps
-     - 41.2, 48.6 ps
-     - 25.0, 29.2 ps
-     - 23.2, 27.0 ps
    * - Setup, ``ray_out`` of ``u_north`` into ``u_south``
-     - -4.4 ps
-     - -3.3 ps
-     - +300.3 ps
-     - +300.5 ps
+     - -12.6
+     - -11.3
+     - +314.1
+     - +315.1
    * - Hold, ``ray_out`` of ``u_north`` into ``u_south``
-     - +213.3 ps
-     - +210.9 ps
-     - +97.2 ps
-     - +94.5 ps
+     - +215.7
+     - +215.8
+     - +90.2
+     - +90.4
    * - Setup, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - -79.6 ps
-     - -80.1 ps
-     - +240.3 ps
-     - +239.5 ps
+     - -26.6
+     - -23.8
+     - +284.7
+     - +288.8
+   * - Hold, ``ray_in_ready`` of ``u_south`` into ``u_north``
+     - +315.3
+     - +313.6
+     - +167.3
+     - +164.9
    * - Setup, ``res_out`` of ``u_south`` into ``u_north``
-     - +176.9 ps
-     - +177.2 ps
-     - +419.1 ps
-     - +419.1 ps
+     - +168.9
+     - +169.7
+     - +430.7
+     - +431.0
    * - Hold, ``res_out`` of ``u_south`` into ``u_north``
-     - +202.0 ps
-     - +202.1 ps
-     - +77.5 ps
-     - +77.7 ps
-   * - Setup, pair outputs
-     - -350.4 ps
-     - +14.6 ps
-     - -39.9 ps
-     - +184.5 ps
-   * - Hold, pair inputs
-     - -275.2 ps
-     - +59.5 ps
-     - -200.2 ps
-     - +21.2 ps
+     - +193.3
+     - +193.4
+     - +79.8
+     - +80.0
 
-Across the seam the views and flat timing agree within 3.5 ps. On ``ray_out`` the views read hold 2.4 to 2.7 ps better than flat, so the engine should keep that much hold margin at its ports. At the pair's own ports they do not agree. The pair has no register of its own, so with the views its port budgets count from the clock pin, and the engines' 300 to 358 ps of insertion falls inside them. Flat timing counts them from the mean arrival at the engines' registers, as the engine does. The views also hide the bound on ``rst_n`` across the seam, which misses by 285.2 ps at SS in flat timing, because the view writer leaves out exceptions and its setup arcs hold the engine's insertion.
-
-The check shows these misses. The first, second and last are open in sign-off's list, and the third is seen in flat timing only:
-
-- ``ray_in_ready`` of the south engine into the output registers of the north engine misses setup by 80 ps at SS. Each engine's half meets its own port budget, but the two halves together, with 65 ps between the clock arrivals of the two port registers, are longer than the period.
-- ``ray_out_valid`` into the south engine's input gate misses by 3.3 ps at SS.
-- The north inputs miss by 19.4 ps at SS in flat timing. The port buffer adds 23 ps ahead of the engine's own hold buffers, and the input register is clocked 58 ps before the mean.
-- On 20 chain nets the slew reaches 467 ps at SS against the engine's input limit of 246 ps. Both engines' port wires of such a bit are long (20 fF at ``ray_out_data[71]``), and abutted they hang in series on one output buffer.
+Across the seam the views and flat timing agree within 2.8 ps at SS and 4.1 ps at FF. Both seam paths miss setup at SS although each engine meets its own 35% port budgets: the ready path runs from ``u_south``'s port reset synchronizer, which gates ``ray_in_ready`` and stands away from that pin, into ``u_north``'s output register enables, which ``ray_out_ready`` drives within the cycle; the data path runs from ``u_north``'s output valid register into ``u_south``'s slot gate. Both are rows of signoff/pending. Hold across the seam keeps at least 80 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup leaves no room at SS.
 
 Chain ports of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,7 +197,7 @@ Outside the pair the chain ports meet another engine, so we constrain them from 
 
 Sign-off times one corner in each session and names it, so the constraints take that corner's figures. ``make pair-flat-timing`` names the corner in ``VEGA_PAIR_CORNER``. Without a corner the worst over the three corners applies, which is at least as hard as each corner's own figure. The layout flow and shift mode keep 35% of the period from the mean arrival: with the views' figures the flow's repair moved the port buffers, and the tree builder then put 27 ps between the two engines' ``clk`` pins, which broke the ready path across the seam. ``scripts/chain_budgets.py`` prints the figures from the views, and with ``--check`` fails when the constraints no longer hold them.
 
-Worst slack of the pair's own chain ports, before (port budgets of 35%, runs/pair-02) and after, with the views and flat (ps):
+Worst slack of the pair's own chain ports against the neighbour's views, with the views and flat (ps, engine of runs/signoff-05):
 
 .. list-table::
    :header-rows: 1
@@ -219,54 +205,30 @@ Worst slack of the pair's own chain ports, before (port budgets of 35%, runs/pai
    * - Check
      - SS views
      - SS flat
-     - TT views
-     - TT flat
      - FF views
      - FF flat
-   * - Setup into the outputs, before
-     - -313.3
-     - +43.8
-     - -115.0
-     - +152.8
-     - -11.2
-     - +219.8
-   * - Setup into the outputs, after
-     - -33.8
-     - -33.5
-     - +170.5
-     - +170.6
-     - +278.1
-     - +278.2
-   * - Setup from the inputs, before
-     - +422.2
-     - +17.8
-     - +441.2
-     - +129.9
-     - +458.1
-     - +197.9
-   * - Setup from the inputs, after
-     - -26.0
-     - -25.9
-     - +192.4
-     - +192.5
-     - +297.4
-     - +297.4
-   * - Hold from the inputs, before
-     - -294.3
-     - +45.3
-     - -229.0
-     - +38.6
-     - -201.0
-     - +25.1
-   * - Hold from the inputs, after
-     - +190.0
-     - +182.8
-     - +132.8
-     - +132.8
-     - +90.5
-     - +90.5
+   * - Setup into the outputs
+     - -41.6
+     - -41.2
+     - +283.5
+     - +283.5
+   * - Hold at the outputs
+     - +178.6
+     - +178.9
+     - +87.4
+     - +87.7
+   * - Setup from the inputs
+     - -57.6
+     - -53.5
+     - +274.8
+     - +278.0
+   * - Hold from the inputs
+     - +224.3
+     - +224.2
+     - +99.9
+     - +99.9
 
-The views and flat timing now agree within 7.2 ps at the pair's ports. Hold passes at every corner. At SS four setup paths miss: ``ray_in_ready`` into the neighbour's ``ray_out_ready`` by 33.5 ps, ``ray_in_data[55]`` into ``u_north`` by 25.9 ps, ``ray_out_data[54]`` by 11.0 ps and ``ray_out_ready`` into ``u_south`` by 6.0 ps, flat. They are engine-to-engine paths like the seam's, with the pair's port buffers added and the worst bit of each bus.
+The views and flat timing agree within 4.1 ps at the pair's ports. With 35% port budgets these checks read -313 ps of setup and -294 ps of hold with the views (runs/pair-02), since the views count from the clock pin. Hold now passes at SS and FF. Setup misses at SS on the same engine-to-engine paths as the seam: ``ray_out_ready`` into ``u_south``'s output register enables (-53.5 ps flat), ``ray_out_valid`` against the neighbour's slot gate (-41.2 ps), ``ray_in_ready`` from ``u_north``'s port reset synchronizer (-33.9 ps) and ``ray_in_data[14]`` into ``u_north``'s input slot (-25.3 ps). Each is a ``pair_flat`` row of signoff/pending.
 
 Supply feed of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
