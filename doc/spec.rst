@@ -232,7 +232,7 @@ Floorplan
 The outline is a strip five times as wide as it is tall, with the long edges north and south, so that engines stack north to south. The 14 macros take 13,760 um2 by their Liberty views (14,045 um2 by their outlines). The first synthesis gave about 117,000 cells (34,000 of them registers) and 32,350 um2 of cells and macros together (runs/synth-01, place-01 and ci-01), and the routed layout about 143,000 cells, against the plan's estimate of 80,000. That is the planned size from now on. The area is about twice the plan's cell estimate, because every ray in flight carries its 92-bit payload and the view table holds 122 bits an entry. At 63% starting utilization the core needs about 51,800 um2, so the die is 529.20 x 105.84 um with a 2.16 um margin (core 524.88 x 101.52 um, 53,286 um2). The RTL was frozen at commit 17bd028, and with it the outline: die 529.20 x 105.84 um (56,010.5 um2), core 524.88 x 101.52 um (``VEGA_CORE_SIZE`` in flow/config.mk). After the freeze an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
 
 - Every bank stands upright (16.7 um wide, 42 or 84 um tall). The plan first laid the image and gradient banks flat in two rows, but the banks' pins are small M4 squares on one long edge under an M4 obstruction, and turned flat they have no legal access (runs/route-01, review row A2).
-- Stacked 64-word banks stand 2.16 um apart, because abutted banks left M4 faults at the seam (runs/route-02 and route-04). West to east: the residual banks in a facing pair beside the residual pins; three facing pairs of image and gradient banks in the middle of the strip (G0 with I0 over I1, I2 over I3 with G1, G2 with G3), each pair with its pins facing a channel of 51.84 um and the pairs 19.56 um apart; the denominator banks in a facing pair at the east end beside the update unit. The logic that reads and writes a pair (bank registers, lanes, window and merge) sits in its channel, facing the pins, because over a bank only M6 runs east to west and a narrow channel sent that traffic across the banks (runs/route-03). Over the banks the grid keeps the M5 straps that feed them and one M6 pair in four.
+- Stacked 64-word banks stand 2.16 um apart, because abutted banks left M4 faults at the seam (runs/route-02 and route-04). West to east: the residual banks in a facing pair beside the residual pins; three facing pairs of image and gradient banks in the middle of the strip (G0 with I0 over I1, I2 over I3 with G1, G2 with G3), each pair with its pins facing a channel of 51.84 um and the pairs 19.56 um apart; the denominator banks in a facing pair at the east end beside the update unit. The logic that reads and writes a pair (bank registers, lanes, window and merge) sits in its channel, facing the pins, because over a bank only M6 runs east to west and a narrow channel sent that traffic across the banks (runs/route-03). Over the banks the grid keeps the M5 straps that feed them and every second M6 pair (section "Power").
 - Ray pins are centred over the lanes, residual pins over the residual banks, ring pins at the west end next to the ring node. Chain pins are on M5, and every south pin is at the x of its north partner. Clock, reset and scan pins are on the west edge.
 - Signals route on M1 to M7. M8 and M9 carry the power grid, and VDD and VSS are pins on M9 straps that run the full height, so abutted engines join their straps end to end.
 
@@ -262,7 +262,7 @@ Timing budgets
 --------------
 
 - Setup uncertainty 21 ps, hold 8 ps, 5% OCV on cells and nets; setup at SS, hold at SS and FF. The SRAMs have one typical view and carry a 10% derate. Their 218 ps clock-to-output is registered at the bank before any further logic.
-- Chain ports: input and output delay 35% of the period (248 ps), minimum 0. Ring ports: 1.6 ns, minimum 0. Chain inputs go straight to a register and chain outputs come straight from one.
+- Chain ports: input and output delay 35% of the period (248 ps), minimum 0. Ring ports: 1.6 ns, minimum 0. Chain inputs go straight to a register and chain outputs come straight from one, except ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``, which pass one gate with the port reset.
 - The window and merge span about 250 um, so bank words pass a transport register between the bank and the lanes, and the merge is pipelined over two stages inside the two-cycle backprojection step.
 - Two paths start at an SRAM output without the bank register: the residual capture merges the read word and writes it in the next cycle (about 370 ps with the SRAM's 10% derate), and nothing else does.
 - ``ray_out_ready`` drives the output, middle and skid enables and the retire pop within the cycle, so that path has about 390 ps after the 35% input budget. Accepting a marker closes ``ray_in_ready`` through a path from the pins to the ready register.
@@ -271,3 +271,97 @@ Timing budgets
 - SLVT is at most 35% of the cells.
 - Static IR drop is shared between the levels: 2.5% for the engine and 0.5% for the abutment level's own grid.
 - Clock insertion delay from the west pin is at most 380 ps at SS, skew at most 60 ps.
+
+Power
+-----
+
+The engine's share of the static drop is 2.5% of 0.7 V (17.5 mV) on each rail, with the array's bumps as the feed: a 16 um pad footprint on each M9 strap pair every 50 um (signoff/vega_sqs.power.toml). The banks set the grid. A 256 x 128 bank draws 3.5 mW (5.0 mA) and a 256 x 64 bank 2.0 mW (2.9 mA) through its M4 rails, in an upright column only 16.7 um wide, while the logic around it draws about 2 mW per 1,000 um2. Each bank's current goes up through five levels, and each level is sized so that the bank's current splits over enough parallel paths to keep that level within its share (bank straps 6 mV, M6 to M8 4 mV, M8 and M9 to the pad 7.5 mV). Resistances are the platform's per-um figures scaled by width (M5 0.46, M6 0.38, M7 0.40, M8 0.34 ohm a square); the currents are the largest that sign-off reported around the worst bank (image bank 1) of the committed grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Straps
+     - Paths for one 256 x 128 bank and rail
+     - Largest current
+   * - M4 rails to M5
+     - bank grid, 0.312 um every 5.376 um
+     - 3 straps, each fed every 10.8 um by an M6 pair: 48 segments of 5.4 um (8 ohm, 0.1 mA, about 0.4 mV)
+     - 0.57 mA on M5
+   * - M5 to M6
+     - bank grid, 0.288 um pairs every 10.8 um
+     - 8 pairs across the bank
+     - 1.26 mA on M6
+   * - M6 to M7
+     - core grid, 0.544 um every 10.752 um
+     - 2 straps over the bank, each crossed by 8 pairs
+     - 2.30 mA in one via array, 1.39 mA on M7
+   * - M7 to M8
+     - core grid, 2.0 um every 10.8 um
+     - 8 straps over the bank, each carrying its band sideways up to 25 um to an M9 strap (4.3 ohm)
+     - 2.61 mA on M8
+   * - M8 to M9 and the pad
+     - core grid, 2.0 um every 50 um, full height
+     - the two straps beside the bank, to the pad at the middle of the height
+     - 4.29 mA on M9
+
+The first grid fed each bank's M4 rails through 0.12 um M5 straps (41 ohm over the 10.8 um to an M6 pair, 4.3 mV at 0.21 mA), took the current out through one M6 pair in four, and spread it on 1.6 um M8 straps every 21.6 um, which carried 3 to 4.4 mA over 13 um. Widening the bank's M5 straps and using every second M6 pair halved the drop, and the stronger M8 and M9 halved it again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Run
+   * - bank M5 0.12 um, one M6 pair in four, M8 1.6 um every 21.6 um, M9 1.6 um
+     - 4.70%
+     - 6.64%
+     - signoff-03
+   * - bank M5 0.312 um, every second M6 pair
+     - 3.31%
+     - 3.27%
+     - signoff-02, f8
+   * - as f8, with M8 2.0 um every 10.8 um and M9 2.0 um (committed)
+     - 1.85%
+     - 1.94%
+     - signoff-05
+
+M8 and M9 carry no signals, so the stronger upper grid costs no routing. The bank straps cost M5 and M6 tracks over the banks, and the routed layout still meets setup and hold with them (runs/signoff-05).
+
+Clocking
+--------
+
+``clk`` enters at the west pin (x = 0, y = 58.3 um) and is distributed by the tree builder's own tree, built with SLVT buffers and a leaf slew aim of 50 ps. Its insertion budget at SS, on the latest register of the finished layout (runs/cts-03), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - At SS
+     - Arrival
+   * - pin and root buffer next to it
+     - 1
+     - 23 ps
+     - 23 ps
+   * - distribution along the strip (about 132, 66, 33 and 16 um spans)
+     - 4
+     - 165 ps
+     - 188 ps
+   * - clock gate
+     - 1
+     - 38 ps
+     - 226 ps
+   * - leaf levels behind the gate
+     - 3
+     - 119 ps
+     - 345 ps
+
+Registers without a gate are fed from a deeper leaf of the distribution, so that they land in the same window. The tree builder balances gated branches against the rest, and the clock gates arrive about 150 ps before the registers. Global routes read the tree 60 to 70 ps late, so a tree is judged on extracted wires. Routing spreads the tree by 10 to 20 ps, so the ECO stage first evens out the routed tree on extracted wires, and then repairs timing.
+
+The insertion limit is not met at SS. With the same settings, the stock tree gave 360.0, 376.5 and 398.5 ps at the latest register on three layouts of this RTL (runs/cts-03, signoff-05). On the final layout the routed tree read 398.5 ps and 60.3 ps of skew, and evened out 394.1 ps and 39.9 ps at SS (304.4 ps and 32.2 ps at TT, 259.2 ps and 32.9 ps at FF). The aim of about 350 ps at SS, which would leave routing and the ECO their margin, is not reached.
+
+The architecture planned a trunk on M6 and M7 with taps at fixed columns. Built by query with eight taps joined level by level (runs/cts-03), it reached every tap within 2.4 ps, but only at 227 ps, because each trunk stage took 38 to 55 ps on global routes. The columns below it were also very unequal (85 to 1,536 clock pins, up to 163 of them gates), and the tree builder cannot balance columns against each other under a fixed trunk. It ended at 171.6 ps of skew against 81.9 ps for the stock tree on the same placement, so the flow does not build it.
+
+The port registers (the registers on the chain, residual, ring and scan port paths) must sit within 5% of the period (35.45 ps) of the mean arrival at every corner, since port budgets count from that mean. On the final layout the farthest is 13.3 ps from the mean at SS (runs/signoff-05). Placing them in the rows next to their pins, to shorten the seam, cost setup and clock slew and was not kept (runs/port-02).

@@ -43,3 +43,6 @@ flow-e1,ECO,,,9.9,0,8.6,,0,stock flow of 87d53d5 on the RTL of 096f8da at 8 thre
 g1,ECO,,,8.0,0,9.1,,0,grid of 114a87f on the RTL of 096f8da at 8 threads; IR 1.85% VDD and 1.94% VSS in sign-off; clk 326.7 to 376.5 ps and 49.8 ps of skew at SS; committed
 g2,ECO,,,4.0,0,7.6,,37,g1 with M8 every 5.4 um at 6 threads; 37 router violations left; not run further
 g3,ECO,,,-14.0,-1301,7.7,,0,g1 with the chain port registers placed at their pins (runs/port-02); clk 331.1 to 404.2 ps and 73.2 ps of skew; 138.7 ps clock slew
+c2,ECO,,,0.4,0,7.5,,0,e89f4f8: routed tree evened out in the ECO; clk 354.3 to 394.1 ps and 39.9 ps of skew at SS; sign-off setup -3.7 ps (stopped whole run)
+c3,ECO,,,1.6,0,7.5,,0,ECO to the 10 ps margin in four rounds; sign-off --only slack read -2.4 ps at SS
+signoff-05,sign-off,150135,24203,4.2,0,7.0,,0,whole sign-off run of 1a126d6 with --record; SIGNOFF PASS with 28 checks; IR 1.95%/1.94%; port skew 13.3 ps; clk insertion 394.1 ps at SS (project check; pending)
