@@ -237,7 +237,7 @@ The array feeds each engine through its own M9 straps under its bumps, and we fe
 
 The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (126.4 mW from the engine's own run) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries about 5 mA over 17 um of the engine's own M9 to that node, which then reads 2.89% on VDD and 2.62% on VSS. The clock spine's leaf buffers in the channel read the worst, 3.28% on VDD and 3.05% on VSS, because the strips tie the channel to the ends of the engines' straps. The engine's own sign-off judges its drop with its real cells.
 
-The pair's sign-off passes its function, logic and layout groups, the grid included, apart from the IR drop above, the mutant score of its bench and the level check, which waits for a whole run of the engine on the same GDS. Its DRC and LVS have not been run, because they need more memory than one process may take here.
+The pair's whole run on the release engine (runs/pair-03) passes 23 checks, the level check and its bench's mutants (96.7%) included, fails DRC on M4 width markers inside ``u_north``, and stays open on IR, slack, electrical and sdc, each a row of signoff/pending.
 
 Hand-off folder
 ---------------
