@@ -47,3 +47,4 @@ c2,ECO,,,0.4,0,7.5,,0,e89f4f8: routed tree evened out in the ECO; clk 354.3 to 3
 c3,ECO,,,1.6,0,7.5,,0,ECO to the 10 ps margin in four rounds; sign-off --only slack read -2.4 ps at SS
 signoff-05,sign-off,150135,24203,4.2,0,7.0,,0,whole sign-off run of 1a126d6 with --record; SIGNOFF PASS with 28 checks; IR 1.95%/1.94%; port skew 13.3 ps; clk insertion 394.1 ps at SS (project check; pending)
 pair-03,sign-off,,,-211.6,,-301.4,,3404,whole sign-off run of the pair on the engine of 1a126d6 with --record; FAIL: drc (M4.W.3 inside u_north); open: ir (tool), slack, electrical, sdc; levels and mutants (96.7%) pass
+ci-04,CI,,,7.5,0,7.5,,0,fresh clone of 74ef7e6; 35 passed and 0 failed; the same finished DEF as signoff-05
