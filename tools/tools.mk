@@ -22,8 +22,8 @@ PNR_CTS_ARGS := -max_slew 50
 # The ECO stage evens out the routed clock tree first, with the router's own command.
 PNR_ECO_CLOCK_TCL := tools/eco_clock.tcl
 
-# It ends with the router's own repair of the routed layout, which reached setup +5.9 ps where
-# the repair rounds had stopped at +1.6 ps.
+# It ends with the router's own repair of the routed layout, which reached setup +7.5 ps on the
+# release layout where the repair rounds had stopped at +1.6 ps.
 PNR_ECO_FINAL_TCL := tools/eco_final.tcl
 
 # SIMULATION
