@@ -48,3 +48,6 @@ c3,ECO,,,1.6,0,7.5,,0,ECO to the 10 ps margin in four rounds; sign-off --only sl
 signoff-05,sign-off,150135,24203,4.2,0,7.0,,0,whole sign-off run of 1a126d6 with --record; SIGNOFF PASS with 28 checks; IR 1.95%/1.94%; port skew 13.3 ps; clk insertion 394.1 ps at SS (project check; pending)
 pair-03,sign-off,,,-211.6,,-301.4,,3404,whole sign-off run of the pair on the engine of 1a126d6 with --record; FAIL: drc (M4.W.3 inside u_north); open: ir (tool), slack, electrical, sdc; levels and mutants (96.7%) pass
 ci-04,CI,,,7.5,0,7.5,,0,fresh clone of 74ef7e6; 35 passed and 0 failed; the same finished DEF as signoff-05
+e1-timing,sign-off,,,15.2,0,8.0,,,--only slack,clocks,electrical on the layout of flow-e1: all pass; port skew 26.5 ps at SS against 35.45 ps, which showed the stock tree could meet it
+rct-trial,ECO,,,,,,,,repair_clock_tree -max_skew 40 on the ECO database of d0454c9 in a trial script: clk skew 60.3 to 45.6 ps at SS and insertion unchanged (398.3 ps); led to e89f4f8
+rrt-trial,ECO,,,5.9,0,7.5,,,repair_routed_timing on the ECO database of c3 in a trial script: setup +1.6 to +5.9 ps; led to 1a126d6
