@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1, and the abutment level gave row E1. The reset section that E1 changed was read by two readers who had only the requirements and the specification, which gave rows E2 to E12, and the pair bench gave row E13. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1, and the abutment level gave row E1. The reset section that E1 changed was read by two readers who had only the requirements and the specification, which gave rows E2 to E12, the pair bench gave row E13, and the abutment level's flat timing gave row E14. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,8 @@ The plan was reviewed by reading, before the RTL was written, by working concret
      - low
      - The phase section now states TIMEOUT + 2 cycles, as the design counts. Step 3 reads from hop 0 upward once engine 0 has taken the marker.
      - pair bench runs ``groups`` and ``resetalone``
+   * - E14
+     - The seam missed setup at SS (runs/pair-03): ``ray_in_valid`` reached the enables of the input slots' clock gates, whose clock arrives about 190 ps before the registers' and which need 74 ps of setup, and ``ray_in_ready`` sat at the east end of the ray pin group, about 270 um from its port synchronizer and the ready register, so that one engine's output path and its neighbour's input path together took longer than the period although each met its own 35% budget.
+     - medium
+     - A slot's gate is enabled by ``ray_in_ready`` and the write pointer, so the slot takes the pins in every ready cycle and only an accepted word moves the pointers; ``ray_in_valid`` reaches only registers on the free-running clock (RTL change after freeze, naming pair-03 and E14). The ``ray_in_ready`` and ``ray_out_ready`` pins stand at the west end of the ray group, beside ``ray_in_valid`` (flow).
+     - engine and pair benches; the abutment level's flat timing

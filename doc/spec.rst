@@ -262,7 +262,7 @@ Timing budgets
 --------------
 
 - Setup uncertainty 21 ps, hold 8 ps, 5% OCV on cells and nets; setup at SS, hold at SS and FF. The SRAMs have one typical view and carry a 10% derate. Their 218 ps clock-to-output is registered at the bank before any further logic.
-- Chain ports: input and output delay 35% of the period (248 ps), minimum 0. Ring ports: 1.6 ns, minimum 0. Chain inputs go straight to a register and chain outputs come straight from one, except ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``, which pass one gate with the port reset.
+- Chain ports: input and output delay 35% of the period (248 ps), minimum 0. Ring ports: 1.6 ns, minimum 0. Chain inputs go straight to a register and chain outputs come straight from one, except ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``, which pass one gate with the port reset. ``ray_in_valid`` reaches registers on the free-running clock only: the input slots' clock gates are enabled by ``ray_in_ready`` and the write pointer, so a slot takes the pins in every ready cycle, and only an accepted word moves the pointers.
 - The window and merge span about 250 um, so bank words pass a transport register between the bank and the lanes, and the merge is pipelined over two stages inside the two-cycle backprojection step.
 - Two paths start at an SRAM output without the bank register: the residual capture merges the read word and writes it in the next cycle (about 370 ps with the SRAM's 10% derate), and nothing else does.
 - ``ray_out_ready`` drives the output, middle and skid enables and the retire pop within the cycle, so that path has about 390 ps after the 35% input budget. Accepting a marker closes ``ray_in_ready`` through a path from the pins to the ready register.

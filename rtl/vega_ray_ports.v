@@ -95,16 +95,21 @@ module vega_ray_ports (
     assign entry1 = subset_base + slot1[79:75];
     assign head_entry = read_slot ? entry1 : entry0;
 
+    // A slot takes the pins in every cycle in which ray_in_ready is high and the slot is the
+    // next to be written, whether ray_in_valid is high or not: ray_in_ready is high only while
+    // at most one slot is full, and the full one is then the other, so the write slot is free.
+    // Only push moves the slot pointers, so a word taken without ray_in_valid is never read,
+    // and ray_in_valid reaches registers on the free-running clock only, not a clock gate.
     vega_clock_gate u_slot0_gate (
         .clk       (clk),
-        .enable    (push & ~write_slot),
+        .enable    (ray_in_ready & ~write_slot),
         .scan_en   (scan_en),
         .gated_clk (slot0_clk)
     );
 
     vega_clock_gate u_slot1_gate (
         .clk       (clk),
-        .enable    (push & write_slot),
+        .enable    (ray_in_ready & write_slot),
         .scan_en   (scan_en),
         .gated_clk (slot1_clk)
     );
