@@ -46,6 +46,7 @@ export MACRO_ROWS_HALO_X = $(VEGA_HALO)
 export MACRO_ROWS_HALO_Y = $(VEGA_HALO)
 export TAPCELL_TCL = $(VEGA_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(VEGA_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(VEGA_ROOT)/flow/bank_landings.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
