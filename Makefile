@@ -383,12 +383,13 @@ clean:
 
 # VIEWS
 # Liberty views at SS, TT and FF and a LEF abstract of the routed layout of STAGE (eco or
-# finish). Each corner is written by a run with that corner alone, from the func and shift
-# constraints with scan_en and test_mode free, and without the input driver.
+# finish). Each corner is written by a run with that corner alone, from the layout's constraints
+# with scan_en free, test_mode held at 0 and without the input driver (constraints/vega_sqs_views.sdc).
 .PHONY: views views-build views-test
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
-VIEW_SDC_VARS := VEGA_SDC=$(SDC) VEGA_SDC_MODE=flow VEGA_SDC_VIEWS=1
+VIEW_SDC := constraints/vega_sqs_views.sdc
+VIEW_SDC_VARS := VEGA_SDC=$(VIEW_SDC) VEGA_SDC_MODE=flow VEGA_SDC_VIEWS=1
 view_libs = $(call kit_libs,$(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF)))
 
 views: views-build $(VIEWS)/compare.log
@@ -397,7 +398,7 @@ views-build: $(VIEWS)/check.log
 
 $(VIEWS)/inputs.sha: FORCE
 	@case "$(STAGE)" in eco|finish) ;; *) echo "views: STAGE must be eco or finish, not $(STAGE)"; exit 1 ;; esac
-	$(call stamp,$@,$(BUILD)/$(STAGE)/$(TOP).odb $(SDC) flow/views.tcl tools/tools.mk,$(STAGE))
+	$(call stamp,$@,$(BUILD)/$(STAGE)/$(TOP).odb $(SDC) $(VIEW_SDC) flow/views.tcl tools/tools.mk,$(STAGE))
 
 $(VIEWS)/$(TOP).spef: $(VIEWS)/inputs.sha
 	cp $(BUILD)/$(STAGE)/$(TOP).def $(VIEWS)/$(TOP).def

@@ -40,7 +40,7 @@ reason = "scan flops are swapped into each engine after its floorplan and stitch
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-reason = "both resets go to the engines' pins, where each engine's two-flop synchronizers take them; the raw reset also reaches the other engine's ready and valid pins, only through the asynchronous clear of a port reset register that is released on its own clock"
+reason = "both resets go only to the engines' pins, where each engine's two-flop synchronizers take them (the engine's own run judges those crossings); the ready and valid pins between the engines are driven from clk alone"
 
 # Scan ports take the budget of the chain ports, against the clock of their chain.
 [[timing.port]]
