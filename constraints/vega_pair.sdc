@@ -47,52 +47,52 @@ source /opt/signoff/sdc.tcl
 # level of the integration notes gives the derivation.
 set chain_delays {
     SS {
-        ray_in_valid {615.6 512.5}
-        ray_in_kind {528.5 485.6}
-        ray_in_data {700.0 461.2}
-        ray_out_ready {708.7 614.5}
-        res_in_valid {598.8 533.7}
-        res_in_index {567.8 470.1}
-        res_in_data {617.5 468.5}
-        ray_out_valid {58.1 -258.6}
-        ray_out_kind {23.5 -245.7}
-        ray_out_data {-18.8 -283.3}
-        ray_in_ready {-7.1 -290.9}
-        res_out_valid {-120.9 -236.0}
-        res_out_index {-122.4 -257.6}
-        res_out_data {-108.9 -243.0}
+        ray_in_valid {569.3 482.9}
+        ray_in_kind {525.3 473.8}
+        ray_in_data {689.8 427.6}
+        ray_out_ready {528.0 453.1}
+        res_in_valid {533.3 468.4}
+        res_in_index {537.9 426.7}
+        res_in_data {584.2 432.2}
+        ray_out_valid {50.6 -213.6}
+        ray_out_kind {2.3 -218.6}
+        ray_out_data {7.3 -286.1}
+        ray_in_ready {45.0 -242.4}
+        res_out_valid {-83.2 -192.2}
+        res_out_index {-88.5 -216.7}
+        res_out_data {-61.7 -215.7}
     }
     TT {
-        ray_in_valid {452.3 379.0}
-        ray_in_kind {387.8 359.9}
-        ray_in_data {516.5 343.2}
-        ray_out_ready {520.7 459.9}
-        res_in_valid {438.2 396.3}
-        res_in_index {409.5 348.0}
-        res_in_data {440.7 347.0}
-        ray_out_valid {24.9 -210.5}
-        ray_out_kind {-18.9 -203.7}
-        ray_out_data {-31.4 -214.0}
-        ray_in_ready {-21.4 -224.4}
-        res_out_valid {-112.8 -195.4}
-        res_out_index {-115.4 -209.8}
-        res_out_data {-110.0 -201.4}
+        ray_in_valid {422.6 358.7}
+        ray_in_kind {382.0 351.4}
+        ray_in_data {511.2 320.6}
+        ray_out_ready {393.7 336.0}
+        res_in_valid {397.4 351.7}
+        res_in_index {388.9 318.7}
+        res_in_data {421.8 325.3}
+        ray_out_valid {-0.0 -183.7}
+        ray_out_kind {-32.7 -184.4}
+        ray_out_data {-28.0 -214.6}
+        ray_in_ready {14.1 -194.1}
+        res_out_valid {-88.9 -168.5}
+        res_out_index {-93.0 -184.9}
+        res_out_data {-83.0 -184.1}
     }
     FF {
-        ray_in_valid {360.8 305.1}
-        ray_in_kind {309.8 290.7}
-        ray_in_data {413.7 278.1}
-        ray_out_ready {416.6 371.7}
-        res_in_valid {348.9 319.1}
-        res_in_index {322.7 280.5}
-        res_in_data {343.1 279.8}
-        ray_out_valid {0.1 -184.3}
-        ray_out_kind {-39.5 -178.4}
-        ray_out_data {-33.5 -185.9}
-        ray_in_ready {-27.2 -188.6}
-        res_out_valid {-107.3 -174.5}
-        res_out_index {-109.2 -185.6}
-        res_out_data {-103.8 -180.1}
+        ray_in_valid {340.7 287.3}
+        ray_in_kind {302.3 282.7}
+        ray_in_data {409.8 261.0}
+        ray_out_ready {318.0 271.4}
+        res_in_valid {321.1 286.8}
+        res_in_index {306.8 259.2}
+        res_in_data {332.3 266.3}
+        ray_out_valid {-25.0 -167.1}
+        ray_out_kind {-50.8 -170.4}
+        ray_out_data {-43.5 -178.7}
+        ray_in_ready {-3.4 -167.9}
+        res_out_valid {-92.8 -156.2}
+        res_out_index {-93.3 -168.3}
+        res_out_data {-88.6 -167.8}
     }
 }
 

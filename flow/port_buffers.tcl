@@ -44,3 +44,19 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 foreach inst $buffers { $inst setPlacementStatus FIRM }
 puts "port_buffers: [llength $buffers] port buffers placed at their pins"
+
+# The timing repairs after placement replaced some of these buffers by rebuffering the port net,
+# which left an inverter away from the pin driving the pin's whole wire: the seam net of
+# ray_out_data[78] then carried 30 fF through an INVx1 at 333 ps of slew. The net between each
+# port and its buffer is kept as it is, so that repair buffers the far side of the buffer only;
+# the buffer itself may still be resized.
+set kept 0
+foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+puts "port_buffers: $kept port nets kept between pin and buffer"
