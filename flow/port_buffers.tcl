@@ -54,7 +54,7 @@ set kept 0
 foreach inst $buffers {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [$net getBTerms]] == 0} continue
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] == 0} continue
         $net setDoNotTouch 1
         incr kept
     }
