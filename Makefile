@@ -688,7 +688,7 @@ pair-chain-delays:
 # The check must fail on constraints where one figure is off by a picosecond.
 pair-chain-delays-test:
 	mkdir -p $(BUILD)/tests
-	sed -E '0,/ray_in_data \{[0-9.]+ /s/ray_in_data \{[0-9.]+ /ray_in_data {1.0 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_moved.sdc
+	sed -E '0,/ray_in_data\[0\] \{[0-9.]+ /s/ray_in_data\[0\] \{[0-9.]+ /ray_in_data[0] {1.0 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_moved.sdc
 	! cmp -s $(PAIR_SDC) $(BUILD)/tests/vega_pair_moved.sdc
 	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_moved.sdc > $(BUILD)/tests/chain_delays.log; \
 		status=$$?; tail -1 $(BUILD)/tests/chain_delays.log; \

@@ -5,8 +5,9 @@ The neighbour outside the pair is another engine. A pair input is driven by the 
 output register, so its input delay is that output's clock-to-output, at a load of its own port
 wire (the table's first index) and the partner pin. A pair output feeds the neighbour's input
 register, so its output delay is that input's setup (-max) and minus its hold (-min), at data
-slews up to the partner output's own transition at that load. Each figure is the worst over the
-bits of the group and over clock slews at the engine's clk pin up to CLOCK_SLEW_PS.
+slews up to the partner output's own transition at that load. Every engine of the array has the
+same layout, so each bit meets the same bit of the neighbour and takes its own figures, the worst
+over clock slews at the engine's clk pin up to CLOCK_SLEW_PS.
 
 usage: chain_budgets.py VIEWS_FOLDER [--check SDC]
 
@@ -142,7 +143,7 @@ def corner_figures(path):
                         template, rows = found[table]
                         loads = template[1][2]
                         column = [at(loads, row, loads[0] + capacitance(pins[other])) for row in clock_rows(template, rows)]
-                        (early if is_early else late).append((min(column) if is_early else max(column), name))
+                        (early if is_early else late).append((min(column) if is_early else max(column), other))
                 continue
             slew = 0.0
             for _, found in tables(templates, pins[other], "rising_edge"):
@@ -161,31 +162,42 @@ def corner_figures(path):
                     template, rows = arcs[0][1][table]
                     if template[0][2] != "constrained_pin_transition":
                         raise SystemExit(f"chain_budgets: the second index of {name}'s {timing_type} is not the data slew")
-                    into.append((max(up_to(template[1][2], row, slew) for row in clock_rows(template, rows)), name))
-        if kind == "input":
-            figures[group] = {"max": max(late), "min": min(early)}
-        else:
-            worst_hold = max(early)
-            figures[group] = {"max": max(late), "min": (-worst_hold[0], worst_hold[1])}
+                    into.append((max(up_to(template[1][2], row, slew) for row in clock_rows(template, rows)), other))
+        # Every engine of the array has this layout, so each bit meets the same bit of the
+        # neighbour: each bit takes its own figures, the worst over its clock slews and edges.
+        for name in sorted({name for _, name in late}, key=bit_order):
+            worst_late = max(entry for entry in late if entry[1] == name)
+            if kind == "input":
+                figures[name] = {"max": worst_late, "min": min(entry for entry in early if entry[1] == name)}
+            else:
+                worst_hold = max(entry for entry in early if entry[1] == name)
+                figures[name] = {"max": worst_late, "min": (-worst_hold[0], worst_hold[1])}
+        if kind == "output":
             figures[group + " slew"] = max(slews)
     return figures
+
+
+def bit_order(name):
+    """Pins of a bus by bit number, a single pin first."""
+    match = re.search(r"\[(\d+)\]$", name)
+    return (re.sub(r"\[\d+\]$", "", name), int(match.group(1)) if match else -1)
 
 
 def main():
     folder = Path(sys.argv[1])
     result = {corner.upper(): corner_figures(folder / f"vega_sqs_{corner}.lib") for corner in CORNERS}
-    print(f"{'group':14} {'side':4} " + " ".join(f"{corner:>8} {'from':24}" for corner in result))
-    for group in GROUPS:
+    pins = [name for name in result["SS"] if not name.endswith(" slew")]
+    print(f"{'pin':18} {'side':4} " + " ".join(f"{corner:>8}" for corner in result))
+    for name in pins:
         for side in ("max", "min"):
-            cells = [f"{result[corner][group][side][0]:8.1f} {result[corner][group][side][1]:24}" for corner in result]
-            print(f"{group:14} {side:4} " + " ".join(cells))
+            print(f"{name:18} {side:4} " + " ".join(f"{result[corner][name][side][0]:8.1f}" for corner in result))
     print("data slew at the neighbour's inputs: " + ", ".join(
         f"{corner} " + " ".join(f"{group} {figures[group + ' slew'][0]:.1f} ({figures[group + ' slew'][1]})" for group in GROUPS if group + " slew" in figures)
         for corner, figures in result.items()))
     block = ["set chain_delays {"]
     for corner, figures in result.items():
         block.append(f"    {corner} {{")
-        block += [f"        {group} {{{figures[group]['max'][0]:.1f} {figures[group]['min'][0]:.1f}}}" for group in GROUPS]
+        block += [f"        {name} {{{figures[name]['max'][0]:.1f} {figures[name]['min'][0]:.1f}}}" for name in pins]
         block.append("    }")
     block = "\n".join(block + ["}"])
     print()
