@@ -32,3 +32,27 @@ foreach scene {slow fast} {
         }
     }
 }
+
+# RING INPUT HOLD
+# The ring ports keep a minimum input delay of 0 from the ring_clk port, since the pair has no
+# register of its own to take a mean arrival from. The engines' ring_clk pins sit one spine
+# buffer after the port (about 63 ps at SS), and the engine's view holds ring_in_valid for 34 ps
+# against its pin, so each ring input passes a short chain of buffers in the channel before it
+# reaches u_north (about 10 ps of hold was missing at SS and 32 ps at FF; four buffers left 4.9
+# ps at FF with the views, six leave 24.1 ps).
+set ring_hold_buffers 6
+foreach port [lsort [lmap bterm [$block getBTerms] { $bterm getName }]] {
+    if {![string match ring_in_* $port]} continue
+    set pin [$block findITerm u_north/$port]
+    if {$pin eq "NULL"} { error "spine: $port meets no pin of u_north" }
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 2.0}]
+    set name [string map {[ _ ] _} $port]
+    for {set index 0} {$index < $ring_hold_buffers} {incr index} {
+        insert_buffer -net [[$pin getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+            -buffer_name ring_hold_${name}_$index -net_name ring_hold_${name}_$index
+    }
+}
+detailed_placement
+puts "spine: $ring_hold_buffers hold buffers on each ring input"
