@@ -48,19 +48,8 @@ name = "scan_*"
 input_pct = [0, 35]
 output_pct = [0, 35]
 
-# In shift the chain and ring ports keep the budgets of func, at the shift period.
-[[timing.port]]
-name = "ray_*"
-modes = ["shift"]
-input_pct = [0, 35]
-output_pct = [0, 35]
-
-[[timing.port]]
-name = "res_*"
-modes = ["shift"]
-input_pct = [0, 35]
-output_pct = [0, 35]
-
+# In shift the ring ports keep the budgets of func. The chain ports take the neighbour engine's
+# figures in both modes (constraints/vega_pair.sdc), for which the limits give no range.
 [[timing.port]]
 name = "ring_in_*"
 modes = ["shift"]
