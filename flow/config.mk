@@ -59,6 +59,7 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(VEGA_ROOT)/flow/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(VEGA_ROOT)/flow/port_nets.tcl
 export PRE_DETAIL_PLACE_TCL = $(VEGA_ROOT)/flow/port_buffers.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

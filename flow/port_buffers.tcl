@@ -1,7 +1,8 @@
 # PORT BUFFERS AT THE PINS
 # Abutted engines hang one engine's output wire and the next engine's input wire on one buffer,
 # so long port wires on both sides broke the slew limit at the seam (runs/pair-01). Each port's
-# buffer is placed in the row next to its pin, legalized, and then kept there.
+# buffer is placed in the row next to its pin, legalized, and then kept there. Its net to the pin
+# was kept from repair before sizing (flow/port_nets.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -45,18 +46,3 @@ detailed_placement
 foreach inst $buffers { $inst setPlacementStatus FIRM }
 puts "port_buffers: [llength $buffers] port buffers placed at their pins"
 
-# The timing repairs after placement replaced some of these buffers by rebuffering the port net,
-# which left an inverter away from the pin driving the pin's whole wire: the seam net of
-# ray_out_data[78] then carried 30 fF through an INVx1 at 333 ps of slew. The net between each
-# port and its buffer is kept as it is, so that repair buffers the far side of the buffer only;
-# the buffer itself may still be resized.
-set kept 0
-foreach inst $buffers {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] == 0} continue
-        $net setDoNotTouch 1
-        incr kept
-    }
-}
-puts "port_buffers: $kept port nets kept between pin and buffer"
