@@ -51,3 +51,7 @@ ci-04,CI,,,7.5,0,7.5,,0,fresh clone of 74ef7e6; 35 passed and 0 failed; the same
 e1-timing,sign-off,,,15.2,0,8.0,,,--only slack,clocks,electrical on the layout of flow-e1: all pass; port skew 26.5 ps at SS against 35.45 ps, which showed the stock tree could meet it
 rct-trial,ECO,,,,,,,,repair_clock_tree -max_skew 40 on the ECO database of d0454c9 in a trial script: clk skew 60.3 to 45.6 ps at SS and insertion unchanged (398.3 ps); led to e89f4f8
 rrt-trial,ECO,,,5.9,0,7.5,,,repair_routed_timing on the ECO database of c3 in a trial script: setup +1.6 to +5.9 ps; led to 1a126d6
+e14-patch,ECO,,,10.6,0,7.8,,32790,9d8cd8d: M4 patches of 0.120 um over the bank landings; 6558 router shorts and 26232 non-rectangular shapes on M4; the routed clock repair undid its round (skew 84.9 ps); not signed off
+e14,ECO,,,10.2,0,9.8,,0,34ad2df: 0.072 um bank landings; clk 374.9 ps and 57.3 ps of skew at SS; whole sign-off run stopped after 23 passed checks (DRC among them) when the next layout was built into its folder
+signoff-06,sign-off,148221,24193,17.1,0,9.4,,0,whole sign-off run of b7c8ec0 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.3 ps; clk insertion 387.2 ps at SS (project check; pending); seam +15.5 ps flat and +8.0 ps with the views at SS
+port-03,ECO,,,10,0,8.6,,0,91be58c in a separate work tree: port buffers given back before sizing; seam slew and views/flat agreement fixed; clk 431.6 ps and 66.1 ps of skew at SS; not kept (33a869e)
