@@ -326,8 +326,12 @@ The first grid fed each bank's M4 rails through 0.12 um M5 straps (41 ohm over t
      - 1.85%
      - 1.94%
      - signoff-05
+   * - as above, with the bank grid's M4 landings 0.072 um tall
+     - 1.85%
+     - 1.96%
+     - signoff-06
 
-M8 and M9 carry no signals, so the stronger upper grid costs no routing. The bank straps cost M5 and M6 tracks over the banks, and the routed layout still meets setup and hold with them (runs/signoff-05).
+M8 and M9 carry no signals, so the stronger upper grid costs no routing. The bank straps cost M5 and M6 tracks over the banks, and the routed layout still meets setup and hold with them (runs/signoff-06). The vias from the banks' M4 rails to the M5 straps land on the rails, which the banks' abstracts do not draw in the GDS. A landing as tall as the rail (0.096 um, four times the minimum width) breaks the deck's rule against even multiples (M4.W.3, 3,404 markers in runs/pair-03), and a patch of 0.120 um over it stood outside the bank's pin, which the router read as shorts to the bank's obstruction. The landing is therefore 0.072 um tall, inside the rail, and still encloses the cuts by 0.024 um.
 
 Clocking
 --------
@@ -360,8 +364,8 @@ Clocking
 
 Registers without a gate are fed from a deeper leaf of the distribution, so that they land in the same window. The tree builder balances gated branches against the rest, and the clock gates arrive about 150 ps before the registers. Global routes read the tree 60 to 70 ps late, so a tree is judged on extracted wires. Routing spreads the tree by 10 to 20 ps, so the ECO stage first evens out the routed tree on extracted wires, and then repairs timing.
 
-The insertion limit is not met at SS. With the same settings, the stock tree gave 360.0, 376.5 and 398.5 ps at the latest register on three layouts of this RTL (runs/cts-03, signoff-05). On the final layout the routed tree read 398.5 ps and 60.3 ps of skew, and evened out 394.1 ps and 39.9 ps at SS (304.4 ps and 32.2 ps at TT, 259.2 ps and 32.9 ps at FF). The aim of about 350 ps at SS, which would leave routing and the ECO their margin, is not reached.
+The insertion limit is not met at SS. With the same settings, the stock tree gave 360.0, 374.9, 376.5, 387.2, 398.5 and 431.6 ps at the latest register on layouts of this RTL and the RTL before E14 (runs/cts-03, signoff-05, signoff-06, port-03). On the layout of signoff-05 the routed tree read 398.5 ps and 60.3 ps of skew and the ECO evened it out to 394.1 ps and 39.9 ps at SS. On the layout of signoff-06 the ECO's round did not gain and was undone, and the tree reads 387.2 ps and 55.3 ps of skew at SS (304.4 ps and 57.3 ps at TT, 259.3 ps and 57.5 ps at FF). The draw moves by up to 70 ps between layouts of one RTL, so the aim of about 350 ps at SS, which would leave routing and the ECO their margin, is not reached.
 
 The architecture planned a trunk on M6 and M7 with taps at fixed columns. Built by query with eight taps joined level by level (runs/cts-03), it reached every tap within 2.4 ps, but only at 227 ps, because each trunk stage took 38 to 55 ps on global routes. The columns below it were also very unequal (85 to 1,536 clock pins, up to 163 of them gates), and the tree builder cannot balance columns against each other under a fixed trunk. It ended at 171.6 ps of skew against 81.9 ps for the stock tree on the same placement, so the flow does not build it.
 
-The port registers (the registers on the chain, residual, ring and scan port paths) must sit within 5% of the period (35.45 ps) of the mean arrival at every corner, since port budgets count from that mean. On the final layout the farthest is 13.3 ps from the mean at SS (runs/signoff-05). Placing them in the rows next to their pins, to shorten the seam, cost setup and clock slew and was not kept (runs/port-02).
+The port registers (the registers on the chain, residual, ring and scan port paths) must sit within 5% of the period (35.45 ps) of the mean arrival at every corner, since port budgets count from that mean. On the layout of signoff-06 the farthest is 25.3 ps from the mean at SS. Placing them in the rows next to their pins, to shorten the seam, cost setup and clock slew and was not kept (runs/port-02). Each chain port has a buffer in the row next to its pin, and the net from the pin to it is kept from repair; timing-driven global placement still takes that buffer from 17 chain ports before it is kept (runs/port-03).
