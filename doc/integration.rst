@@ -19,9 +19,9 @@ What the engine needs and guarantees
    * - Supply
      - VDD and VSS are M9 straps 2.0 um wide, 50 um apart per net and the full height, VSS centred 12.16 um and VDD 37.16 um from the west edge, so abutted engines join them end to end. A bump belongs on each strap pair at the middle of the engine's height, with a 16 um pad footprint (signoff/vega_sqs.power.toml gives the points sign-off fed).
    * - Power and drop
-     - POWER_MW mW at TT in the bench's workload (runs/signoff-05). The engine's own static drop is IR_VDD on VDD and IR_VSS on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
+     - 127.3 mW at TT in the bench's workload (runs/signoff-06). The engine's own static drop is 1.85% on VDD and 1.96% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
    * - Clocks
-     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 354.3 to 394.1 ps at SS (over the 380 ps limit, see signoff/pending), and it is held inside the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam has no setup margin at SS (below), so any spread between neighbours adds to the miss, and at FF the seam's hold margin of SEAM_HOLD_FF ps bounds the spread the other way.
+     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 331.9 to 387.2 ps at SS (over the 380 ps limit, see signoff/pending), and it is held inside the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam has no setup margin at SS (below), so any spread between neighbours adds to the miss, and at FF the seam's hold margin of SEAM_HOLD_FF ps bounds the spread the other way.
    * - Resets
      - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers and are bounded by one period of their domain. The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
    * - Chain ends
@@ -87,11 +87,11 @@ The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1
 Hand-off views
 --------------
 
-The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-05 (commit 1a126d6).
+The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-06 (commit b7c8ec0).
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
-- The constraints are the engine's own with ``scan_en`` and ``test_mode`` free, so one view serves func and shift. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin. With the router's present version an SS view written with the driving cell is the same file as one written without it, so the setting now only guards against a change of the writer.
+- The constraints are the engine's own with ``scan_en`` free and ``test_mode`` held at 0 (``constraints/vega_sqs_views.sdc``), so one view serves func and shift. With ``test_mode`` free the views held the test-mode bypass of the port reset as arcs from ``rst_n`` to ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``, which case analysis at the level above cannot cut, and the pair read -143.3 ps of setup on them (runs/pair-03). In shift those arcs end at registers whose scan enable selects the scan input, so the views leave nothing out that shift times. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin. With the router's present version an SS view written with the driving cell is the same file as one written without it, so the setting now only guards against a change of the writer.
 - The views carry the engine's clock insertion inside their arcs and as clock tree paths, so the level above balances only its own spine.
 
 ``make views`` also checks the abstract against the layout and the RTL. The abstract is 529.20 x 105.84 um, equal to the die, and has 312 signal pins, equal to the RTL's 312 ports, besides VDD and VSS.
@@ -101,7 +101,7 @@ Views against the engine's timing
 
 ``make views`` also compares every setup, hold and clock-to-output arc of each view with the router's timer on the same routed layout and SPEF, at the same corner and with only that corner loaded; ``make signoff`` runs the comparison after the pair's run. Both sides are read at the slew and load of the engine's constraints, 0 ps at every input and 4 fF at every output. Clock uncertainty is left out on both sides, because the level above applies its own. The view's clock-to-output arcs carry no derate, since the level above derates the engine as a cell, while its setup and hold arcs carry the engine's 5%, and the timer is set up the same way for each kind. An arc fails where the two differ by more than 5 ps or where one side lacks it. ``make views-test`` shows the comparison failing on an SS view written by a run that read the FF libraries after the SS ones (1,178 of 1,236 arcs fail) and on a view with one table row cut.
 
-On the layout of signoff-05 the comparison passes only with the misses that signoff/pending lists. Differences are the view less the timer, so a negative one is a view that is optimistic:
+On the layout of signoff-06 the comparison passes only with the misses that signoff/pending lists. Differences are the view less the timer, so a negative one is a view that is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -110,27 +110,27 @@ On the layout of signoff-05 the comparison passes only with the misses that sign
      - SS
      - TT
      - FF
-   * - All 1,236 arcs, over 5 ps
-     - 58
+   * - All 1,232 arcs, over 5 ps
      - 42
-     - 36
-   * - Setup of the 4 bounded inputs, 12 arcs
-     - 12, -82.6 to -244.5 ps
-     - 12, -65.3 to -207.0 ps
-     - 12, -55.8 to -185.6 ps
+     - 20
+     - 20
+   * - Setup of the 3 bounded inputs, 8 arcs
+     - 8, -70.0 to -294.5 ps
+     - 8, -57.3 to -230.4 ps
+     - 8, -50.8 to -195.6 ps
    * - Clock-to-output of ``ray_out_data``, late and early
-     - 21 and 25, worst -72.3 ps
-     - 14 and 16, worst -59.1 ps
-     - 12 and 12, worst -53.1 ps
+     - 14 and 20, worst -55.8 ps
+     - 6 and 6, worst -40.0 ps
+     - 6 and 6, worst -30.8 ps
    * - Setup and hold of the clocked inputs, 612 arcs
+     - none, within 0.04 ps
      - none, within 0.02 ps
-     - none, within 0.01 ps
      - none, within 0.01 ps
 
 There are two causes, and both make the views optimistic:
 
-- ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` have no input delay. The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 350 ps for ``clk`` and 80 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds (one period of their domain from the pin to the synchronizer) and not by the views.
-- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The ports that fail are chain outputs whose last driver stands away from the pin, and the error grows with that wire. Placing the port registers at their pins was tried and not kept (runs/port-02).
+- ``rst_n``, ``ring_rst_n`` and ``scan_en`` have no input delay (``test_mode`` is held at 0 in the views). The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 350 ps for ``clk`` and 80 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds (one period of their domain from the pin to the synchronizer) and not by the views.
+- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The ports that fail are chain outputs whose last driver stands away from the pin, and the error grows with that wire: they are the bits that lost their port buffer to timing-driven global placement. Placing the port registers at their pins was tried and not kept (runs/port-02); giving those ports their buffers again brought the views within 0.4 ps of flat timing at the seam, but that layout's clock tree missed its limits and was not kept (runs/port-03).
 
 Abutment check
 ~~~~~~~~~~~~~~
@@ -142,7 +142,7 @@ Abutment check
 - Each shared west pin (``clk``, ``ring_clk``, resets, ``scan_en``, ``test_mode``) stands midway between the two engine pins it feeds. The tree builder puts one leaf buffer in front of each engine pin.
 - The pair's M9 straps stand on the x of the engines' straps, VSS first, 50 um apart. pdngen stops them 2 um short of the engines, so a hook carries each strap on to the engine's edge. The straps of ``u_north`` and ``u_south`` meet end to end at the seam, and the grid check finds both nets connected.
 
-The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-05):
+The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-06):
 
 .. list-table::
    :header-rows: 1
@@ -153,37 +153,37 @@ The router left no violation. ``make pair-flat-timing`` times the seam and the p
      - FF views
      - FF flat
    * - Setup, ``ray_out`` of ``u_north`` into ``u_south``
-     - -12.6
-     - -11.3
-     - +314.1
-     - +315.1
+     - +8.0
+     - +15.5
+     - +333.4
+     - +340.3
    * - Hold, ``ray_out`` of ``u_north`` into ``u_south``
-     - +215.7
-     - +215.8
-     - +90.2
-     - +90.4
+     - +205.6
+     - +205.6
+     - +85.1
+     - +85.3
    * - Setup, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - -26.6
-     - -23.8
-     - +284.7
-     - +288.8
+     - +73.0
+     - +73.7
+     - +348.4
+     - +348.7
    * - Hold, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - +315.3
-     - +313.6
-     - +167.3
-     - +164.9
+     - +194.7
+     - +194.8
+     - +89.5
+     - +89.8
    * - Setup, ``res_out`` of ``u_south`` into ``u_north``
-     - +168.9
-     - +169.7
-     - +430.7
-     - +431.0
+     - +163.4
+     - +164.2
+     - +435.3
+     - +435.7
    * - Hold, ``res_out`` of ``u_south`` into ``u_north``
-     - +193.3
-     - +193.4
-     - +79.8
-     - +80.0
+     - +195.5
+     - +195.5
+     - +78.6
+     - +78.7
 
-Across the seam the views and flat timing agree within 2.8 ps at SS and 4.1 ps at FF. Both seam paths miss setup at SS although each engine meets its own 35% port budgets: the ready path runs from ``u_south``'s port reset synchronizer, which gates ``ray_in_ready`` and stands away from that pin, into ``u_north``'s output register enables, which ``ray_out_ready`` drives within the cycle; the data path runs from ``u_north``'s output valid register into ``u_south``'s slot gate. Both are rows of signoff/pending. Hold across the seam keeps at least 80 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup leaves no room at SS.
+Both seam paths meet setup and hold at SS and FF, with the views and flat. On pair-03 they missed setup at SS by 11.3 ps (data) and 23.8 ps (ready), although each engine met its own 35% port budgets (review row E14). The data path then ran into ``u_south``'s slot gate, whose clock arrives about 190 ps before the registers', and the ready path started at ``u_south``'s port reset synchronizer about 270 um from ``ray_in_ready``. The slot gates are now enabled by ``ray_in_ready`` and the write pointer, so ``ray_in_valid`` reaches only registers, and the ready pins stand beside ``ray_in_valid`` at the west end of the ray group. Views and flat agree within 0.8 ps on every seam path but the data setup at SS (7.5 ps) and FF (6.9 ps), whose worst bits (``ray_out_data[62]`` and ``[78]``) lost their port buffer to timing-driven global placement; the views read the clock-to-output of those bits without the engine's own wire (views:output_max row). Giving those ports their buffers back brought the two within 0.4 ps, on a layout whose clock tree was not kept (runs/port-03). Hold across the seam keeps at least 78 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup keeps 8 ps at SS with the views.
 
 Chain ports of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,12 +192,12 @@ Outside the pair the chain ports meet another engine, so we constrain them from 
 
 - An input of the pair is driven by the neighbour's output register. Its input delay is the view's clock-to-output of the neighbour's pin of the opposite name (``ray_out_data`` for ``ray_in_data``, ``ray_in_ready`` for ``ray_out_ready``). The late arc gives ``-max`` and the early arc ``-min``, at a load of the output's own port wire (the table's first index) and the partner pin.
 - An output of the pair feeds the neighbour's input register. Its output delay is the view's setup of that input (``-max``) and minus its hold (``-min``), at data slews up to the transition of the output that drives it at the seam.
-- Each figure is the worst over the bits of a bus and over clock slews at the engine's ``clk`` pin from 0 to 80 ps. Sign-off's clocks check holds the clock-pin slew to 60 ps at TT.
+- Every engine of the array has the same layout, so each bit meets the same bit of the neighbour and takes that bit's own figure, the worst over clock slews at the engine's ``clk`` pin from 0 to 80 ps. Sign-off's clocks check holds the clock-pin slew to 60 ps at TT. With the worst over each bus, a port combined the neighbour's slowest bit with its own tightest one and missed by 38.7 ps where the seam itself passed.
 - The delays count from the clock at the engine's own ``clk`` pin (``-reference_pin`` on the leaf buffer in front of it), because the array feeds every engine's clock with matched latency. The views already hold the engine's insertion delay in their arcs.
 
-Sign-off times one corner in each session and names it, so the constraints take that corner's figures. ``make pair-flat-timing`` names the corner in ``VEGA_PAIR_CORNER``. Without a corner the worst over the three corners applies, which is at least as hard as each corner's own figure. The layout flow and shift mode keep 35% of the period from the mean arrival: with the views' figures the flow's repair moved the port buffers, and the tree builder then put 27 ps between the two engines' ``clk`` pins, which broke the ready path across the seam. ``scripts/chain_budgets.py`` prints the figures from the views, and with ``--check`` fails when the constraints no longer hold them.
+Sign-off times one corner in each session and names it, so the constraints take that corner's figures. ``make pair-flat-timing`` names the corner in ``VEGA_PAIR_CORNER``. Without a corner the worst over the three corners applies, which is at least as hard as each corner's own figure. Shift takes the same figures, which do not depend on the period; with 35% of the shift period and a minimum of 0 the chain inputs missed hold by up to 301 ps. The layout flow keeps 35% of the core period from the mean arrival: with the views' figures the flow's repair moved the port buffers, and the tree builder then put 27 ps between the two engines' ``clk`` pins, which broke the ready path across the seam. ``scripts/chain_budgets.py`` prints the figures from the views, and with ``--check`` fails when the constraints no longer hold them.
 
-Worst slack of the pair's own chain ports against the neighbour's views, with the views and flat (ps, engine of runs/signoff-05):
+Worst slack of the pair's own chain ports against the neighbour's views, with the views and flat (ps, engine of runs/signoff-06):
 
 .. list-table::
    :header-rows: 1
@@ -208,36 +208,38 @@ Worst slack of the pair's own chain ports against the neighbour's views, with th
      - FF views
      - FF flat
    * - Setup into the outputs
-     - -41.6
-     - -41.2
-     - +283.5
-     - +283.5
+     - +2.3
+     - +2.4
+     - +333.0
+     - +333.2
    * - Hold at the outputs
-     - +178.6
-     - +178.9
-     - +87.4
-     - +87.7
+     - +222.7
+     - +223.0
+     - +95.0
+     - +95.4
    * - Setup from the inputs
-     - -57.6
-     - -53.5
-     - +274.8
-     - +278.0
+     - +0.5
+     - +3.3
+     - +336.0
+     - +343.1
    * - Hold from the inputs
-     - +224.3
-     - +224.2
-     - +99.9
-     - +99.9
+     - +235.8
+     - +235.8
+     - +102.8
+     - +102.7
 
-The views and flat timing agree within 4.1 ps at the pair's ports. With 35% port budgets these checks read -313 ps of setup and -294 ps of hold with the views (runs/pair-02), since the views count from the clock pin. Hold now passes at SS and FF. Setup misses at SS on the same engine-to-engine paths as the seam: ``ray_out_ready`` into ``u_south``'s output register enables (-53.5 ps flat), ``ray_out_valid`` against the neighbour's slot gate (-41.2 ps), ``ray_in_ready`` from ``u_north``'s port reset synchronizer (-33.9 ps) and ``ray_in_data[14]`` into ``u_north``'s input slot (-25.3 ps). Each is a ``pair_flat`` row of signoff/pending.
+Every chain port of the pair meets setup and hold at SS and FF with the views and flat, with little setup to spare at SS (0.5 ps at ``ray_in_data[62]``, 2.3 ps at ``ray_out_data[62]``, the seam's worst bit seen from either side). The views and flat agree within 2.8 ps at SS and 7.1 ps at FF, for the cause given under the seam.
+
+The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +90.0 ps and +24.1 ps. Flat timing reads the ring ports 82 to 149 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
 
 Supply feed of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The array feeds each engine through its own M9 straps under its bumps, and we feed the pair the same way. The pair's M9 straps run from die edge to die edge, over each engine on the engine's own strap, so that sign-off can take feed points at the engines' pad footprints. That metal is drawn twice in the merged GDS and adds none. ``scripts/power_sources.py`` writes ``signoff/vega_pair.power.toml`` from the routed DEF with ``--over vega_sqs``: two 16 um pads on each strap of each engine, at the engine's own footprints.
 
-The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (126.4 mW from the engine's own run) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries about 5 mA over 17 um of the engine's own M9 to that node, which then reads 2.89% on VDD and 2.62% on VSS. The clock spine's leaf buffers in the channel read the worst, 3.28% on VDD and 3.05% on VSS, because the strips tie the channel to the ends of the engines' straps. The engine's own sign-off judges its drop with its real cells.
+The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (127.3 mW from the engine's own run, runs/signoff-06) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.31% on VDD and 2.10% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.70% on VDD and 2.52% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04). The engine's own sign-off judges its drop with its real cells.
 
-The pair's whole run on the release engine (runs/pair-03) passes 23 checks, the level check and its bench's mutants (96.7%) included, fails DRC on M4 width markers inside ``u_north``, and stays open on IR, slack, electrical and sdc, each a row of signoff/pending.
+The pair's whole run on the engine of runs/signoff-06 (runs/pair-04) passes DRC on the 258 windows its deck drew (the M4 width markers of runs/pair-03 are gone with the bank grid's 0.072 um landings), the level check, LVS and its bench's mutants, and stays open on the scan ports' slack, two seam nets' slew, the sdc check's port ranges and IR, each a row of signoff/pending.
 
 Hand-off folder
 ---------------

@@ -44,9 +44,10 @@ drawn by ``scripts/drop_map.py`` from ``ir/VSS.voltage.csv``:
 
 The project's checks on the same layout: clock insertion 331.9 to 387.2 ps at SS with 55.3 ps of
 skew (``make clock-tree STAGE=finish``: insertion over 380 ps and listed in signoff/pending; TT
-and FF meet, skew meets at every corner), 16 chains flushed (``make scan-shift``), the
+and FF meet, skew meets at every corner), SLVT 12.6% and utilization 72.3% (``make
+check-cells``), 16 chains flushed (``make scan-shift``), the
 four-state reset check on the RTL and the netlist (``make reset-check``), equivalence of the
-final netlist (``make equivalence``, 34 s), the route check (no router violation, setup +11 ps
+final netlist (``make equivalence``, 49 s), the route check (no router violation, setup +11 ps
 and hold +9.5 ps in the ECO's own timing), and the views compared with the layout's own timing
 (``make views``: misses on the three bounded inputs and ``ray_out_data`` listed in
 signoff/pending; ``test_mode`` no longer differs, since the views hold it at 0).
