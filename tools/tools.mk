@@ -47,7 +47,11 @@ endef
 # off a copy of the netlist too. The stages of synthesis guide the search and are not believed.
 # The checker refuses a path through a symbolic link and inputs in the folder it runs in, so each
 # job runs in the real path of its folder with the inputs in in/ below it.
-EQUIVALENCE_BUDGET_S := 600
+EQUIVALENCE_BUDGET_S := 900
+# The second job of each folder starts both designs from a reset held for a few ticks on these
+# pins, besides the first job's claim from any power-up.
+EQUIVALENCE_RESETS := rst_n ring_rst_n
+EQUIVALENCE_RESET_CYCLES := 4
 EQUIVALENCE_MEMORY_GB := 8
 list_comma := ,
 list_space := $() $()
@@ -68,24 +72,30 @@ define prepare_equivalence
 		-e 's|@HELD@|$(subst =,:$(list_space),$(call yaml_list,$(addsuffix =0,$(EQUIVALENCE_HELD))))|' \
 		-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' -e 's|@MEMORY_GB@|$(EQUIVALENCE_MEMORY_GB)|' \
 		tools/equivalence.yaml > $(1)/job.yaml
+	sed -e 's|^report_json: .*|report_json: report_reset.json|' -e 's|^log_file: .*|log_file: eqcheck_reset.log|' $(1)/job.yaml > $(1)/job_reset.yaml
+	printf 'reset: {%s}\nreset_cycles: %s\n' "$(subst =,:$(list_space),$(call yaml_list,$(addsuffix =0,$(EQUIVALENCE_RESETS))))" $(EQUIVALENCE_RESET_CYCLES) >> $(1)/job_reset.yaml
 endef
 
 # The checker's own budget ends the search first; the time limit only catches a hang. Exit 0 is
 # a proof, 1 a difference, 2 no answer.
-# $(1) job folder
+# $(1) job folder, $(2) job name (job or job_reset)
 define eqcheck_job
-	(cd $$(readlink -f $(1)) && timeout $$(( $(EQUIVALENCE_BUDGET_S) + 300 )) eqcheck --config job.yaml > eqcheck.out 2>&1)
+	(cd $$(readlink -f $(1)) && timeout $$(( $(EQUIVALENCE_BUDGET_S) + 300 )) eqcheck --config $(2).yaml > $(2).out 2>&1)
 endef
 
+# Both jobs must prove: from any power-up, and from the reset.
 # $(1) job folder
 define run_equivalence
-	$(call eqcheck_job,$(1)); status=$$?; grep -h -E "Found difference for|Verdict" $(1)/eqcheck.out; \
-		grep -o '"wall_s":[0-9.]*' $(1)/report.json | head -1; exit $$status
+	$(call eqcheck_job,$(1),job); status=$$?; grep -h -E "Found difference for|Verdict" $(1)/job.out; \
+		grep -o '"wall_s":[0-9.]*' $(1)/report.json | head -1; test $$status -eq 0 || exit $$status; \
+	$(call eqcheck_job,$(1),job_reset); status=$$?; grep -h -E "Found difference for|Verdict" $(1)/job_reset.out; \
+		grep -o '"wall_s":[0-9.]*' $(1)/report_reset.json | head -1; exit $$status
 endef
 
-# Passes only when the checker finds a difference
+# Passes only when the checker finds a difference from the reset, which fails run_equivalence.
+# From any power-up the checker gave no answer on the test's fault (on the layout of signoff-06).
 # $(1) job folder
 define expect_difference
-	$(call eqcheck_job,$(1)); status=$$?; grep -h -E "Found difference for|Verdict" $(1)/eqcheck.out; \
+	$(call eqcheck_job,$(1),job_reset); status=$$?; grep -h -E "Found difference for|Verdict" $(1)/job_reset.out; \
 		test $$status -eq 1
 endef
