@@ -187,29 +187,29 @@ Each check is seen to fail on a copy of the real netlist with one fault, written
 Equivalence with the RTL
 ------------------------
 
-``make equivalence STAGE=eco`` (or ``finish``) proves the stage's netlist, as ``make netlist`` writes it, equal to the RTL. The reference is the RTL as read, flat and word-level, with nothing optimized. The whole netlist is compared in one run. The 14 SRAMs and the clock gate cells are compared at their pins. Registers need not be paired by name, and the checker finds their counterparts with the inner stages of synthesis as hints, which it does not trust. Without the hints it gave no answer within its budget of 10 minutes. The claim is one way: every state in which the netlist can power up behaves as some power-up state of the RTL, so no reset sequence is assumed. Where the RTL holds an unknown value, the netlist must agree whatever that value is.
+``make equivalence STAGE=eco`` (or ``finish``) proves the stage's netlist, as ``make netlist`` writes it, equal to the RTL. The reference is the RTL as read, flat and word-level, with nothing optimized. The whole netlist is compared in one run. The 14 SRAMs and the clock gate cells are compared at their pins. Registers need not be paired by name, and the checker finds their counterparts with the inner stages of synthesis as hints, which it does not trust. Without the hints it gave no answer within its budget of 10 minutes. Two runs are made, and both must prove. The first claims one way that every state in which the netlist can power up behaves as some power-up state of the RTL, so no reset sequence is assumed. The second starts both designs from ``rst_n`` and ``ring_rst_n`` held low for 4 ticks. Where the RTL holds an unknown value, the netlist must agree whatever that value is.
 
 Both ``scan_en`` and ``test_mode`` are held at 0. ``scan_out`` is taken off the reference and off a copy of the netlist, because the RTL ties it low while the netlist drives it from the chains. All other ports are compared.
 
-Results on commit 8981d87, with the ECO stage built from that commit (``make eco THREADS=3``, 7 min 41 s from synthesis) and 142,552 cells in its netlist:
+Results on the layout of runs/signoff-06 (built from commit b7c8ec0, 148,221 cells placed), at 8 threads on a machine that ran a sign-off run beside them:
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
-     - Wall time (3 threads)
-   * - ``make equivalence STAGE=eco``
-     - equivalent
-     - 39 s, of which 37 s in the checker, 2.4 GB
+     - Wall time
    * - ``make equivalence STAGE=finish``
-     - equivalent (the finish stage adds fill only, and its netlist is the same file)
-     - 43 s, 2.2 GB
-   * - ``make equivalence-test STAGE=eco``
-     - not equivalent, first difference at ``u_banks.u_denom0.u_macro.ce_in``
-     - 3 min 14 s
+     - equivalent from any power-up and from the reset
+     - 31 s and 32 s in the checker, 1 min 6 s in all
+   * - ``make equivalence-test STAGE=finish``, from the reset
+     - not equivalent, first difference at ``u_banks.u_image1.u_macro.ce_in``
+     - 520 s in the checker
+   * - the same fault from any power-up
+     - no answer (exit 2) within the budget; it fails ``make equivalence`` too
+     - 554 s
 
-``make equivalence-test`` changes one gate in a copy of the real netlist with ``tests/cases/swap_gate.py``. It takes the first AND2, by instance name, that is fed by registers of the update unit alone and steers an SRAM pin in the same cycle, and makes it the OR2 of the same size. The target passes only when the checker reports a difference. A proof or no answer fails it. The check also caught a real change. The ECO netlist of 3c2b676 against the RTL of 17bd028, which gates the ready and valid pins with the raw reset pins, was found not equivalent at ``ray_in_ready`` in 191 s.
+``make equivalence-test`` changes one gate in a copy of the real netlist with ``tests/cases/swap_gate.py``. It takes the first AND2, by instance name, that is fed by registers of the update unit alone and steers an SRAM pin in the same cycle, and makes it the OR2 of the same size. The target runs the job from the reset and passes only when the checker reports a difference. A proof or no answer fails it. From any power-up the checker found no trace to a port for this fault on the netlist of signoff-06 (on the netlist of commit 8981d87 it found one at ``u_banks.u_denom0.u_macro.ce_in`` in 3 min 14 s), which is why the reset job was added. The check also caught a real change. The ECO netlist of 3c2b676 against the RTL of 17bd028, which gates the ready and valid pins with the raw reset pins, was found not equivalent at ``ray_in_ready`` in 191 s. The checker's lines of these runs are kept in ``tools/equivalence_runs.txt``.
 
 Left unchecked:
 
