@@ -251,4 +251,4 @@ The plan was reviewed by reading, before the RTL was written, by working concret
      - The seam missed setup at SS (runs/pair-03): ``ray_in_valid`` reached the enables of the input slots' clock gates, whose clock arrives about 190 ps before the registers' and which need 74 ps of setup, and ``ray_in_ready`` sat at the east end of the ray pin group, about 270 um from its port synchronizer and the ready register, so that one engine's output path and its neighbour's input path together took longer than the period although each met its own 35% budget.
      - medium
      - A slot's gate is enabled by ``ray_in_ready`` and the write pointer, so the slot takes the pins in every ready cycle and only an accepted word moves the pointers; ``ray_in_valid`` reaches only registers on the free-running clock (RTL change after freeze, naming pair-03 and E14). The ``ray_in_ready`` and ``ray_out_ready`` pins stand at the west end of the ray group, beside ``ray_in_valid`` (flow).
-     - engine and pair benches; the abutment level's flat timing
+     - engine bench (runs/signoff-06) and pair bench (runs/pair-04); the abutment level's flat timing: seam +15.5 ps flat and +8.0 ps with the views at SS (``make pair-flat-timing`` on the layout of signoff-06)
