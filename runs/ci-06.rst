@@ -1,0 +1,9 @@
+ci-06: the test command on a fresh clone of c848009
+===================================================
+
+We ran ``bash .ci/run`` on a fresh clone of commit c848009 with nothing else running on the
+machine. It ended ``35 passed, 0 failed`` in about 40 minutes. The clone's flow rebuilt the
+layout of signoff-06 exactly (finished DEF with SHA-256 6eed4797102df26e..., the same as the
+signed-off one). The equivalence test's job from the reset found the difference in 512 s of its
+900 s budget. Later commits change only runs/, the documents and the README, which no step of
+the test command reads.
