@@ -56,5 +56,5 @@ e14,ECO,,,10.2,0,9.8,,0,34ad2df: 0.072 um bank landings; clk 374.9 ps and 57.3 p
 signoff-06,sign-off,148221,24193,17.1,0,9.4,,0,whole sign-off run of b7c8ec0 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.3 ps; clk insertion 387.2 ps at SS (project check; pending); seam +15.5 ps flat and +8.0 ps with the views at SS
 port-03,ECO,,,10,0,8.6,,0,91be58c in a separate work tree: port buffers given back before sizing; seam slew and views/flat agreement fixed; clk 431.6 ps and 66.1 ps of skew at SS; not kept (33a869e)
 pair-04,sign-off,,,-173.1,,-246.9,,0,whole sign-off run of the pair on the engine of signoff-06 with --record; OPEN: 24 passed; open: ir (tool; 2.70%/2.52% with sign-off 1.6d), slack (scan ports only), electrical (two seam nets' slew), sdc; DRC passes; seam +8.0 ps views and +15.5 ps flat at SS
-ci-06,CI,,,11.2,0,9.5,,0,fresh clone of c848009; 35 passed and 0 failed in about 40 minutes; the same finished DEF as signoff-06
 ci-05,CI,,,11.2,0,9.5,,0,fresh clone of 677612f; 34 passed and 1 failed (equivalence test: no answer from any power-up); the same finished DEF as signoff-06
+ci-06,CI,,,11.2,0,9.5,,0,fresh clone of c848009; 35 passed and 0 failed in about 40 minutes; the same finished DEF as signoff-06
