@@ -861,21 +861,21 @@ if {$sdc_mode eq "flow"} {
     set_output_delay {*}$core_outside -max $chain_budget $chain_outputs
     set_output_delay {*}$core_outside -min 0 $chain_outputs
 } else {
-    foreach {group engine kind ports} {
-        ray_in_valid u_north input ray_in_valid
-        ray_in_kind u_north input ray_in_kind[*]
-        ray_in_data u_north input ray_in_data[*]
-        ray_out_ready u_south input ray_out_ready
-        res_in_valid u_south input res_in_valid
-        res_in_index u_south input res_in_index[*]
-        res_in_data u_south input res_in_data[*]
-        ray_out_valid u_south output ray_out_valid
-        ray_out_kind u_south output ray_out_kind[*]
-        ray_out_data u_south output ray_out_data[*]
-        ray_in_ready u_north output ray_in_ready
-        res_out_valid u_north output res_out_valid
-        res_out_index u_north output res_out_index[*]
-        res_out_data u_north output res_out_data[*]
+    foreach {engine kind ports} {
+        u_north input ray_in_valid
+        u_north input ray_in_kind[*]
+        u_north input ray_in_data[*]
+        u_south input ray_out_ready
+        u_south input res_in_valid
+        u_south input res_in_index[*]
+        u_south input res_in_data[*]
+        u_south output ray_out_valid
+        u_south output ray_out_kind[*]
+        u_south output ray_out_data[*]
+        u_north output ray_in_ready
+        u_north output res_out_valid
+        u_north output res_out_index[*]
+        u_north output res_out_data[*]
     } {
         foreach port [get_ports $ports] {
             set name [get_full_name $port]
