@@ -58,3 +58,12 @@ port-03,ECO,,,10,0,8.6,,0,91be58c in a separate work tree: port buffers given ba
 pair-04,sign-off,,,-173.1,,-246.9,,0,whole sign-off run of the pair on the engine of signoff-06 with --record; OPEN: 24 passed; open: ir (tool; 2.70%/2.52% with sign-off 1.6d), slack (scan ports only), electrical (two seam nets' slew), sdc; DRC passes; seam +8.0 ps views and +15.5 ps flat at SS
 ci-05,CI,,,11.2,0,9.5,,0,fresh clone of 677612f; 34 passed and 1 failed (equivalence test: no answer from any power-up); the same finished DEF as signoff-06
 ci-06,CI,,,11.2,0,9.5,,0,fresh clone of c848009; 35 passed and 0 failed in about 40 minutes; the same finished DEF as signoff-06
+cts-04-t1,ECO,,,,,,,,port buffers of port-03 with the clock wire estimate of M5 and trees of BUFx12f; clk 420.4 ps and 92.5 ps of skew at SS; not kept
+cts-04-t2,ECO,,,,,,,,port buffers of port-03 with the clock wire estimate weighted by the routed tree's layers; the routed tree equal to port-03's (431.6 ps and 66.1 ps at SS); not kept
+cts-04-t3,ECO,,,,,,,,port buffers of port-03 with leaf clusters of at most 20 um; 5198 clock buffers; clk 456.9 ps and 77.7 ps of skew at SS; not kept
+cts-04-t4,ECO,,,,,,,,as cts-04-t3 with clock gates allowed to be copied; none copied; the same layout
+cts-04-t5,ECO,,,,,,,,port buffers of port-03 with each clock gate moved to the mean of its registers before the tree; clk 427.4 ps and 53.1 ps of skew at SS; not kept
+cts-04-t6,ECO,,,10.3,0,9.2,,0,clock ports left out of the port buffering (a4a0e93); clk 332.9 to 383.9 ps and 51.0 ps of skew at SS; kept
+signoff-07,sign-off,152010,24395,8.2,0,7.5,,0,whole sign-off run of the layout of a4a0e93 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.2 ps; clk insertion 383.9 ps at SS (project check; pending); seam +36.8 ps with the views and +37.3 ps flat at SS
+pair-scan20,sign-off,,,-172.6,,-13.9,,,--only slack and electrical on the pair with 20 hold buffers on each scan input on clk (engine of signoff-06): scan_in on clk 4.4 ps short of hold at FF and scan_in[15] and [31] 13.9 ps; led to 24 and 6 buffers
+pair-05,sign-off,,,-163.9,,26.9,,0,whole sign-off run of the pair on the engine of signoff-07 with --record; OPEN: 25 passed; open: ir (tool; 2.69%/2.51%), slack (scan outputs in func at SS and TT), sdc; electrical and hold pass; seam +36.8 ps views and +37.3 ps flat at SS

@@ -1,31 +1,31 @@
 name,figure,value
 vega_pair,bench_head_subset_cycles,40050
 vega_pair,bench_subset_cycles,55819
-vega_pair,cell_area_um2,35.4731
+vega_pair,cell_area_um2,88.2673
 vega_pair,core_area_um2,123732
 vega_pair,die_area_um2,123732
 vega_pair,excepted_endpoints,16
 vega_pair,exceptions,6
-vega_pair,hold_slack_ns,-0.246916
+vega_pair,hold_slack_ns,0.026852
 vega_pair,max_delays_ns,4.709
 vega_pair,period_ns,0.709
-vega_pair,power_mw,254.681
-vega_pair,setup_slack_ns,-0.173078
+vega_pair,power_mw,253.911
+vega_pair,setup_slack_ns,-0.163889
 vega_pair,synth_cells,0
 vega_pair,timed_endpoints,958
-vega_pair,wire_length_um,6769.67
+vega_pair,wire_length_um,7102.07
 vega_sqs,bench_angle_cycles,50385
 vega_sqs,bench_subset_cycles,55747
-vega_sqs,cell_area_um2,24193.4
+vega_sqs,cell_area_um2,24395.3
 vega_sqs,core_area_um2,53285.8
 vega_sqs,die_area_um2,56010.5
 vega_sqs,excepted_endpoints,3216
 vega_sqs,exceptions,10
-vega_sqs,hold_slack_ns,0.009365
+vega_sqs,hold_slack_ns,0.007483
 vega_sqs,max_delays_ns,4.709
 vega_sqs,period_ns,0.709
-vega_sqs,power_mw,127.322
-vega_sqs,setup_slack_ns,0.017054
+vega_sqs,power_mw,126.937
+vega_sqs,setup_slack_ns,0.008233
 vega_sqs,synth_cells,116637
 vega_sqs,timed_endpoints,139800
-vega_sqs,wire_length_um,1.42893e+06
+vega_sqs,wire_length_um,1.45554e+06
