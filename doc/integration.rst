@@ -19,7 +19,7 @@ What the engine needs and guarantees
    * - Supply
      - VDD and VSS are M9 straps 2.0 um wide, 50 um apart per net and the full height, VSS centred 12.16 um and VDD 37.16 um from the west edge, so abutted engines join them end to end. A bump belongs on each strap pair at the middle of the engine's height, with a 16 um pad footprint (signoff/vega_sqs.power.toml gives the points sign-off fed).
    * - Power and drop
-     - 127.3 mW at TT in the bench's workload (runs/signoff-06). The engine's own static drop is 1.85% on VDD and 1.96% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
+     - 126.9 mW at TT in the bench's workload (runs/signoff-07). The engine's own static drop is 1.85% on VDD and 1.96% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
    * - Clocks
      - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 331.9 to 387.2 ps at SS (over the 380 ps limit, see signoff/pending), and it is held inside the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam has no setup margin at SS (below), so any spread between neighbours adds to the miss, and at FF the seam's hold margin of SEAM_HOLD_FF ps bounds the spread the other way.
    * - Resets
@@ -87,7 +87,7 @@ The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1
 Hand-off views
 --------------
 
-The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-06 (commit b7c8ec0).
+The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-07 (built with the flow of commit a4a0e93).
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
@@ -101,7 +101,7 @@ Views against the engine's timing
 
 ``make views`` also compares every setup, hold and clock-to-output arc of each view with the router's timer on the same routed layout and SPEF, at the same corner and with only that corner loaded; ``make signoff`` runs the comparison after the pair's run. Both sides are read at the slew and load of the engine's constraints, 0 ps at every input and 4 fF at every output. Clock uncertainty is left out on both sides, because the level above applies its own. The view's clock-to-output arcs carry no derate, since the level above derates the engine as a cell, while its setup and hold arcs carry the engine's 5%, and the timer is set up the same way for each kind. An arc fails where the two differ by more than 5 ps or where one side lacks it. ``make views-test`` shows the comparison failing on an SS view written by a run that read the FF libraries after the SS ones (1,178 of 1,236 arcs fail) and on a view with one table row cut.
 
-On the layout of signoff-06 the comparison passes only with the misses that signoff/pending lists. Differences are the view less the timer, so a negative one is a view that is optimistic:
+On the layout of signoff-07 the comparison passes only with the misses that signoff/pending lists. Differences are the view less the timer, so a negative one is a view that is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -111,26 +111,26 @@ On the layout of signoff-06 the comparison passes only with the misses that sign
      - TT
      - FF
    * - All 1,232 arcs, over 5 ps
-     - 42
-     - 20
-     - 20
+     - 34
+     - 12
+     - 8
    * - Setup of the 3 bounded inputs, 8 arcs
-     - 8, -70.0 to -294.5 ps
-     - 8, -57.3 to -230.4 ps
-     - 8, -50.8 to -195.6 ps
+     - 8, -67.1 to -291.1 ps
+     - 8, -54.6 to -227.8 ps
+     - 8, -48.1 to -194.0 ps
    * - Clock-to-output of ``ray_out_data``, late and early
-     - 14 and 20, worst -55.8 ps
-     - 6 and 6, worst -40.0 ps
-     - 6 and 6, worst -30.8 ps
+     - 12 and 14, worst -8.9 ps
+     - 1 and 3, worst -6.1 ps
+     - none
    * - Setup and hold of the clocked inputs, 612 arcs
-     - none, within 0.04 ps
-     - none, within 0.02 ps
+     - none, within 0.01 ps
+     - none, within 0.01 ps
      - none, within 0.01 ps
 
 There are two causes, and both make the views optimistic:
 
 - ``rst_n``, ``ring_rst_n`` and ``scan_en`` have no input delay (``test_mode`` is held at 0 in the views). The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 350 ps for ``clk`` and 80 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds (one period of their domain from the pin to the synchronizer) and not by the views.
-- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The ports that fail are chain outputs whose last driver stands away from the pin, and the error grows with that wire: they are the bits that lost their port buffer to timing-driven global placement. Placing the port registers at their pins was tried and not kept (runs/port-02); giving those ports their buffers again brought the views within 0.4 ps of flat timing at the seam, but that layout's clock tree missed its limits and was not kept (runs/port-03).
+- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The ports that fail are chain outputs whose port buffer stands 7 to 13 um from the pin, and the error grows with that wire. On the layout of signoff-06, where 17 chain ports had lost their port buffer to timing-driven global placement and hung on drivers up to 100 um away, it reached -55.8 ps; since the flow gives those ports their buffers again (runs/cts-04) it is at most -8.9 ps. Placing the port registers at their pins was tried and not kept (runs/port-02).
 
 Abutment check
 ~~~~~~~~~~~~~~
@@ -142,7 +142,7 @@ Abutment check
 - Each shared west pin (``clk``, ``ring_clk``, resets, ``scan_en``, ``test_mode``) stands midway between the two engine pins it feeds. The tree builder puts one leaf buffer in front of each engine pin.
 - The pair's M9 straps stand on the x of the engines' straps, VSS first, 50 um apart. pdngen stops them 2 um short of the engines, so a hook carries each strap on to the engine's edge. The straps of ``u_north`` and ``u_south`` meet end to end at the seam, and the grid check finds both nets connected.
 
-The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-06):
+The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-07):
 
 .. list-table::
    :header-rows: 1
@@ -153,37 +153,37 @@ The router left no violation. ``make pair-flat-timing`` times the seam and the p
      - FF views
      - FF flat
    * - Setup, ``ray_out`` of ``u_north`` into ``u_south``
-     - +8.0
-     - +15.5
-     - +333.4
-     - +340.3
+     - +36.8
+     - +37.3
+     - +322.3
+     - +322.7
    * - Hold, ``ray_out`` of ``u_north`` into ``u_south``
-     - +205.6
-     - +205.6
-     - +85.1
-     - +85.3
+     - +206.6
+     - +206.7
+     - +85.2
+     - +85.4
    * - Setup, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - +73.0
-     - +73.7
-     - +348.4
-     - +348.7
+     - +91.4
+     - +92.1
+     - +360.8
+     - +361.1
    * - Hold, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - +194.7
-     - +194.8
+     - +203.2
+     - +203.3
      - +89.5
      - +89.8
    * - Setup, ``res_out`` of ``u_south`` into ``u_north``
-     - +163.4
-     - +164.2
-     - +435.3
-     - +435.7
+     - +163.1
+     - +163.8
+     - +428.6
+     - +429.0
    * - Hold, ``res_out`` of ``u_south`` into ``u_north``
-     - +195.5
-     - +195.5
-     - +78.6
-     - +78.7
+     - +191.5
+     - +191.6
+     - +74.3
+     - +74.5
 
-Both seam paths meet setup and hold at SS and FF, with the views and flat. On pair-03 they missed setup at SS by 11.3 ps (data) and 23.8 ps (ready), although each engine met its own 35% port budgets (review row E14). The data path then ran into ``u_south``'s slot gate, whose clock arrives about 190 ps before the registers', and the ready path started at ``u_south``'s port reset synchronizer about 270 um from ``ray_in_ready``. The slot gates are now enabled by ``ray_in_ready`` and the write pointer, so ``ray_in_valid`` reaches only registers, and the ready pins stand beside ``ray_in_valid`` at the west end of the ray group. Views and flat agree within 0.8 ps on every seam path but the data setup at SS (7.5 ps) and FF (6.9 ps), whose worst bits (``ray_out_data[62]`` and ``[78]``) lost their port buffer to timing-driven global placement; the views read the clock-to-output of those bits without the engine's own wire (views:output_max row). Giving those ports their buffers back brought the two within 0.4 ps, on a layout whose clock tree was not kept (runs/port-03). Hold across the seam keeps at least 78 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup keeps 8 ps at SS with the views.
+Both seam paths meet setup and hold at SS and FF, with the views and flat. On pair-03 they missed setup at SS by 11.3 ps (data) and 23.8 ps (ready), although each engine met its own 35% port budgets (review row E14). The data path then ran into ``u_south``'s slot gate, whose clock arrives about 190 ps before the registers', and the ready path started at ``u_south``'s port reset synchronizer about 270 um from ``ray_in_ready``. The slot gates are now enabled by ``ray_in_ready`` and the write pointer, so ``ray_in_valid`` reaches only registers, and the ready pins stand beside ``ray_in_valid`` at the west end of the ray group. Views and flat agree within 0.7 ps on every seam path. On the layout of signoff-06 the data setup differed by 7.5 ps at SS, because its worst bits (``ray_out_data[62]`` and ``[78]``) had lost their port buffer to timing-driven global placement and the views read their clock-to-output without the engine's own wire; the flow now gives those ports their buffers back (runs/cts-04). Hold across the seam keeps at least 74 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup keeps 36.8 ps at SS with the views.
 
 Chain ports of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -197,7 +197,7 @@ Outside the pair the chain ports meet another engine, so we constrain them from 
 
 Sign-off times one corner in each session and names it, so the constraints take that corner's figures. ``make pair-flat-timing`` names the corner in ``VEGA_PAIR_CORNER``. Without a corner the worst over the three corners applies, which is at least as hard as each corner's own figure. Shift takes the same figures, which do not depend on the period; with 35% of the shift period and a minimum of 0 the chain inputs missed hold by up to 301 ps. The layout flow keeps 35% of the core period from the mean arrival: with the views' figures the flow's repair moved the port buffers, and the tree builder then put 27 ps between the two engines' ``clk`` pins, which broke the ready path across the seam. ``scripts/chain_budgets.py`` prints the figures from the views, and with ``--check`` fails when the constraints no longer hold them.
 
-Worst slack of the pair's own chain ports against the neighbour's views, with the views and flat (ps, engine of runs/signoff-06):
+Worst slack of the pair's own chain ports against the neighbour's views, with the views and flat (ps, engine of runs/signoff-07):
 
 .. list-table::
    :header-rows: 1
@@ -208,38 +208,40 @@ Worst slack of the pair's own chain ports against the neighbour's views, with th
      - FF views
      - FF flat
    * - Setup into the outputs
-     - +2.3
-     - +2.4
-     - +333.0
-     - +333.2
+     - +11.1
+     - +11.4
+     - +300.8
+     - +301.1
    * - Hold at the outputs
-     - +222.7
-     - +223.0
-     - +95.0
-     - +95.4
+     - +220.2
+     - +220.4
+     - +89.1
+     - +89.5
    * - Setup from the inputs
-     - +0.5
-     - +3.3
-     - +336.0
-     - +343.1
+     - +38.0
+     - +38.1
+     - +323.8
+     - +323.9
    * - Hold from the inputs
-     - +235.8
-     - +235.8
-     - +102.8
-     - +102.7
+     - +231.8
+     - +231.8
+     - +97.0
+     - +97.0
 
-Every chain port of the pair meets setup and hold at SS and FF with the views and flat, with little setup to spare at SS (0.5 ps at ``ray_in_data[62]``, 2.3 ps at ``ray_out_data[62]``, the seam's worst bit seen from either side). The views and flat agree within 2.8 ps at SS and 7.1 ps at FF, for the cause given under the seam.
+Every chain port of the pair meets setup and hold at SS and FF with the views and flat; the least setup at SS is 11.1 ps, at ``ray_out_data[78]``. The views and flat agree within 0.5 ps. On the layout of signoff-06, before the port buffers came back, the margins were 0.5 ps and 2.3 ps and the two differed by up to 7.1 ps.
 
-The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +90.0 ps and +24.1 ps. Flat timing reads the ring ports 82 to 149 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
+The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +96.1 ps and +31.6 ps (engine of runs/signoff-07). Flat timing reads the ring ports 82 to 152 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
+
+The scan ports keep 35% of their clock's period from the mean arrival and a minimum input delay of 0, the budget of the chain ports in the pair's own limits. Through the views, each engine's ``scan_in`` pin on ``clk`` holds its data for 215 to 226 ps at SS after the engine's ``clk`` pin, since the engine's insertion lies inside the arc, and with only the input buffer in front of it each scan input on ``clk`` missed hold by up to 246.9 ps at SS and 194.8 ps at FF (runs/pair-04). ``flow/pair/spine.tcl`` puts 24 BUFx2 in the channel on each scan input on ``clk`` and six on each one on ``ring_clk``; the least hold left is +26.9 ps at FF (engine of runs/signoff-07). The scan outputs still miss setup in func at SS by up to 163.9 ps (2.5 ps at TT): their budget counts from the ``clk`` port under the views, and the engine's insertion and clock-to-output take more than the other 65% of the core period. In shift, the only mode that uses them, they pass with the 4 ns period (row vega_pair:slack:output_setup).
 
 Supply feed of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The array feeds each engine through its own M9 straps under its bumps, and we feed the pair the same way. The pair's M9 straps run from die edge to die edge, over each engine on the engine's own strap, so that sign-off can take feed points at the engines' pad footprints. That metal is drawn twice in the merged GDS and adds none. ``scripts/power_sources.py`` writes ``signoff/vega_pair.power.toml`` from the routed DEF with ``--over vega_sqs``: two 16 um pads on each strap of each engine, at the engine's own footprints.
 
-The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (127.3 mW from the engine's own run, runs/signoff-06) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.31% on VDD and 2.10% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.70% on VDD and 2.52% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04). The engine's own sign-off judges its drop with its real cells.
+The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (126.9 mW from the engine's own run, runs/signoff-07) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.30% on VDD and 2.09% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.69% on VDD and 2.51% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04, pair-05). The engine's own sign-off judges its drop with its real cells.
 
-The pair's whole run on the engine of runs/signoff-06 (runs/pair-04) passes DRC on the 258 windows its deck drew (the M4 width markers of runs/pair-03 are gone with the bank grid's 0.072 um landings), the level check, LVS and its bench's mutants, and stays open on the scan ports' slack, two seam nets' slew, the sdc check's port ranges and IR, each a row of signoff/pending.
+The pair's whole run on the engine of runs/signoff-07 (runs/pair-05) passes DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the scan outputs' setup in func, the sdc check's port ranges and IR, each a row of signoff/pending.
 
 Hand-off folder
 ---------------

@@ -336,7 +336,7 @@ M8 and M9 carry no signals, so the stronger upper grid costs no routing. The ban
 Clocking
 --------
 
-``clk`` enters at the west pin (x = 0, y = 58.3 um) and is distributed by the tree builder's own tree, built with SLVT buffers and a leaf slew aim of 50 ps. Its insertion budget at SS, on the latest register of the finished layout (runs/cts-03), is:
+``clk`` enters at the west pin (x = 0, y = 58.3 um) and is distributed by the tree builder's own tree, built with SLVT buffers and a leaf slew aim of 50 ps. Its insertion at SS, on the latest flop of the finished layout of signoff-07, is:
 
 .. list-table::
    :header-rows: 1
@@ -347,25 +347,25 @@ Clocking
      - Arrival
    * - pin and root buffer next to it
      - 1
-     - 23 ps
-     - 23 ps
-   * - distribution along the strip (about 132, 66, 33 and 16 um spans)
-     - 4
-     - 165 ps
-     - 188 ps
+     - 23.0 ps
+     - 23.0 ps
+   * - distribution along the strip (spans of about 110, 106, 131 and 41 um, and a last buffer)
+     - 5
+     - 199.6 ps
+     - 222.6 ps
    * - clock gate
      - 1
-     - 38 ps
-     - 226 ps
-   * - leaf levels behind the gate
+     - 35.3 ps
+     - 257.9 ps
+   * - levels behind the gate, to the register's pin
      - 3
-     - 119 ps
-     - 345 ps
+     - 124.1 ps
+     - 382.0 ps
 
-Registers without a gate are fed from a deeper leaf of the distribution, so that they land in the same window. The tree builder balances gated branches against the rest, and the clock gates arrive about 150 ps before the registers. Global routes read the tree 60 to 70 ps late, so a tree is judged on extracted wires. Routing spreads the tree by 10 to 20 ps, so the ECO stage first evens out the routed tree on extracted wires, and then repairs timing.
+Registers without a gate are fed from a deeper leaf of the distribution, so that they land in the same window. The tree builder balances gated branches against the rest, and the clock gates arrive about 130 ps before the registers. Global routes read the tree 60 to 70 ps late, so a tree is judged on extracted wires. Routing spreads the tree by 10 to 20 ps, so the ECO stage first evens out the routed tree on extracted wires, and then repairs timing.
 
-The insertion limit is not met at SS. With the same settings, the stock tree gave 360.0, 374.9, 376.5, 387.2, 398.5 and 431.6 ps at the latest register on layouts of this RTL and the RTL before E14 (runs/cts-03, signoff-05, signoff-06, port-03). On the layout of signoff-05 the routed tree read 398.5 ps and 60.3 ps of skew and the ECO evened it out to 394.1 ps and 39.9 ps at SS. On the layout of signoff-06 the ECO's round did not gain and was undone, and the tree reads 387.2 ps and 55.3 ps of skew at SS (304.4 ps and 57.3 ps at TT, 259.3 ps and 57.5 ps at FF). The draw moves by up to 70 ps between layouts of one RTL, so the aim of about 350 ps at SS, which would leave routing and the ECO their margin, is not reached.
+The insertion limit is not met at SS. On the layout of signoff-07 the tree reads 332.9 to 383.9 ps and 51.0 ps of skew at SS (258.8 to 298.5 ps and 39.7 ps at TT, 215.8 to 254.1 ps and 38.3 ps at FF); the latest clock pin is the bank ``u_banks.u_grad3.u_macro`` and the latest flop reads 382.0 ps. The clock pins over 380 ps hang on four leaves, but 210 lie over 375 ps, on 29 leaves, so no change to a few leaves gives the limit a margin. With the same settings, the stock tree gave 360.0, 374.9, 376.5, 387.2 and 398.5 ps at the latest register on earlier layouts of this RTL and the RTL before E14 (runs/cts-03, signoff-05, signoff-06). Settings of the tree builder were tried on one placement (runs/cts-04): its clock wire estimate, a single buffer size, a bound on leaf clusters, copies of clock gates, and gates moved to their registers; none gave a routed tree under the stock one. The aim of about 350 ps at SS, which would leave routing and the ECO their margin, is not reached.
 
 The architecture planned a trunk on M6 and M7 with taps at fixed columns. Built by query with eight taps joined level by level (runs/cts-03), it reached every tap within 2.4 ps, but only at 227 ps, because each trunk stage took 38 to 55 ps on global routes. The columns below it were also very unequal (85 to 1,536 clock pins, up to 163 of them gates), and the tree builder cannot balance columns against each other under a fixed trunk. It ended at 171.6 ps of skew against 81.9 ps for the stock tree on the same placement, so the flow does not build it.
 
-The port registers (the registers on the chain, residual, ring and scan port paths) must sit within 5% of the period (35.45 ps) of the mean arrival at every corner, since port budgets count from that mean. On the layout of signoff-06 the farthest is 25.3 ps from the mean at SS. Placing them in the rows next to their pins, to shorten the seam, cost setup and clock slew and was not kept (runs/port-02). Each chain port has a buffer in the row next to its pin, and the net from the pin to it is kept from repair; timing-driven global placement still takes that buffer from 17 chain ports before it is kept (runs/port-03).
+The port registers (the registers on the chain, residual, ring and scan port paths) must sit within 5% of the period (35.45 ps) of the mean arrival at every corner, since port budgets count from that mean. Placing them in the rows next to their pins, to shorten the seam, cost setup and clock slew and was not kept (runs/port-02). Each chain port has a buffer in the row next to its pin, and the net from the pin to it is kept from repair. Timing-driven global placement takes that buffer from 17 chain ports, so before sizing the flow gives each of them a buffer at its pin again (``flow/port_nets.tcl``). The clock ports are left to the tree: a buffer on ``clk`` put a BUFx2 at the root of the tree and cost about 45 ps of insertion (runs/cts-04).
