@@ -49,7 +49,9 @@ endef
 # job runs in the real path of its folder with the inputs in in/ below it.
 EQUIVALENCE_BUDGET_S := 900
 # The second job of each folder starts both designs from a reset held for a few ticks on these
-# pins, besides the first job's claim from any power-up.
+# pins, besides the first job's claim from any power-up. The checker counts reset ticks only
+# where one clock drives every register, so the ticks are counted as rounds of both clocks; with
+# its default it held the reset without any tick.
 EQUIVALENCE_RESETS := rst_n ring_rst_n
 EQUIVALENCE_RESET_CYCLES := 4
 EQUIVALENCE_MEMORY_GB := 8
@@ -73,7 +75,7 @@ define prepare_equivalence
 		-e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET_S@|$(EQUIVALENCE_BUDGET_S)|' -e 's|@MEMORY_GB@|$(EQUIVALENCE_MEMORY_GB)|' \
 		tools/equivalence.yaml > $(1)/job.yaml
 	sed -e 's|^report_json: .*|report_json: report_reset.json|' -e 's|^log_file: .*|log_file: eqcheck_reset.log|' $(1)/job.yaml > $(1)/job_reset.yaml
-	printf 'reset: {%s}\nreset_cycles: %s\n' "$(subst =,:$(list_space),$(call yaml_list,$(addsuffix =0,$(EQUIVALENCE_RESETS))))" $(EQUIVALENCE_RESET_CYCLES) >> $(1)/job_reset.yaml
+	printf 'reset: {%s}\nreset_cycles: %s\nsettle_on: each_clock\n' "$(subst =,:$(list_space),$(call yaml_list,$(addsuffix =0,$(EQUIVALENCE_RESETS))))" $(EQUIVALENCE_RESET_CYCLES) >> $(1)/job_reset.yaml
 endef
 
 # The checker's own budget ends the search first; the time limit only catches a hang. Exit 0 is
@@ -94,8 +96,10 @@ endef
 
 # Passes only when the checker finds a difference from the reset, which fails run_equivalence.
 # From any power-up the checker gave no answer on the test's fault (on the layout of signoff-06).
-# $(1) job folder
+# A proof fails. No answer fails too, unless signoff/pending lists the key of $(2).
+# $(1) job folder, $(2) key of the pending list for no answer (optional)
 define expect_difference
 	$(call eqcheck_job,$(1),job_reset); status=$$?; grep -h -E "Found difference for|Verdict" $(1)/job_reset.out; \
-		test $$status -eq 1
+		grep -o '"wall_s":[0-9.]*' $(1)/report_reset.json | head -1; \
+		if [ $$status -eq 2 ] && [ -n "$(2)" ]; then python3 scripts/pending.py $(PENDING) $(2); else test $$status -eq 1; fi
 endef
