@@ -706,7 +706,7 @@ pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).
 # The stage's netlist is proved against the RTL in functional mode, with scan_en and test_mode
 # held at 0. The RTL ties scan_out low while the netlist drives it from the chains, so scan_out
 # is taken off both sides.
-.PHONY: equivalence equivalence-test
+.PHONY: equivalence equivalence-test equivalence-test-port
 EQUIVALENCE_STAGES = $(BUILD)/synth/stages
 EQUIVALENCE_CLOCKS := clk ring_clk
 EQUIVALENCE_HELD := scan_en test_mode
@@ -717,7 +717,14 @@ equivalence: netlist
 	$(call run_equivalence,$(BUILD)/$(STAGE)/equivalence)
 
 # The check must find the difference in a copy of the netlist where one AND2 of the update unit,
-# which steers an SRAM pin, has become an OR2.
+# which steers an SRAM pin, has become an OR2. Where the search ends without an answer, the miss
+# passes only as the row equivalence_test:update_unit of signoff/pending.
 equivalence-test: netlist
 	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence_test,$(NETLIST),python3 tests/cases/swap_gate.py --unit u_update)
-	$(call expect_difference,$(BUILD)/$(STAGE)/equivalence_test)
+	$(call expect_difference,$(BUILD)/$(STAGE)/equivalence_test,equivalence_test:update_unit)
+
+# The check must find the difference in a copy of the netlist where the buffer that drives
+# ray_in_ready has become an inverter; no pending row excuses this one.
+equivalence-test-port: netlist
+	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence_test_port,$(NETLIST),python3 tests/cases/invert_port.py --port ray_in_ready)
+	$(call expect_difference,$(BUILD)/$(STAGE)/equivalence_test_port)

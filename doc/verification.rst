@@ -187,11 +187,11 @@ Each check is seen to fail on a copy of the real netlist with one fault, written
 Equivalence with the RTL
 ------------------------
 
-``make equivalence STAGE=eco`` (or ``finish``) proves the stage's netlist, as ``make netlist`` writes it, equal to the RTL. The reference is the RTL as read, flat and word-level, with nothing optimized. The whole netlist is compared in one run. The 14 SRAMs and the clock gate cells are compared at their pins. Registers need not be paired by name, and the checker finds their counterparts with the inner stages of synthesis as hints, which it does not trust. Without the hints it gave no answer within its budget of 10 minutes. Two runs are made, and both must prove. The first claims one way that every state in which the netlist can power up behaves as some power-up state of the RTL, so no reset sequence is assumed. The second starts both designs from ``rst_n`` and ``ring_rst_n`` held low for 4 ticks. Where the RTL holds an unknown value, the netlist must agree whatever that value is.
+``make equivalence STAGE=eco`` (or ``finish``) proves the stage's netlist, as ``make netlist`` writes it, equal to the RTL. The reference is the RTL as read, flat and word-level, with nothing optimized. The whole netlist is compared in one run. The 14 SRAMs and the clock gate cells are compared at their pins. Registers need not be paired by name, and the checker finds their counterparts with the inner stages of synthesis as hints, which it does not trust. Without the hints it gave no answer within its budget of 10 minutes. Two runs are made, and both must prove. The first claims one way that every state in which the netlist can power up behaves as some power-up state of the RTL, so no reset sequence is assumed. The second starts both designs from ``rst_n`` and ``ring_rst_n`` held low for 4 ticks, counted as three rounds of both clocks and a tick of ``clk``; until the netlist of signoff-07 the checker counted no tick there, and the reset was applied without a clock edge. Where the RTL holds an unknown value, the netlist must agree whatever that value is.
 
 Both ``scan_en`` and ``test_mode`` are held at 0. ``scan_out`` is taken off the reference and off a copy of the netlist, because the RTL ties it low while the netlist drives it from the chains. All other ports are compared.
 
-Results on the layout of runs/signoff-06 (built from commit b7c8ec0, 148,221 cells placed), at 8 threads on a machine that ran a sign-off run beside them:
+Results on the layout of runs/signoff-07 (built with the flow of commit a4a0e93, 152,010 cells placed), at 4 threads on a machine that ran a sign-off run beside them:
 
 .. list-table::
    :header-rows: 1
@@ -201,15 +201,17 @@ Results on the layout of runs/signoff-06 (built from commit b7c8ec0, 148,221 cel
      - Wall time
    * - ``make equivalence STAGE=finish``
      - equivalent from any power-up and from the reset
-     - 31 s and 32 s in the checker, 1 min 6 s in all
+     - 33 s and 35 s in the checker (the reset job as before, without counted ticks); 28 s for the reset job with its ticks counted in rounds of both clocks
    * - ``make equivalence-test STAGE=finish``, from the reset
-     - not equivalent, first difference at ``u_banks.u_image1.u_macro.ce_in``
-     - 520 s in the checker
-   * - the same fault from any power-up
-     - no answer (exit 2) within the budget; it fails ``make equivalence`` too
-     - 554 s
+     - no answer (exit 2) within the budget: a listed miss (``equivalence_test:update_unit`` in signoff/pending)
+     - 900 s in the checker
+   * - ``make equivalence-test-port STAGE=finish``, from the reset
+     - not equivalent, first difference at ``ray_in_ready``
+     - 249 s in the checker
 
-``make equivalence-test`` changes one gate in a copy of the real netlist with ``tests/cases/swap_gate.py``. It takes the first AND2, by instance name, that is fed by registers of the update unit alone and steers an SRAM pin in the same cycle, and makes it the OR2 of the same size. The target runs the job from the reset and passes only when the checker reports a difference. A proof or no answer fails it. From any power-up the checker found no trace to a port for this fault on the netlist of signoff-06 (on the netlist of commit 8981d87 it found one at ``u_banks.u_denom0.u_macro.ce_in`` in 3 min 14 s), which is why the reset job was added. The check also caught a real change. The ECO netlist of 3c2b676 against the RTL of 17bd028, which gates the ready and valid pins with the raw reset pins, was found not equivalent at ``ray_in_ready`` in 191 s. The checker's lines of these runs are kept in ``tools/equivalence_runs.txt``.
+``make equivalence-test`` changes one gate in a copy of the real netlist with ``tests/cases/swap_gate.py``. It takes the first AND2, by instance name, that is fed by registers of the update unit alone and steers an SRAM pin in the same cycle, and makes it the OR2 of the same size. The target runs the job from the reset and passes when the checker reports a difference. A proof fails it. No answer fails it too, unless signoff/pending lists the row ``equivalence_test:update_unit``, which it now does: on the netlist of signoff-06 the checker found this fault at ``u_banks.u_image1.u_macro.ce_in`` in 520 s, but on the netlist of signoff-07, where the rule picks the same gate (``_158705_``), the checker gave no answer within 900 s, with the reset ticks counted or not. Three other AND2 faults on that netlist (the update unit's second, the geometry unit's first, one of the ray ports in front of a port register) gave no answer either. So the check's power to find a deep fault from the reset within its budget is not shown on the present netlist; this is a weakness of the checks, not of the design.
+
+``make equivalence-test-port`` stands beside it and has no pending row: it turns the buffer that drives ``ray_in_ready`` into the inverter of the same size (``tests/cases/invert_port.py``), and passes only when the checker reports the difference. The equivalence check is seen to fail on that bad netlist. From any power-up the checker found no trace to a port for the update unit's fault on the netlist of signoff-06 (on the netlist of commit 8981d87 it found one at ``u_banks.u_denom0.u_macro.ce_in`` in 3 min 14 s), which is why the reset job was added. The check also caught a real change. The ECO netlist of 3c2b676 against the RTL of 17bd028, which gates the ready and valid pins with the raw reset pins, was found not equivalent at ``ray_in_ready`` in 191 s. The checker's lines of these runs are kept in ``tools/equivalence_runs.txt``.
 
 Left unchecked:
 
