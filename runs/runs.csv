@@ -67,3 +67,5 @@ cts-04-t6,ECO,,,10.3,0,9.2,,0,clock ports left out of the port buffering (a4a0e9
 signoff-07,sign-off,152010,24395,8.2,0,7.5,,0,whole sign-off run of the layout of a4a0e93 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.2 ps; clk insertion 383.9 ps at SS (project check; pending); seam +36.8 ps with the views and +37.3 ps flat at SS
 pair-scan20,sign-off,,,-172.6,,-13.9,,,--only slack and electrical on the pair with 20 hold buffers on each scan input on clk (engine of signoff-06): scan_in on clk 4.4 ps short of hold at FF and scan_in[15] and [31] 13.9 ps; led to 24 and 6 buffers
 pair-05,sign-off,,,-163.9,,26.9,,0,whole sign-off run of the pair on the engine of signoff-07 with --record; OPEN: 25 passed; open: ir (tool; 2.69%/2.51%), slack (scan outputs in func at SS and TT), sdc; electrical and hold pass; seam +36.8 ps views and +37.3 ps flat at SS
+release-01,sign-off,152010,24395,8.2,0,7.5,,0,make signoff on a fresh clone of 000be1e with an empty build folder: engine SIGNOFF PASS (28 checks) and pair SIGNOFF OPEN (25 passed; ir, slack, sdc) in 87 minutes; the same DEF as signoff-07
+ci-07,CI,,,10,0,9.2,,0,fresh clone of e355642; 36 passed and 0 failed in 40 minutes; the same finished DEF as signoff-07; the changed-gate equivalence test found its difference in 458 s at 8 threads
