@@ -21,7 +21,7 @@ What the engine needs and guarantees
    * - Power and drop
      - 126.9 mW at TT in the bench's workload (runs/signoff-07). The engine's own static drop is 1.85% on VDD and 1.96% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
    * - Clocks
-     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 331.9 to 387.2 ps at SS (over the 380 ps limit, see signoff/pending), and it is held inside the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam has no setup margin at SS (below), so any spread between neighbours adds to the miss, and at FF the seam's hold margin of SEAM_HOLD_FF ps bounds the spread the other way.
+     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 332.9 to 383.9 ps at SS (over the 380 ps limit, see signoff/pending), and it is held inside the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 36.8 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 74.3 ps bounds the spread the other way.
    * - Resets
      - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers and are bounded by one period of their domain. The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
    * - Chain ends
