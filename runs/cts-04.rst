@@ -27,8 +27,8 @@ T6     the clock ports left out of the port buffering          8        344.1 to
   64.9 ps at FF) and with 94.9 ps of clock slew at SS.
 - T2: the routed tree of signoff-06 lies 20.4% on M2, 15.4% on M3, 41.6% on M4, 21.7% on M5 and
   1.0% on M6. The estimate weighted by those shares changed the builder's own figure, but the
-  routed tree is port-03's to 0.1 ps at every corner: the setting does not change the tree
-  that is drawn. Its latest 27 registers (slew 164 to 166 ps at SS) hang on one leaf buffer
+  routed tree gave port-03's figures (431.6 ps at SS; skew 66.1, 62.4 and 62.0 ps at SS, TT and
+  FF): the setting did not change the tree that was drawn. Its latest 27 registers (slew 164 to 166 ps at SS) hang on one leaf buffer
   whose 32 registers spread over 27 x 45 um, behind the clock gate of the voxel window's line
   registers.
 - T3: a 20 um bound on leaf clusters made 5,198 clock buffers instead of 1,965 and added levels.
