@@ -2,7 +2,8 @@
 """Turn the buffer that drives an output port into the inverter of the same size, in a copy of a netlist."""
 import argparse
 import re
-import sys
+
+from swap_gate import replace_once
 
 
 def main():
@@ -15,9 +16,7 @@ def main():
     with open(args.netlist) as source:
         text = source.read()
     driver = re.compile(r"^(\s*)BUF(x\d+)(_ASAP7_75t_\w+)(\s+\S+\s*\(\s*\.A\([^)]*\),\s*\.Y\(" + re.escape(args.port) + r"\)\);)", re.M)
-    text, count = driver.subn(r"\1INV\2\3\4", text)
-    if count != 1:
-        sys.exit(f"invert_port: {count} buffers drive {args.port}, one expected")
+    text = replace_once(text, driver, r"\1INV\2\3\4", f"invert_port: {{count}} buffers drive {args.port}, one expected")
     with open(args.output, "w") as target:
         target.write(text)
     print(f"invert_port: the buffer at {args.port} is now an inverter")

@@ -84,6 +84,14 @@ def unit_gates(instances, unit):
     return chosen
 
 
+def replace_once(text, pattern, replacement, failure):
+    """The text with the pattern's one match replaced; exits with failure (given the count) otherwise."""
+    text, count = pattern.subn(replacement, text)
+    if count != 1:
+        sys.exit(failure.format(count=count))
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -99,9 +107,7 @@ def main():
     name = gates[0]
 
     pattern = re.compile(r"^(\s*)AND2(x\d+_ASAP7_75t_\w+)(\s+" + re.escape(name) + r"\s*\()", re.M)
-    text, count = pattern.subn(r"\1OR2\2\3", text)
-    if count != 1:
-        sys.exit(f"swap_gate: {name} found {count} times")
+    text = replace_once(text, pattern, r"\1OR2\2\3", f"swap_gate: {name} found {{count}} times")
     with open(args.output, "w") as target:
         target.write(text)
     print(f"swap_gate: {name} is now an OR2")
