@@ -69,3 +69,4 @@ pair-scan20,sign-off,,,-172.6,,-13.9,,,--only slack and electrical on the pair w
 pair-05,sign-off,,,-163.9,,26.9,,0,whole sign-off run of the pair on the engine of signoff-07 with --record; OPEN: 25 passed; open: ir (tool; 2.69%/2.51%), slack (scan outputs in func at SS and TT), sdc; electrical and hold pass; seam +36.8 ps views and +37.3 ps flat at SS
 release-01,sign-off,152010,24395,8.2,0,7.5,,0,make signoff on a fresh clone of 000be1e with an empty build folder: engine SIGNOFF PASS (28 checks) and pair SIGNOFF OPEN (25 passed; ir, slack, sdc) in 87 minutes; the same DEF as signoff-07
 ci-07,CI,,,10,0,9.2,,0,fresh clone of e355642; 36 passed and 0 failed in 40 minutes; the same finished DEF as signoff-07; the changed-gate equivalence test found its difference in 458 s at 8 threads
+equiv-01,equivalence,,,,,,,,the equivalence test's fault gave no answer in 900 s on the netlist of signoff-07 at 4 threads; three other AND2 faults too; an inverted output port was found in 249 s; led to the reset ticks counted in rounds of both clocks and to equivalence-test-port
