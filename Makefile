@@ -385,6 +385,8 @@ clean:
 # Liberty views at SS, TT and FF and a LEF abstract of the routed layout of STAGE (eco or
 # finish). Each corner is written by a run with that corner alone, from the layout's constraints
 # with scan_en free, test_mode held at 0 and without the input driver (constraints/vega_sqs_views.sdc).
+# Beside each view, vega_sqs_CORNER.arrival gives the mean clock arrival at the registers of clk
+# and ring_clk from their pins (ps), from which the engine's port budgets count.
 .PHONY: views views-build views-test
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
@@ -410,8 +412,9 @@ $(VIEWS)/$(TOP).spef: $(VIEWS)/inputs.sha
 
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef
 	VEGA_LIBS="$(call view_libs,$*)" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
-		VEGA_SPEF=$< $(VIEW_SDC_VARS) VEGA_CORNER=$* VEGA_LIB_OUT=$@.tmp \
+		VEGA_SPEF=$< $(VIEW_SDC_VARS) VEGA_CORNER=$* VEGA_LIB_OUT=$@.tmp VEGA_ARRIVAL_OUT=$(VIEWS)/$(TOP)_$*.arrival.tmp \
 		$(PNR) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	mv $(VIEWS)/$(TOP)_$*.arrival.tmp $(VIEWS)/$(TOP)_$*.arrival
 	mv $@.tmp $@
 
 $(VIEWS)/check.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
@@ -468,18 +471,18 @@ views-test: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/compare/timing_ss.txt
 
 # HAND-OFF
 # build/handoff holds what the array's owner places the engine from, taken from committed files
-# and the finished layout alone: GDS, LEF abstract, final netlist, Liberty views and SPEF at SS,
-# TT and FF, the resolved constraints of func and shift, the pin order and the layout note. The
-# work folder keeps the runs behind them, and the folder is replaced as a whole when the
-# content of its inputs changes. LAYOUT_NAME names the layout in the note.
+# and the finished layout alone: GDS, LEF abstract, final netlist, Liberty views, mean clock
+# arrivals and SPEF at SS, TT and FF, the resolved constraints of func and shift, the pin order
+# and the layout note. The work folder keeps the runs behind them, and the folder is replaced as
+# a whole when the content of its inputs changes. LAYOUT_NAME names the layout in the note.
 .PHONY: handoff layout-note
 HANDOFF := build/handoff
 HANDOFF_WORK := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 LAYOUT_NAME ?=
 FINISH := $(BUILD)/finish/$(TOP)
-HANDOFF_VIEWS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef) \
+HANDOFF_VIEWS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).arrival)
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).arrival $(TOP)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) pin_order.txt layout_note.rst
 
 handoff layout-note: STAGE := finish
@@ -685,7 +688,8 @@ $(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
 pair-chain-delays:
 	python3 scripts/chain_budgets.py $(VIEWS) --check $(PAIR_SDC)
 
-# The check must fail on constraints where one figure is off by a picosecond.
+# The check must fail on constraints where one chain delay or the engine's mean arrival at SS is
+# moved.
 pair-chain-delays-test:
 	mkdir -p $(BUILD)/tests
 	sed -E '0,/ray_in_data\[0\] \{[0-9.]+ /s/ray_in_data\[0\] \{[0-9.]+ /ray_in_data[0] {1.0 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_moved.sdc
@@ -693,6 +697,11 @@ pair-chain-delays-test:
 	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_moved.sdc > $(BUILD)/tests/chain_delays.log; \
 		status=$$?; tail -1 $(BUILD)/tests/chain_delays.log; \
 		test $$status -eq 1 && grep -q "^FAIL: .* does not hold these figures" $(BUILD)/tests/chain_delays.log
+	sed -E 's/^    SS \{clk [0-9.]+ /    SS {clk 1.0 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_arrival.sdc
+	! cmp -s $(PAIR_SDC) $(BUILD)/tests/vega_pair_arrival.sdc
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_arrival.sdc > $(BUILD)/tests/chain_arrival.log; \
+		status=$$?; tail -1 $(BUILD)/tests/chain_arrival.log; \
+		test $$status -eq 1 && grep -q "^FAIL: .* does not hold these figures" $(BUILD)/tests/chain_arrival.log
 
 # A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE.
 pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)

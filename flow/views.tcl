@@ -22,4 +22,16 @@ set_propagated_clock [all_clocks]
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# MEAN ARRIVAL
+# The views count every arc from the clock pins, but the engine's port budgets count from the
+# mean clock arrival at its registers. That mean, measured from each clock pin at this corner,
+# lets the level above count its own port budgets from the same point.
+if {[info exists ::env(VEGA_ARRIVAL_OUT)]} {
+    set out [open $::env(VEGA_ARRIVAL_OUT) w]
+    foreach clock {clk ring_clk} {
+        puts $out [format "%s %.1f" $clock [mean_clock_arrival $clock]]
+    }
+    close $out
+}
 write_timing_model -library_name vega_sqs_$::env(VEGA_CORNER) -cell_name vega_sqs $::env(VEGA_LIB_OUT)

@@ -9,6 +9,10 @@ slews up to the partner output's own transition at that load. Every engine of th
 same layout, so each bit meets the same bit of the neighbour and takes its own figures, the worst
 over clock slews at the engine's clk pin up to CLOCK_SLEW_PS.
 
+The block also gives, for each corner, the engine's mean clock arrival at its registers, measured
+from its clk and ring_clk pins (vega_sqs_CORNER.arrival beside each view), from which the pair's
+scan ports count their budgets as the engine's own ports do.
+
 usage: chain_budgets.py VIEWS_FOLDER [--check SDC]
 
 With --check, exit 1 unless the SDC holds the figures as printed.
@@ -177,6 +181,19 @@ def corner_figures(path):
     return figures
 
 
+def arrivals(path):
+    """{clock: ps} from the lines 'CLOCK PS' of an arrival file, which must name clk and ring_clk."""
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 2 or fields[0] in found:
+            raise SystemExit(f"chain_budgets: unreadable line in {path}: {line!r}")
+        found[fields[0]] = float(fields[1])
+    if sorted(found) != ["clk", "ring_clk"]:
+        raise SystemExit(f"chain_budgets: {path} names {', '.join(sorted(found)) or 'no clock'}, not clk and ring_clk")
+    return found
+
+
 def bit_order(name):
     """Pins of a bus by bit number, a single pin first."""
     match = re.search(r"\[(\d+)\]$", name)
@@ -199,6 +216,11 @@ def main():
         block.append(f"    {corner} {{")
         block += [f"        {name} {{{figures[name]['max'][0]:.1f} {figures[name]['min'][0]:.1f}}}" for name in pins]
         block.append("    }")
+    block.append("}")
+    means = {corner.upper(): arrivals(folder / f"vega_sqs_{corner}.arrival") for corner in CORNERS}
+    block.append("")
+    block.append("set engine_arrival {")
+    block += [f"    {corner} {{" + " ".join(f"{clock} {figure:.1f}" for clock, figure in figures.items()) + "}" for corner, figures in means.items()]
     block = "\n".join(block + ["}"])
     print()
     print(block)

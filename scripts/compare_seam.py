@@ -19,6 +19,13 @@ def spine(path):
     return re.findall(r"^spine: (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)$", Path(path).read_text(), re.M)
 
 
+def mean(path):
+    found = re.findall(r"^mean: clk (-?[\d.]+)$", Path(path).read_text(), re.M)
+    if len(found) != 1:
+        raise SystemExit("%s gives %d mean arrivals of clk, not one" % (path, len(found)))
+    return float(found[0])
+
+
 def main(folder, *corners):
     folder = Path(folder)
     misses = []
@@ -28,6 +35,11 @@ def main(folder, *corners):
         for clock, engine, early, late in spine(folder / ("views_%s.log" % corner)):
             other = flat.get((clock, engine), ("-", "-"))
             print("%-6s %-9s %-8s %15s %15s" % (corner, clock, engine, early + ":" + late, ":".join(other)))
+    print()
+    print("%-6s %28s %9s %7s" % ("corner", "mean arrival of clk: views", "flat", "diff"))
+    for corner in corners:
+        views, flat = mean(folder / ("views_%s.log" % corner)), mean(folder / ("flat_%s.log" % corner))
+        print("%-6s %28.1f %9.1f %7.1f" % (corner, views, flat, flat - views))
     print()
     print("%-6s %-22s %-5s %9s %9s %7s   %s" % ("corner", "check", "side", "views", "flat", "diff", "flat path"))
     for corner in corners:

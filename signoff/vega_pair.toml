@@ -42,7 +42,9 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 reason = "both resets go only to the engines' pins, where each engine's two-flop synchronizers take them (the engine's own run judges those crossings); the ready and valid pins between the engines are driven from clk alone"
 
-# Scan ports take the budget of the chain ports, against the clock of their chain.
+# Scan ports keep the engine's budget of 35%, against the clock of their chain. The constraints
+# count it from the mean clock arrival at the engines' registers; this check reads the engines'
+# clk pins as the registers, which the scan ports on clk then miss (signoff/pending).
 [[timing.port]]
 name = "scan_*"
 input_pct = [0, 35]

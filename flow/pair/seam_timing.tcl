@@ -47,6 +47,11 @@ proc report_worst {label side args} {
 
 set clk [get_clocks clk]
 set ring_clk [get_clocks ring_clk]
+# The scan chains on clk: 0 to 14 at u_north, 16 to 30 at u_south.
+set scan_chains {}
+for {set chain 0} {$chain < 32} {incr chain} {
+    if {$chain % 16 != 15} { lappend scan_chains $chain }
+}
 set seam_pins [get_pins {u_south/ray_in_* u_south/ring_in_* u_north/ray_out_ready u_north/res_in_*}]
 set groups [dict create \
     ray_north_to_south [list -from $clk -through [get_pins {u_south/ray_in_valid u_south/ray_in_kind* u_south/ray_in_data*}]] \
@@ -59,7 +64,9 @@ set groups [dict create \
     in_ring_north [list -from [get_ports {ring_in_valid ring_in_data*}]] \
     out_ray_south [list -from $clk -to [get_ports {ray_out_valid ray_out_kind* ray_out_data*}]] \
     out_res_north [list -from $clk -to [get_ports {ray_in_ready res_out_valid res_out_index* res_out_data*}]] \
-    out_ring_south [list -from $ring_clk -to [get_ports {ring_out_valid ring_out_data*}]]]
+    out_ring_south [list -from $ring_clk -to [get_ports {ring_out_valid ring_out_data*}]] \
+    in_scan [list -from [get_ports [lmap chain $scan_chains { string cat "scan_in\[" $chain "\]" }]]] \
+    out_scan [list -from $clk -to [get_ports [lmap chain $scan_chains { string cat "scan_out\[" $chain "\]" }]]]]
 dict for {label options} $groups {
     foreach side {max min} { report_worst $label $side {*}$options }
 }
@@ -73,4 +80,21 @@ foreach clock {clk ring_clk} {
             puts "spine: $clock $engine $early $late"
         }
     }
+}
+
+# MEAN ARRIVAL
+# The scan ports count from the mean clock arrival at the engines' registers. With the views the
+# constraints take it as each engine's clk pin plus the views' mean arrival from that pin; flat,
+# the registers themselves give it.
+if {$::env(VEGA_PAIR_MODEL) eq "flat"} {
+    puts [format "mean: clk %.1f" [mean_clock_arrival clk]]
+} else {
+    set corner [string toupper $::env(VEGA_PAIR_CORNER)]
+    set pins {}
+    foreach engine {u_north u_south} {
+        with_output_to_variable text { report_arrival -digits 3 $engine/clk }
+        if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { error "seam: no clock arrival at $engine/clk" }
+        lappend pins [expr {($early + $late) / 2}]
+    }
+    puts [format "mean: clk %.1f" [expr {[tcl::mathop::+ {*}$pins] / 2 + [dict get $::engine_arrival $corner clk]}]]
 }

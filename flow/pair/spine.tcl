@@ -58,35 +58,31 @@ detailed_placement
 puts "spine: $ring_hold_buffers hold buffers on each ring input"
 
 # SCAN INPUT HOLD
-# The scan inputs keep a minimum input delay of 0 from their clock port (the budget of the chain
-# ports, counted from the clock of their chain). Through the views each engine's scan_in pin on
-# clk holds its data for 215 to 226 ps at SS and 168 to 177 ps at FF after the engine's clk pin,
-# since the engine's clock insertion lies inside that arc, so with only the input buffer between
-# port and pin these inputs missed hold by up to 246.9 ps at SS, 211.8 ps at TT and 194.8 ps at
-# FF (runs/pair-04). Each scan input on clk passes a chain of BUFx2 in the channel before it
-# reaches its engine. One that drives the next takes 9.4 ps at FF in sign-off's timing, so
-# twenty still left 4.4 ps of hold missing at FF (runs/pair-05), and 24 give about 38 ps more.
-# The pins of the ring_clk chains (scan_in[15] of each engine) hold for less than 0 ps, but the
-# spine puts the engines' ring_clk pins about 35 ps after the port, and 13.9 ps of hold was
-# missing at FF: they take the ring inputs' chain of six.
-set scan_hold_buffers 24
+# The scan inputs on clk count their budget from the engine's mean clock arrival at its
+# registers (321.4 ps after its clk pin at SS, 211.4 ps at FF), and through the views each
+# engine's scan_in pin on clk holds its data for 215 to 226 ps at SS and 168 to 177 ps at FF after
+# that pin, so the input buffer alone meets hold; the chains of 20 and 24 buffers that
+# runs/pair-04 and pair-05 needed while the budgets counted from the clk port are gone. The
+# scan inputs of the ring_clk chains (scan_in[15] of each engine) count from the ring_clk port,
+# as the ring ports do: their pins hold for less than 0 ps, but the spine puts the engines'
+# ring_clk pins about 35 ps after the port, and 13.9 ps of hold was missing at FF, so they take
+# the ring inputs' chain of six.
 set scan_hold_inputs 0
 foreach port [lsort [lmap bterm [$block getBTerms] { $bterm getName }]] {
-    if {![regexp {^scan_in\[(\d+)\]$} $port -> chain]} continue
-    set count [expr {$chain % 16 == 15 ? $ring_hold_buffers : $scan_hold_buffers}]
+    if {![regexp {^scan_in\[(\d+)\]$} $port -> chain] || $chain % 16 != 15} continue
     set engine [expr {$chain < 16 ? "u_north" : "u_south"}]
-    set pin [$block findITerm "$engine/scan_in\[[expr {$chain % 16}]\]"]
+    set pin [$block findITerm "$engine/scan_in\[15\]"]
     if {$pin eq "NULL"} { error "spine: $port meets no scan_in pin of $engine" }
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu + 2.0}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set name [string map {[ _ ] _} $port]
-    for {set index 0} {$index < $count} {incr index} {
+    for {set index 0} {$index < $ring_hold_buffers} {incr index} {
         insert_buffer -net [[$pin getNet] getName] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
             -buffer_name scan_hold_${name}_$index -net_name scan_hold_${name}_$index
     }
     incr scan_hold_inputs
 }
-if {$scan_hold_inputs != 32} { error "spine: $scan_hold_inputs scan inputs found, 32 expected" }
+if {$scan_hold_inputs != 2} { error "spine: $scan_hold_inputs scan inputs on ring_clk found, 2 expected" }
 detailed_placement
-puts "spine: $scan_hold_buffers hold buffers on each scan input on clk, $ring_hold_buffers on those on ring_clk"
+puts "spine: $ring_hold_buffers hold buffers on each scan input on ring_clk"
