@@ -93,6 +93,7 @@ The engine is handed over as a LEF abstract and one Liberty view for each of SS,
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
 - The constraints are the engine's own with ``scan_en`` free and ``test_mode`` held at 0 (``constraints/vega_sqs_views.sdc``), so one view serves func and shift. With ``test_mode`` free the views held the test-mode bypass of the port reset as arcs from ``rst_n`` to ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``, which case analysis at the level above cannot cut, and the pair read -143.3 ps of setup on them (runs/pair-03). In shift those arcs end at registers whose scan enable selects the scan input, so the views leave nothing out that shift times. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin. With the router's present version an SS view written with the driving cell is the same file as one written without it, so the setting now only guards against a change of the writer.
 - The views carry the engine's clock insertion inside their arcs and as clock tree paths, so the level above balances only its own spine.
+- Beside each view, ``vega_sqs_CORNER.arrival`` gives the mean clock arrival at the engine's registers from its ``clk`` and ``ring_clk`` pins at that corner. The engine's port budgets count from that mean, so a level above that times the engine by its views counts its own budgets for the engine's ports from the clock pin plus this figure (section "Chain ports of the pair").
 
 ``make views`` also checks the abstract against the layout and the RTL. The abstract is 529.20 x 105.84 um, equal to the die, and has 312 signal pins, equal to the RTL's 312 ports, besides VDD and VSS.
 
@@ -232,7 +233,9 @@ Every chain port of the pair meets setup and hold at SS and FF with the views an
 
 The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +96.1 ps and +31.6 ps (engine of runs/signoff-07). Flat timing reads the ring ports 82 to 152 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
 
-The scan ports keep 35% of their clock's period from the mean arrival and a minimum input delay of 0, the budget of the chain ports in the pair's own limits. Through the views, each engine's ``scan_in`` pin on ``clk`` holds its data for 215 to 226 ps at SS after the engine's ``clk`` pin, since the engine's insertion lies inside the arc, and with only the input buffer in front of it each scan input on ``clk`` missed hold by up to 246.9 ps at SS and 194.8 ps at FF (runs/pair-04). ``flow/pair/spine.tcl`` puts 24 BUFx2 in the channel on each scan input on ``clk`` and six on each one on ``ring_clk``; the least hold left is +26.9 ps at FF (engine of runs/signoff-07). The scan outputs still miss setup in func at SS by up to 163.9 ps (2.5 ps at TT): their budget counts from the ``clk`` port under the views, and the engine's insertion and clock-to-output take more than the other 65% of the core period. In shift, the only mode that uses them, they pass with the 4 ns period (row vega_pair:slack:output_setup).
+The scan ports keep 35% of their clock's period, counted from the mean clock arrival at the registers, as the engine's own scan ports do: they meet the array's scan logic, whose clock is balanced to the engines' registers. Through the views the pair's timer sees no register, so a budget taken from ``at_mean_arrival`` counts from the ``clk`` port, before the engines' insertion. With that reference the scan outputs missed setup in func by up to 163.9 ps at SS, and each scan input on ``clk`` needed a chain of 24 BUFx2 in the channel for hold (runs/pair-04, pair-05). ``make views`` now also writes the engine's mean clock arrival at its registers from each clock pin (``vega_sqs_CORNER.arrival``: 321.4, 249.9 and 211.4 ps for ``clk`` at SS, TT and FF on the layout of signoff-07, measured without a driving cell, as the views are written), ``scripts/chain_budgets.py`` copies the figures into the constraints beside the chain delays, and the scan ports on ``clk`` count from each engine's ``clk`` pin plus that figure. The hold chains on those inputs are gone; the two scan inputs on ``ring_clk`` keep six buffers, since they count from the ``ring_clk`` port as the ring ports do. ``make pair-flat-timing`` compares the reference with the registers' own mean: the modelled mean is 3.3 ps before the flat one at SS and 1.5 ps at FF, because the engine's insertion grows a little with the slew at its pin. On the pair of runs/pair-06 the scan ports have +178.3 ps of setup into the engines and +214.8 ps out of them at SS, and +36.2 ps of hold at FF, views and flat within 0.3 ps.
+
+Sign-off's sdc check takes the engines' ``clk`` pins for the registers of this level and reads the project's 35% range for ``scan_*`` from them, so it finds the scan inputs' minimum delay at 321.4 ps instead of at most 0, and the outputs' maximum at -73.3 ps instead of at least 248.2 ps. That check stays open under the rows of the chain ports (vega_pair:sdc), whose view-derived delays it cannot judge either.
 
 Supply feed of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,6 +264,8 @@ Hand-off folder
      - Final netlist without tap, fill and decap cells, the same file that ``make netlist`` writes for the equivalence check
    * - ``vega_sqs_ss.lib``, ``vega_sqs_tt.lib``, ``vega_sqs_ff.lib``
      - Liberty views
+   * - ``vega_sqs_ss.arrival``, ``vega_sqs_tt.arrival``, ``vega_sqs_ff.arrival``
+     - Mean clock arrival at the registers of ``clk`` and ``ring_clk`` from their pins (ps), from which the engine's port budgets count, written with each view
    * - ``vega_sqs_ss.spef``, ``vega_sqs_tt.spef``, ``vega_sqs_ff.spef``
      - Extracted parasitics, one extraction for each corner
    * - ``vega_sqs_func.sdc``, ``vega_sqs_shift.sdc``

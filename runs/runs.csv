@@ -70,3 +70,4 @@ pair-05,sign-off,,,-163.9,,26.9,,0,whole sign-off run of the pair on the engine 
 release-01,sign-off,152010,24395,8.2,0,7.5,,0,make signoff on a fresh clone of 000be1e with an empty build folder: engine SIGNOFF PASS (28 checks) and pair SIGNOFF OPEN (25 passed; ir, slack, sdc) in 87 minutes; the same DEF as signoff-07
 ci-07,CI,,,10,0,9.2,,0,fresh clone of e355642; 36 passed and 0 failed in 40 minutes; the same finished DEF as signoff-07; the changed-gate equivalence test found its difference in 458 s at 8 threads
 equiv-01,equivalence,,,,,,,,the equivalence test's fault gave no answer in 900 s on the netlist of signoff-07 at 4 threads; three other AND2 faults too; an inverted output port was found in 249 s; led to the reset ticks counted in rounds of both clocks and to equivalence-test-port
+pair-06,sign-off,,,11.1,0,35.6,,0,whole sign-off run of the pair with --record after the scan ports on clk count from the engines' mean register arrival (251afb3; engine of signoff-07); OPEN: 26 passed; open: ir (tool; 2.67%/2.49%) and sdc; slack passes (scan_out +214.8 ps at SS was -163.9 ps); seam +39.2 ps views and +39.7 ps flat at SS
