@@ -244,7 +244,7 @@ The array feeds each engine through its own M9 straps under its bumps, and we fe
 
 The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (126.9 mW from the engine's own run, runs/signoff-07) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.30% on VDD and 2.09% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.69% on VDD and 2.51% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04, pair-05). The engine's own sign-off judges its drop with its real cells.
 
-The pair's whole run on the engine of runs/signoff-07 (runs/pair-05) passes DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the scan outputs' setup in func, the sdc check's port ranges and IR, each a row of signoff/pending.
+The pair's whole run on the engine of runs/signoff-07 (runs/pair-06) passes setup and hold in both modes at every corner, DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the sdc check's port ranges and IR, each a row of signoff/pending.
 
 Hand-off folder
 ---------------
