@@ -49,91 +49,91 @@ source /opt/signoff/sdc.tcl
 # mean clock arrival at its registers from each clock pin (ps), which the scan ports count from.
 set chain_delays {
     SS {
-        ray_in_valid {585.2 501.4}
-        ray_in_kind[0] {540.7 493.3}
-        ray_in_kind[1] {548.5 500.5}
-        ray_in_data[0] {556.4 499.6}
+        ray_in_valid {585.3 501.5}
+        ray_in_kind[0] {540.7 493.4}
+        ray_in_kind[1] {548.5 500.6}
+        ray_in_data[0] {556.3 499.5}
         ray_in_data[1] {517.0 471.7}
-        ray_in_data[2] {524.3 473.7}
-        ray_in_data[3] {493.6 450.8}
-        ray_in_data[4] {522.1 471.3}
-        ray_in_data[5] {499.9 452.9}
-        ray_in_data[6] {484.2 443.9}
-        ray_in_data[7] {482.1 441.2}
-        ray_in_data[8] {491.3 449.4}
-        ray_in_data[9] {510.9 463.0}
+        ray_in_data[2] {524.4 473.8}
+        ray_in_data[3] {493.6 450.9}
+        ray_in_data[4] {522.1 471.4}
+        ray_in_data[5] {499.9 453.0}
+        ray_in_data[6] {484.3 443.9}
+        ray_in_data[7] {482.2 441.2}
+        ray_in_data[8] {491.3 449.5}
+        ray_in_data[9] {510.9 463.1}
         ray_in_data[10] {513.3 469.3}
-        ray_in_data[11] {559.2 503.0}
-        ray_in_data[12] {527.0 479.0}
-        ray_in_data[13] {583.6 533.3}
-        ray_in_data[14] {526.7 480.7}
-        ray_in_data[15] {538.1 490.1}
+        ray_in_data[11] {559.3 503.1}
+        ray_in_data[12] {527.1 479.1}
+        ray_in_data[13] {583.7 533.3}
+        ray_in_data[14] {526.7 480.8}
+        ray_in_data[15] {538.1 490.2}
         ray_in_data[16] {541.5 503.2}
         ray_in_data[17] {506.2 460.6}
         ray_in_data[18] {526.0 472.4}
         ray_in_data[19] {558.1 499.2}
         ray_in_data[20] {520.1 470.8}
-        ray_in_data[21] {557.0 498.9}
+        ray_in_data[21] {557.1 499.0}
         ray_in_data[22] {511.1 465.5}
         ray_in_data[23] {557.3 498.8}
         ray_in_data[24] {525.8 473.8}
         ray_in_data[25] {563.5 507.8}
         ray_in_data[26] {557.7 503.6}
-        ray_in_data[27] {516.0 468.7}
-        ray_in_data[28] {519.7 471.6}
-        ray_in_data[29] {539.6 489.2}
-        ray_in_data[30] {566.7 508.2}
+        ray_in_data[27] {516.0 468.8}
+        ray_in_data[28] {519.7 471.7}
+        ray_in_data[29] {539.6 489.3}
+        ray_in_data[30] {566.7 508.3}
         ray_in_data[31] {579.0 518.3}
         ray_in_data[32] {561.6 506.7}
         ray_in_data[33] {551.1 499.7}
-        ray_in_data[34] {555.6 508.1}
-        ray_in_data[35] {582.2 523.2}
+        ray_in_data[34] {555.7 508.2}
+        ray_in_data[35] {582.3 523.3}
         ray_in_data[36] {559.4 503.6}
-        ray_in_data[37] {597.4 548.3}
+        ray_in_data[37] {597.4 548.4}
         ray_in_data[38] {557.0 502.7}
-        ray_in_data[39] {570.4 512.5}
+        ray_in_data[39] {570.5 512.5}
         ray_in_data[40] {553.9 508.9}
-        ray_in_data[41] {591.9 542.5}
-        ray_in_data[42] {585.7 531.6}
+        ray_in_data[41] {592.0 542.5}
+        ray_in_data[42] {585.7 531.7}
         ray_in_data[43] {578.7 521.6}
         ray_in_data[44] {608.1 551.4}
-        ray_in_data[45] {587.9 545.0}
-        ray_in_data[46] {608.4 558.3}
+        ray_in_data[45] {587.9 545.1}
+        ray_in_data[46] {608.5 558.4}
         ray_in_data[47] {596.8 543.1}
         ray_in_data[48] {593.1 550.8}
         ray_in_data[49] {586.9 543.0}
-        ray_in_data[50] {600.6 557.8}
-        ray_in_data[51] {606.7 560.8}
+        ray_in_data[50] {600.7 557.9}
+        ray_in_data[51] {606.7 560.9}
         ray_in_data[52] {614.4 571.2}
         ray_in_data[53] {576.4 524.9}
         ray_in_data[54] {596.3 549.0}
         ray_in_data[55] {595.6 554.7}
         ray_in_data[56] {574.8 528.2}
-        ray_in_data[57] {585.0 539.6}
-        ray_in_data[58] {579.6 540.1}
-        ray_in_data[59] {578.1 534.5}
-        ray_in_data[60] {607.5 574.9}
+        ray_in_data[57] {585.1 539.7}
+        ray_in_data[58] {579.7 540.1}
+        ray_in_data[59] {578.2 534.6}
+        ray_in_data[60] {607.6 575.0}
         ray_in_data[61] {560.2 521.2}
-        ray_in_data[62] {617.7 582.6}
+        ray_in_data[62] {617.8 582.7}
         ray_in_data[63] {591.7 531.7}
         ray_in_data[64] {603.0 547.6}
-        ray_in_data[65] {626.3 583.7}
-        ray_in_data[66] {585.8 547.1}
+        ray_in_data[65] {626.4 583.8}
+        ray_in_data[66] {585.7 547.0}
         ray_in_data[67] {584.2 541.4}
-        ray_in_data[68] {574.0 534.3}
-        ray_in_data[69] {592.3 555.6}
+        ray_in_data[68] {574.1 534.3}
+        ray_in_data[69] {592.4 555.6}
         ray_in_data[70] {627.9 575.3}
-        ray_in_data[71] {616.5 581.8}
-        ray_in_data[72] {596.5 550.2}
-        ray_in_data[73] {592.8 550.8}
+        ray_in_data[71] {616.6 581.8}
+        ray_in_data[72] {595.2 548.8}
+        ray_in_data[73] {592.2 550.3}
         ray_in_data[74] {582.8 543.2}
         ray_in_data[75] {597.4 554.1}
         ray_in_data[76] {616.6 579.7}
-        ray_in_data[77] {655.6 621.9}
-        ray_in_data[78] {622.1 580.6}
+        ray_in_data[77] {655.2 621.4}
+        ray_in_data[78] {622.5 581.1}
         ray_in_data[79] {593.0 557.3}
-        ray_out_ready {548.2 466.3}
-        res_in_valid {558.9 503.4}
+        ray_out_ready {548.3 466.3}
+        res_in_valid {559.0 503.5}
         res_in_index[0] {543.5 489.9}
         res_in_index[1] {474.5 436.0}
         res_in_index[2] {474.3 436.2}
@@ -145,253 +145,253 @@ set chain_delays {
         res_in_index[8] {483.9 440.7}
         res_in_index[9] {511.4 467.2}
         res_in_index[10] {528.7 479.6}
-        res_in_data[0] {577.5 542.8}
-        res_in_data[1] {576.8 538.7}
+        res_in_data[0] {577.6 542.9}
+        res_in_data[1] {576.9 538.8}
         res_in_data[2] {582.1 521.2}
-        res_in_data[3] {575.5 540.0}
+        res_in_data[3] {575.7 540.2}
         res_in_data[4] {577.4 516.7}
         res_in_data[5] {591.5 527.4}
-        res_in_data[6] {584.2 541.3}
+        res_in_data[6] {584.3 541.4}
         res_in_data[7] {508.3 466.6}
         res_in_data[8] {580.3 518.0}
         res_in_data[9] {584.1 523.7}
         res_in_data[10] {587.4 525.2}
-        res_in_data[11] {499.6 459.6}
+        res_in_data[11] {499.7 459.7}
         res_in_data[12] {593.4 528.9}
         res_in_data[13] {595.1 532.4}
-        res_in_data[14] {596.0 551.8}
-        res_in_data[15] {559.1 509.8}
+        res_in_data[14] {596.1 552.0}
+        res_in_data[15] {559.3 509.9}
         res_in_data[16] {578.0 518.4}
-        res_in_data[17] {531.4 484.1}
-        res_in_data[18] {558.1 508.3}
-        res_in_data[19] {522.7 477.8}
-        res_in_data[20] {514.8 470.4}
-        res_in_data[21] {506.4 464.6}
-        res_in_data[22] {521.1 476.8}
-        res_in_data[23] {491.3 450.8}
-        res_in_data[24] {488.0 448.7}
+        res_in_data[17] {531.5 484.2}
+        res_in_data[18] {558.2 508.4}
+        res_in_data[19] {522.7 477.9}
+        res_in_data[20] {514.9 470.4}
+        res_in_data[21] {506.5 464.7}
+        res_in_data[22] {521.2 476.9}
+        res_in_data[23] {491.4 450.9}
+        res_in_data[24] {488.1 448.8}
         res_in_data[25] {488.8 449.5}
-        res_in_data[26] {483.0 444.5}
-        res_in_data[27] {512.6 475.7}
-        res_in_data[28] {508.5 472.7}
-        res_in_data[29] {548.1 499.0}
-        res_in_data[30] {539.2 505.0}
-        res_in_data[31] {513.6 476.4}
+        res_in_data[26] {483.1 444.6}
+        res_in_data[27] {512.7 475.8}
+        res_in_data[28] {508.6 472.7}
+        res_in_data[29] {548.2 499.1}
+        res_in_data[30] {539.2 505.1}
+        res_in_data[31] {513.7 476.5}
         ray_out_valid {35.7 -225.4}
         ray_out_kind[0] {44.9 -222.1}
-        ray_out_kind[1] {47.4 -224.4}
-        ray_out_data[0] {-72.2 -208.4}
+        ray_out_kind[1] {47.3 -224.4}
+        ray_out_data[0] {-72.2 -208.5}
         ray_out_data[1] {-101.1 -212.2}
         ray_out_data[2] {-75.0 -206.1}
         ray_out_data[3] {-79.7 -204.4}
         ray_out_data[4] {-82.4 -201.2}
-        ray_out_data[5] {-84.6 -208.7}
-        ray_out_data[6] {-80.4 -198.4}
-        ray_out_data[7] {-97.6 -209.6}
+        ray_out_data[5] {-84.7 -208.7}
+        ray_out_data[6] {-80.5 -198.3}
+        ray_out_data[7] {-97.7 -209.6}
         ray_out_data[8] {-84.1 -201.7}
-        ray_out_data[9] {-76.7 -200.2}
-        ray_out_data[10] {-87.6 -207.9}
-        ray_out_data[11] {-78.3 -200.1}
-        ray_out_data[12] {-31.9 -191.0}
-        ray_out_data[13] {-17.0 -157.8}
-        ray_out_data[14] {-3.1 -147.4}
-        ray_out_data[15] {-12.6 -147.6}
-        ray_out_data[16] {-80.0 -199.5}
+        ray_out_data[9] {-76.6 -200.2}
+        ray_out_data[10] {-87.7 -208.0}
+        ray_out_data[11] {-78.2 -200.1}
+        ray_out_data[12] {-31.8 -191.2}
+        ray_out_data[13] {-17.0 -157.5}
+        ray_out_data[14] {-3.9 -147.6}
+        ray_out_data[15] {-12.1 -147.0}
+        ray_out_data[16] {-80.0 -199.6}
         ray_out_data[17] {-80.9 -200.7}
         ray_out_data[18] {-79.8 -200.2}
-        ray_out_data[19] {-72.7 -193.3}
-        ray_out_data[20] {-74.7 -194.6}
+        ray_out_data[19] {-72.8 -193.4}
+        ray_out_data[20] {-74.8 -194.6}
         ray_out_data[21] {-74.2 -195.3}
         ray_out_data[22] {-74.4 -214.0}
         ray_out_data[23] {-72.8 -216.3}
-        ray_out_data[24] {-75.7 -216.8}
-        ray_out_data[25] {-74.9 -200.9}
-        ray_out_data[26] {-95.1 -212.4}
-        ray_out_data[27] {-71.6 -209.1}
-        ray_out_data[28] {-83.8 -202.1}
-        ray_out_data[29] {-80.4 -201.3}
-        ray_out_data[30] {-87.6 -204.4}
-        ray_out_data[31] {-90.9 -207.3}
-        ray_out_data[32] {-4.5 -166.0}
-        ray_out_data[33] {-42.1 -191.6}
-        ray_out_data[34] {-21.8 -180.8}
-        ray_out_data[35] {-42.3 -193.3}
-        ray_out_data[36] {-30.2 -177.4}
-        ray_out_data[37] {-85.4 -222.0}
-        ray_out_data[38] {-104.0 -224.5}
-        ray_out_data[39] {-54.9 -200.1}
-        ray_out_data[40] {-44.1 -203.7}
-        ray_out_data[41] {-22.2 -187.1}
-        ray_out_data[42] {-17.1 -169.3}
-        ray_out_data[43] {-12.5 -168.4}
-        ray_out_data[44] {-42.0 -190.2}
-        ray_out_data[45] {-54.6 -204.7}
-        ray_out_data[46] {-11.8 -168.6}
-        ray_out_data[47] {-97.9 -214.3}
-        ray_out_data[48] {-64.9 -207.7}
-        ray_out_data[49] {-47.5 -193.7}
-        ray_out_data[50] {-12.9 -188.0}
-        ray_out_data[51] {-51.2 -214.0}
-        ray_out_data[52] {-26.8 -194.7}
-        ray_out_data[53] {-24.3 -190.0}
-        ray_out_data[54] {-23.6 -188.8}
-        ray_out_data[55] {-24.1 -184.7}
-        ray_out_data[56] {-72.8 -219.9}
-        ray_out_data[57] {-38.2 -196.9}
-        ray_out_data[58] {-53.2 -207.0}
-        ray_out_data[59] {-35.3 -176.2}
-        ray_out_data[60] {-18.7 -164.0}
-        ray_out_data[61] {-66.0 -211.9}
-        ray_out_data[62] {-82.5 -226.9}
-        ray_out_data[63] {-71.9 -226.2}
-        ray_out_data[64] {-70.4 -227.3}
-        ray_out_data[65] {-107.4 -234.3}
-        ray_out_data[66] {-96.2 -224.6}
-        ray_out_data[67] {-98.7 -225.2}
-        ray_out_data[68] {-94.4 -213.2}
-        ray_out_data[69] {-81.6 -230.7}
-        ray_out_data[70] {-106.7 -228.5}
-        ray_out_data[71] {-94.4 -234.8}
-        ray_out_data[72] {-108.6 -229.5}
-        ray_out_data[73] {-96.6 -213.7}
-        ray_out_data[74] {-86.7 -234.9}
-        ray_out_data[75] {-13.2 -156.8}
+        ray_out_data[24] {-75.8 -216.8}
+        ray_out_data[25] {-74.8 -201.0}
+        ray_out_data[26] {-95.1 -212.5}
+        ray_out_data[27] {-71.7 -209.1}
+        ray_out_data[28] {-83.7 -202.1}
+        ray_out_data[29] {-80.3 -201.3}
+        ray_out_data[30] {-87.7 -204.6}
+        ray_out_data[31] {-90.9 -207.6}
+        ray_out_data[32] {-4.6 -165.8}
+        ray_out_data[33] {-42.0 -191.8}
+        ray_out_data[34] {-21.7 -180.4}
+        ray_out_data[35] {-42.4 -193.1}
+        ray_out_data[36] {-30.2 -177.1}
+        ray_out_data[37] {-84.5 -211.2}
+        ray_out_data[38] {-78.4 -213.3}
+        ray_out_data[39] {-55.0 -199.8}
+        ray_out_data[40] {-43.7 -203.6}
+        ray_out_data[41] {-20.7 -186.3}
+        ray_out_data[42] {-17.1 -169.1}
+        ray_out_data[43] {-12.1 -168.2}
+        ray_out_data[44] {-40.9 -189.2}
+        ray_out_data[45] {-54.6 -204.5}
+        ray_out_data[46] {-11.6 -168.6}
+        ray_out_data[47] {-98.0 -214.3}
+        ray_out_data[48] {-64.6 -207.2}
+        ray_out_data[49] {-47.7 -193.6}
+        ray_out_data[50] {-12.7 -188.1}
+        ray_out_data[51] {-51.2 -214.2}
+        ray_out_data[52] {-26.6 -194.3}
+        ray_out_data[53] {-25.1 -190.2}
+        ray_out_data[54] {-23.7 -188.6}
+        ray_out_data[55] {-24.1 -184.4}
+        ray_out_data[56] {-73.2 -219.8}
+        ray_out_data[57] {-37.5 -196.2}
+        ray_out_data[58] {-53.3 -206.8}
+        ray_out_data[59] {-35.7 -176.9}
+        ray_out_data[60] {-19.0 -163.9}
+        ray_out_data[61] {-62.0 -208.7}
+        ray_out_data[62] {-82.5 -226.7}
+        ray_out_data[63] {-71.9 -226.0}
+        ray_out_data[64] {-70.6 -227.7}
+        ray_out_data[65] {-78.0 -223.8}
+        ray_out_data[66] {-95.1 -215.1}
+        ray_out_data[67] {-97.5 -215.7}
+        ray_out_data[68] {-94.6 -213.4}
+        ray_out_data[69] {-81.8 -219.8}
+        ray_out_data[70] {-75.3 -215.9}
+        ray_out_data[71] {-94.5 -223.9}
+        ray_out_data[72] {-107.2 -220.0}
+        ray_out_data[73] {-99.5 -226.3}
+        ray_out_data[74] {-86.7 -223.9}
+        ray_out_data[75] {-13.3 -156.8}
         ray_out_data[76] {-89.4 -210.8}
-        ray_out_data[77] {-80.7 -201.9}
+        ray_out_data[77] {-80.8 -201.8}
         ray_out_data[78] {-0.1 -133.0}
         ray_out_data[79] {-41.4 -178.7}
         ray_in_ready {23.4 -235.7}
-        res_out_valid {-105.9 -219.1}
-        res_out_index[0] {-109.6 -215.4}
-        res_out_index[1] {-117.9 -220.6}
-        res_out_index[2] {-91.1 -200.2}
-        res_out_index[3] {-86.2 -194.0}
-        res_out_index[4] {-91.1 -199.2}
-        res_out_index[5] {-89.6 -197.9}
-        res_out_index[6] {-89.8 -198.9}
-        res_out_index[7] {-111.0 -211.5}
-        res_out_index[8] {-88.2 -196.3}
-        res_out_index[9] {-116.6 -218.5}
-        res_out_index[10] {-89.6 -198.5}
-        res_out_data[0] {-83.5 -192.5}
-        res_out_data[1] {-82.0 -191.4}
-        res_out_data[2] {-116.8 -219.5}
-        res_out_data[3] {-86.7 -196.0}
-        res_out_data[4] {-89.2 -198.4}
-        res_out_data[5] {-88.0 -197.7}
-        res_out_data[6] {-90.6 -200.7}
-        res_out_data[7] {-90.8 -199.3}
-        res_out_data[8] {-88.0 -197.2}
-        res_out_data[9] {-91.2 -200.9}
-        res_out_data[10] {-86.5 -194.9}
-        res_out_data[11] {-113.9 -216.8}
-        res_out_data[12] {-86.0 -196.9}
-        res_out_data[13] {-83.5 -193.7}
-        res_out_data[14] {-83.4 -194.2}
-        res_out_data[15] {-85.8 -196.8}
-        res_out_data[16] {-87.2 -197.8}
-        res_out_data[17] {-88.4 -196.9}
-        res_out_data[18] {-111.6 -217.5}
-        res_out_data[19] {-88.5 -196.4}
-        res_out_data[20] {-87.7 -195.7}
-        res_out_data[21] {-92.1 -200.0}
-        res_out_data[22] {-89.5 -197.4}
-        res_out_data[23] {-86.7 -194.1}
-        res_out_data[24] {-85.6 -193.5}
-        res_out_data[25] {-108.1 -212.4}
-        res_out_data[26] {-103.4 -209.7}
-        res_out_data[27] {-112.7 -215.3}
-        res_out_data[28] {-110.5 -213.4}
-        res_out_data[29] {-101.0 -209.3}
-        res_out_data[30] {-88.6 -195.8}
-        res_out_data[31] {-86.5 -196.7}
+        res_out_valid {-106.0 -219.2}
+        res_out_index[0] {-109.9 -215.7}
+        res_out_index[1] {-118.0 -220.7}
+        res_out_index[2] {-91.2 -200.3}
+        res_out_index[3] {-86.3 -194.1}
+        res_out_index[4] {-91.2 -199.3}
+        res_out_index[5] {-89.7 -198.0}
+        res_out_index[6] {-90.0 -199.0}
+        res_out_index[7] {-111.1 -211.6}
+        res_out_index[8] {-88.4 -196.4}
+        res_out_index[9] {-116.7 -218.6}
+        res_out_index[10] {-89.7 -198.6}
+        res_out_data[0] {-83.6 -192.6}
+        res_out_data[1] {-82.2 -191.6}
+        res_out_data[2] {-116.9 -219.6}
+        res_out_data[3] {-86.5 -195.8}
+        res_out_data[4] {-89.3 -198.5}
+        res_out_data[5] {-88.1 -197.8}
+        res_out_data[6] {-90.8 -200.8}
+        res_out_data[7] {-91.2 -199.6}
+        res_out_data[8] {-88.4 -197.7}
+        res_out_data[9] {-91.3 -201.1}
+        res_out_data[10] {-86.6 -195.0}
+        res_out_data[11] {-114.0 -216.9}
+        res_out_data[12] {-86.1 -197.0}
+        res_out_data[13] {-83.7 -193.8}
+        res_out_data[14] {-83.5 -194.3}
+        res_out_data[15] {-85.9 -196.9}
+        res_out_data[16] {-87.3 -197.9}
+        res_out_data[17] {-88.8 -197.2}
+        res_out_data[18] {-111.7 -217.6}
+        res_out_data[19] {-88.6 -196.6}
+        res_out_data[20] {-87.8 -195.8}
+        res_out_data[21] {-92.2 -200.1}
+        res_out_data[22] {-89.6 -197.5}
+        res_out_data[23] {-87.6 -195.0}
+        res_out_data[24] {-85.7 -193.6}
+        res_out_data[25] {-108.2 -212.6}
+        res_out_data[26] {-103.5 -209.8}
+        res_out_data[27] {-112.8 -215.4}
+        res_out_data[28] {-110.6 -213.5}
+        res_out_data[29] {-101.1 -209.4}
+        res_out_data[30] {-88.7 -195.9}
+        res_out_data[31] {-86.6 -196.8}
     }
     TT {
-        ray_in_valid {434.6 374.3}
-        ray_in_kind[0] {397.6 368.9}
-        ray_in_kind[1] {402.4 373.5}
-        ray_in_data[0] {405.1 371.8}
-        ray_in_data[1] {381.2 353.1}
-        ray_in_data[2] {385.5 354.6}
-        ray_in_data[3] {366.5 338.9}
-        ray_in_data[4] {383.8 353.1}
-        ray_in_data[5] {370.6 340.4}
-        ray_in_data[6] {360.6 333.6}
-        ray_in_data[7] {359.2 332.3}
+        ray_in_valid {434.6 374.4}
+        ray_in_kind[0] {397.6 369.0}
+        ray_in_kind[1] {402.5 373.6}
+        ray_in_data[0] {405.0 371.8}
+        ray_in_data[1] {381.3 353.1}
+        ray_in_data[2] {385.6 354.7}
+        ray_in_data[3] {366.6 338.9}
+        ray_in_data[4] {383.8 353.2}
+        ray_in_data[5] {370.6 340.5}
+        ray_in_data[6] {360.6 333.7}
+        ray_in_data[7] {359.3 332.4}
         ray_in_data[8] {364.8 337.6}
         ray_in_data[9] {377.5 346.8}
         ray_in_data[10] {378.9 350.6}
-        ray_in_data[11] {406.7 373.7}
-        ray_in_data[12] {386.7 358.1}
-        ray_in_data[13] {425.1 391.6}
-        ray_in_data[14] {386.5 359.0}
+        ray_in_data[11] {406.8 373.8}
+        ray_in_data[12] {386.8 358.2}
+        ray_in_data[13] {425.1 391.7}
+        ray_in_data[14] {386.6 359.1}
         ray_in_data[15] {393.9 365.2}
         ray_in_data[16] {398.5 371.7}
-        ray_in_data[17] {375.6 346.4}
+        ray_in_data[17] {375.6 346.5}
         ray_in_data[18] {387.9 355.5}
-        ray_in_data[19] {407.1 372.8}
+        ray_in_data[19] {407.2 372.8}
         ray_in_data[20] {384.0 354.3}
-        ray_in_data[21] {407.0 372.6}
-        ray_in_data[22] {378.5 349.2}
+        ray_in_data[21] {407.0 372.7}
+        ray_in_data[22] {378.6 349.2}
         ray_in_data[23] {407.0 372.6}
         ray_in_data[24] {387.5 355.5}
         ray_in_data[25] {410.6 378.3}
         ray_in_data[26] {407.5 375.3}
         ray_in_data[27] {381.9 352.4}
-        ray_in_data[28] {383.7 354.3}
+        ray_in_data[28] {383.8 354.4}
         ray_in_data[29] {396.2 365.9}
-        ray_in_data[30] {412.0 379.2}
+        ray_in_data[30] {412.0 379.3}
         ray_in_data[31] {419.7 386.2}
         ray_in_data[32] {409.9 378.1}
-        ray_in_data[33] {403.9 373.2}
-        ray_in_data[34] {410.0 383.6}
-        ray_in_data[35] {423.1 390.6}
+        ray_in_data[33] {404.0 373.2}
+        ray_in_data[34] {410.0 383.7}
+        ray_in_data[35] {423.2 390.6}
         ray_in_data[36] {408.5 376.4}
         ray_in_data[37] {434.9 403.8}
         ray_in_data[38] {408.0 376.3}
-        ray_in_data[39] {415.3 383.2}
-        ray_in_data[40] {406.0 378.5}
+        ray_in_data[39] {415.4 383.2}
+        ray_in_data[40] {406.1 378.5}
         ray_in_data[41] {433.9 402.5}
-        ray_in_data[42] {429.4 396.5}
-        ray_in_data[43] {422.5 390.1}
+        ray_in_data[42] {429.5 396.5}
+        ray_in_data[43] {422.5 390.2}
         ray_in_data[44] {442.0 409.1}
         ray_in_data[45] {434.8 404.4}
         ray_in_data[46] {446.9 415.0}
-        ray_in_data[47] {439.3 407.1}
+        ray_in_data[47] {439.4 407.1}
         ray_in_data[48] {437.3 408.1}
-        ray_in_data[49] {433.9 404.5}
-        ray_in_data[50] {442.1 412.7}
+        ray_in_data[49] {434.0 404.5}
+        ray_in_data[50] {442.1 412.8}
         ray_in_data[51] {445.2 416.8}
         ray_in_data[52] {453.6 424.2}
-        ray_in_data[53] {426.2 395.8}
+        ray_in_data[53] {426.3 395.8}
         ray_in_data[54] {447.7 416.9}
-        ray_in_data[55] {441.8 413.3}
+        ray_in_data[55] {441.8 413.4}
         ray_in_data[56] {432.2 402.5}
         ray_in_data[57] {447.0 415.4}
         ray_in_data[58] {438.9 411.0}
-        ray_in_data[59] {432.2 404.9}
-        ray_in_data[60] {448.0 424.7}
+        ray_in_data[59] {432.2 405.0}
+        ray_in_data[60] {448.1 424.7}
         ray_in_data[61] {428.1 397.8}
-        ray_in_data[62] {455.7 432.3}
+        ray_in_data[62] {455.8 432.4}
         ray_in_data[63] {445.0 407.1}
         ray_in_data[64] {452.9 415.9}
         ray_in_data[65] {463.3 435.3}
         ray_in_data[66] {439.1 412.6}
-        ray_in_data[67] {449.3 416.1}
+        ray_in_data[67] {449.2 416.1}
         ray_in_data[68] {437.7 409.2}
-        ray_in_data[69] {442.0 415.2}
-        ray_in_data[70] {461.8 429.7}
-        ray_in_data[71] {463.8 437.1}
-        ray_in_data[72] {446.5 417.5}
-        ray_in_data[73] {448.8 419.0}
+        ray_in_data[69] {442.1 415.2}
+        ray_in_data[70] {461.7 429.7}
+        ray_in_data[71] {463.8 437.2}
+        ray_in_data[72] {445.6 416.5}
+        ray_in_data[73] {448.3 418.6}
         ray_in_data[74] {446.3 416.3}
-        ray_in_data[75] {450.1 422.3}
+        ray_in_data[75] {450.2 422.3}
         ray_in_data[76] {466.3 439.0}
-        ray_in_data[77] {512.6 478.3}
-        ray_in_data[78] {466.0 438.1}
+        ray_in_data[77] {512.2 478.0}
+        ray_in_data[78] {466.5 438.5}
         ray_in_data[79] {450.6 424.1}
-        ray_out_ready {408.7 345.4}
-        res_in_valid {413.4 376.6}
+        ray_out_ready {408.8 345.4}
+        res_in_valid {413.5 376.6}
         res_in_index[0] {394.9 362.1}
         res_in_index[1] {350.9 325.2}
         res_in_index[2] {350.8 325.3}
@@ -403,220 +403,220 @@ set chain_delays {
         res_in_index[8] {356.4 328.8}
         res_in_index[9] {373.6 345.5}
         res_in_index[10] {384.0 355.0}
-        res_in_data[0] {418.4 395.6}
+        res_in_data[0] {418.5 395.7}
         res_in_data[1] {417.9 394.3}
         res_in_data[2] {419.0 383.0}
-        res_in_data[3] {417.0 393.8}
+        res_in_data[3] {417.1 393.9}
         res_in_data[4] {415.9 380.1}
-        res_in_data[5] {425.3 387.8}
-        res_in_data[6] {422.2 396.6}
+        res_in_data[5] {425.4 387.8}
+        res_in_data[6] {422.3 396.7}
         res_in_data[7] {371.7 344.7}
         res_in_data[8] {418.3 381.5}
         res_in_data[9] {420.6 384.9}
         res_in_data[10] {422.9 386.0}
-        res_in_data[11] {366.8 341.7}
+        res_in_data[11] {366.9 341.7}
         res_in_data[12] {426.6 389.0}
         res_in_data[13] {427.8 390.9}
-        res_in_data[14] {430.5 405.2}
-        res_in_data[15] {409.6 382.2}
+        res_in_data[14] {430.5 405.3}
+        res_in_data[15] {409.7 382.3}
         res_in_data[16] {416.8 381.6}
         res_in_data[17] {386.3 358.4}
-        res_in_data[18] {405.7 377.5}
+        res_in_data[18] {405.8 377.6}
         res_in_data[19] {380.8 354.0}
-        res_in_data[20] {376.0 349.3}
-        res_in_data[21] {371.3 344.9}
-        res_in_data[22] {381.7 354.3}
-        res_in_data[23] {361.6 336.0}
-        res_in_data[24] {359.7 334.5}
-        res_in_data[25] {360.3 335.0}
-        res_in_data[26] {356.7 331.8}
-        res_in_data[27] {376.0 351.1}
-        res_in_data[28] {373.3 349.6}
-        res_in_data[29] {396.5 368.4}
-        res_in_data[30] {392.4 369.0}
-        res_in_data[31] {376.2 352.1}
+        res_in_data[20] {376.0 349.4}
+        res_in_data[21] {371.4 345.0}
+        res_in_data[22] {381.8 354.4}
+        res_in_data[23] {361.6 336.1}
+        res_in_data[24] {359.7 334.6}
+        res_in_data[25] {360.4 335.1}
+        res_in_data[26] {356.8 331.8}
+        res_in_data[27] {376.1 351.1}
+        res_in_data[28] {373.4 349.6}
+        res_in_data[29] {396.5 368.5}
+        res_in_data[30] {392.5 369.1}
+        res_in_data[31] {376.3 352.2}
         ray_out_valid {-10.7 -189.8}
         ray_out_kind[0] {-5.0 -187.8}
-        ray_out_kind[1] {-3.4 -189.4}
-        ray_out_data[0] {-85.1 -182.5}
+        ray_out_kind[1] {-3.4 -189.5}
+        ray_out_data[0] {-85.0 -182.5}
         ray_out_data[1] {-101.0 -182.8}
-        ray_out_data[2] {-83.6 -179.1}
+        ray_out_data[2] {-83.6 -179.2}
         ray_out_data[3] {-90.2 -179.0}
         ray_out_data[4] {-95.5 -177.1}
         ray_out_data[5] {-96.2 -176.8}
-        ray_out_data[6] {-94.0 -175.0}
-        ray_out_data[7] {-100.2 -181.8}
+        ray_out_data[6] {-94.1 -175.0}
+        ray_out_data[7] {-100.1 -181.8}
         ray_out_data[8] {-96.6 -176.4}
-        ray_out_data[9] {-90.5 -173.0}
-        ray_out_data[10] {-90.5 -181.2}
-        ray_out_data[11] {-92.7 -175.5}
-        ray_out_data[12] {-45.5 -150.5}
-        ray_out_data[13] {-33.0 -133.5}
-        ray_out_data[14] {-24.1 -125.8}
-        ray_out_data[15] {-27.1 -125.0}
+        ray_out_data[9] {-90.5 -173.1}
+        ray_out_data[10] {-90.6 -181.3}
+        ray_out_data[11] {-92.6 -175.4}
+        ray_out_data[12] {-45.7 -150.5}
+        ray_out_data[13] {-33.0 -133.2}
+        ray_out_data[14] {-24.6 -125.9}
+        ray_out_data[15] {-26.8 -124.5}
         ray_out_data[16] {-94.1 -172.2}
-        ray_out_data[17] {-94.7 -172.9}
-        ray_out_data[18] {-94.0 -172.7}
-        ray_out_data[19] {-89.4 -168.8}
+        ray_out_data[17] {-94.7 -172.8}
+        ray_out_data[18] {-94.0 -172.8}
+        ray_out_data[19] {-89.5 -168.8}
         ray_out_data[20] {-90.6 -169.6}
         ray_out_data[21] {-88.2 -171.4}
-        ray_out_data[22] {-90.9 -182.6}
+        ray_out_data[22] {-91.0 -182.6}
         ray_out_data[23] {-89.1 -183.8}
         ray_out_data[24] {-91.9 -183.8}
-        ray_out_data[25] {-88.3 -175.2}
-        ray_out_data[26] {-100.6 -185.5}
+        ray_out_data[25] {-88.3 -175.3}
+        ray_out_data[26] {-100.7 -185.5}
         ray_out_data[27] {-86.8 -180.2}
-        ray_out_data[28] {-92.2 -178.5}
+        ray_out_data[28] {-92.2 -178.6}
         ray_out_data[29] {-91.4 -175.8}
-        ray_out_data[30] {-95.4 -176.3}
-        ray_out_data[31] {-97.3 -178.3}
-        ray_out_data[32] {-32.7 -141.9}
-        ray_out_data[33] {-37.1 -140.6}
-        ray_out_data[34] {-41.3 -149.0}
-        ray_out_data[35] {-53.5 -159.1}
-        ray_out_data[36] {-44.4 -143.1}
-        ray_out_data[37] {-90.5 -182.1}
-        ray_out_data[38] {-97.3 -187.5}
-        ray_out_data[39] {-53.9 -159.3}
-        ray_out_data[40] {-64.5 -162.4}
-        ray_out_data[41] {-48.4 -149.7}
-        ray_out_data[42] {-39.7 -146.1}
-        ray_out_data[43] {-40.2 -140.0}
-        ray_out_data[44] {-55.2 -154.2}
-        ray_out_data[45] {-62.4 -165.8}
-        ray_out_data[46] {-35.1 -136.3}
-        ray_out_data[47] {-97.6 -185.5}
-        ray_out_data[48] {-62.8 -163.1}
-        ray_out_data[49] {-56.1 -157.7}
-        ray_out_data[50] {-47.2 -154.1}
-        ray_out_data[51] {-67.0 -170.2}
-        ray_out_data[52] {-53.0 -161.8}
-        ray_out_data[53] {-53.6 -162.2}
-        ray_out_data[54] {-52.3 -159.2}
-        ray_out_data[55] {-48.9 -152.8}
-        ray_out_data[56] {-76.9 -176.0}
-        ray_out_data[57] {-60.5 -164.8}
-        ray_out_data[58] {-71.9 -174.4}
-        ray_out_data[59] {-53.4 -150.4}
-        ray_out_data[60] {-43.6 -144.7}
-        ray_out_data[61] {-77.2 -175.1}
-        ray_out_data[62] {-87.1 -187.2}
-        ray_out_data[63] {-75.4 -179.2}
-        ray_out_data[64] {-82.1 -188.2}
-        ray_out_data[65] {-104.8 -192.0}
-        ray_out_data[66] {-99.1 -185.5}
-        ray_out_data[67] {-100.5 -186.2}
-        ray_out_data[68] {-96.2 -180.1}
-        ray_out_data[69] {-88.7 -190.0}
-        ray_out_data[70] {-105.2 -188.5}
-        ray_out_data[71] {-97.5 -191.9}
-        ray_out_data[72] {-105.5 -188.3}
-        ray_out_data[73] {-92.2 -182.5}
-        ray_out_data[74] {-91.9 -191.4}
-        ray_out_data[75] {-39.7 -135.9}
-        ray_out_data[76] {-87.0 -172.7}
-        ray_out_data[77] {-78.9 -167.6}
-        ray_out_data[78] {-28.0 -121.4}
+        ray_out_data[30] {-95.5 -176.3}
+        ray_out_data[31] {-97.5 -178.4}
+        ray_out_data[32] {-32.7 -141.8}
+        ray_out_data[33] {-37.3 -140.5}
+        ray_out_data[34] {-41.3 -148.7}
+        ray_out_data[35] {-53.6 -158.9}
+        ray_out_data[36] {-44.4 -142.9}
+        ray_out_data[37] {-89.9 -176.2}
+        ray_out_data[38] {-85.7 -176.8}
+        ray_out_data[39] {-53.9 -159.1}
+        ray_out_data[40] {-64.4 -162.2}
+        ray_out_data[41] {-47.6 -149.0}
+        ray_out_data[42] {-39.8 -145.9}
+        ray_out_data[43] {-40.1 -139.6}
+        ray_out_data[44] {-54.5 -153.3}
+        ray_out_data[45] {-62.4 -165.6}
+        ray_out_data[46] {-35.1 -136.0}
+        ray_out_data[47] {-97.8 -185.5}
+        ray_out_data[48] {-62.6 -162.7}
+        ray_out_data[49] {-56.3 -157.6}
+        ray_out_data[50] {-47.2 -154.0}
+        ray_out_data[51] {-67.2 -170.2}
+        ray_out_data[52] {-52.9 -161.4}
+        ray_out_data[53] {-54.1 -162.3}
+        ray_out_data[54] {-52.4 -159.0}
+        ray_out_data[55] {-48.9 -152.6}
+        ray_out_data[56] {-77.1 -176.0}
+        ray_out_data[57] {-60.1 -164.2}
+        ray_out_data[58] {-72.0 -174.2}
+        ray_out_data[59] {-53.9 -150.6}
+        ray_out_data[60] {-43.8 -144.6}
+        ray_out_data[61] {-74.5 -172.4}
+        ray_out_data[62] {-87.1 -186.9}
+        ray_out_data[63] {-75.5 -178.9}
+        ray_out_data[64] {-82.2 -188.5}
+        ray_out_data[65] {-86.9 -185.3}
+        ray_out_data[66] {-95.1 -183.2}
+        ray_out_data[67] {-96.5 -183.9}
+        ray_out_data[68] {-96.4 -180.2}
+        ray_out_data[69] {-88.8 -183.0}
+        ray_out_data[70] {-84.3 -180.0}
+        ray_out_data[71] {-97.5 -184.9}
+        ray_out_data[72] {-101.5 -186.0}
+        ray_out_data[73] {-100.1 -186.1}
+        ray_out_data[74] {-91.9 -184.3}
+        ray_out_data[75] {-39.7 -136.0}
+        ray_out_data[76] {-86.9 -172.7}
+        ray_out_data[77] {-78.9 -167.7}
+        ray_out_data[78] {-27.9 -121.5}
         ray_out_data[79] {-52.1 -150.9}
-        ray_in_ready {-2.8 -192.3}
-        res_out_valid {-103.5 -184.6}
-        res_out_index[0] {-106.7 -185.6}
-        res_out_index[1] {-116.9 -188.7}
-        res_out_index[2] {-99.3 -173.5}
-        res_out_index[3] {-96.1 -169.7}
-        res_out_index[4] {-99.2 -172.9}
-        res_out_index[5] {-98.1 -172.1}
-        res_out_index[6] {-98.3 -172.7}
-        res_out_index[7] {-109.0 -183.3}
-        res_out_index[8] {-97.2 -170.8}
-        res_out_index[9] {-115.8 -187.5}
-        res_out_index[10] {-98.1 -172.4}
-        res_out_data[0] {-94.4 -168.6}
-        res_out_data[1] {-93.5 -167.8}
-        res_out_data[2] {-116.1 -187.7}
-        res_out_data[3] {-96.5 -170.7}
-        res_out_data[4] {-98.2 -172.7}
-        res_out_data[5] {-97.6 -172.2}
-        res_out_data[6] {-99.2 -174.1}
-        res_out_data[7] {-99.2 -173.2}
-        res_out_data[8] {-97.4 -172.3}
-        res_out_data[9] {-99.5 -174.4}
-        res_out_data[10] {-96.8 -172.8}
-        res_out_data[11] {-114.6 -186.1}
-        res_out_data[12] {-96.6 -171.2}
-        res_out_data[13] {-94.7 -169.7}
-        res_out_data[14] {-94.8 -169.6}
-        res_out_data[15] {-96.2 -171.3}
-        res_out_data[16] {-97.1 -171.7}
-        res_out_data[17] {-98.1 -173.8}
-        res_out_data[18] {-110.0 -186.6}
-        res_out_data[19] {-98.0 -173.4}
-        res_out_data[20] {-97.4 -173.0}
-        res_out_data[21] {-100.3 -175.5}
-        res_out_data[22] {-98.1 -174.7}
-        res_out_data[23] {-95.5 -172.0}
-        res_out_data[24] {-94.7 -172.0}
-        res_out_data[25] {-110.2 -183.7}
-        res_out_data[26] {-105.5 -182.8}
-        res_out_data[27] {-114.0 -184.6}
-        res_out_data[28] {-112.5 -183.6}
-        res_out_data[29] {-105.6 -182.1}
-        res_out_data[30] {-96.2 -172.8}
-        res_out_data[31] {-96.9 -173.6}
+        ray_in_ready {-2.9 -192.3}
+        res_out_valid {-103.6 -184.7}
+        res_out_index[0] {-106.9 -185.8}
+        res_out_index[1] {-117.0 -188.8}
+        res_out_index[2] {-99.4 -173.6}
+        res_out_index[3] {-96.1 -169.8}
+        res_out_index[4] {-99.3 -173.0}
+        res_out_index[5] {-98.2 -172.2}
+        res_out_index[6] {-98.4 -172.8}
+        res_out_index[7] {-109.1 -183.4}
+        res_out_index[8] {-97.3 -170.9}
+        res_out_index[9] {-115.9 -187.6}
+        res_out_index[10] {-98.2 -172.5}
+        res_out_data[0] {-94.5 -168.6}
+        res_out_data[1] {-93.7 -167.9}
+        res_out_data[2] {-116.2 -187.8}
+        res_out_data[3] {-96.4 -170.5}
+        res_out_data[4] {-98.3 -172.8}
+        res_out_data[5] {-97.7 -172.3}
+        res_out_data[6] {-99.3 -174.2}
+        res_out_data[7] {-99.4 -173.5}
+        res_out_data[8] {-97.6 -172.6}
+        res_out_data[9] {-99.6 -174.5}
+        res_out_data[10] {-96.9 -172.9}
+        res_out_data[11] {-114.7 -186.2}
+        res_out_data[12] {-96.7 -171.3}
+        res_out_data[13] {-94.8 -169.8}
+        res_out_data[14] {-94.9 -169.7}
+        res_out_data[15] {-96.3 -171.4}
+        res_out_data[16] {-97.2 -171.8}
+        res_out_data[17] {-98.3 -174.1}
+        res_out_data[18] {-110.1 -186.7}
+        res_out_data[19] {-98.0 -173.5}
+        res_out_data[20] {-97.5 -173.1}
+        res_out_data[21] {-100.4 -175.6}
+        res_out_data[22] {-98.2 -174.8}
+        res_out_data[23] {-96.2 -172.6}
+        res_out_data[24] {-94.8 -172.1}
+        res_out_data[25] {-110.3 -183.8}
+        res_out_data[26] {-105.6 -182.9}
+        res_out_data[27] {-114.1 -184.7}
+        res_out_data[28] {-112.6 -183.7}
+        res_out_data[29] {-105.7 -182.2}
+        res_out_data[30] {-96.3 -172.8}
+        res_out_data[31] {-97.0 -173.7}
     }
     FF {
-        ray_in_valid {350.5 301.9}
+        ray_in_valid {350.6 302.0}
         ray_in_kind[0] {318.4 299.4}
         ray_in_kind[1] {321.4 302.4}
         ray_in_data[0] {321.1 299.7}
-        ray_in_data[1] {306.2 286.8}
+        ray_in_data[1] {306.3 286.9}
         ray_in_data[2] {309.1 287.6}
         ray_in_data[3] {296.6 276.8}
         ray_in_data[4] {307.7 286.5}
-        ray_in_data[5] {298.9 278.1}
+        ray_in_data[5] {299.0 278.2}
         ray_in_data[6] {292.5 272.9}
         ray_in_data[7] {291.7 272.0}
-        ray_in_data[8] {295.4 275.8}
+        ray_in_data[8] {295.5 275.8}
         ray_in_data[9] {303.6 282.6}
-        ray_in_data[10] {304.2 284.9}
-        ray_in_data[11] {322.1 301.0}
+        ray_in_data[10] {304.2 285.0}
+        ray_in_data[11] {322.2 301.1}
         ray_in_data[12] {309.7 290.0}
-        ray_in_data[13] {336.8 313.1}
-        ray_in_data[14] {309.2 290.7}
+        ray_in_data[13] {336.8 313.2}
+        ray_in_data[14] {309.2 290.8}
         ray_in_data[15] {313.8 295.3}
         ray_in_data[16] {319.4 299.4}
         ray_in_data[17] {303.5 283.3}
         ray_in_data[18] {312.1 289.8}
         ray_in_data[19] {323.8 301.6}
-        ray_in_data[20] {309.4 288.9}
+        ray_in_data[20] {309.5 288.9}
         ray_in_data[21] {323.9 301.7}
-        ray_in_data[22] {305.3 285.1}
+        ray_in_data[22] {305.3 285.2}
         ray_in_data[23] {324.1 302.0}
-        ray_in_data[24] {311.7 289.8}
+        ray_in_data[24] {311.7 289.9}
         ray_in_data[25] {326.1 305.6}
         ray_in_data[26] {324.1 303.6}
-        ray_in_data[27] {308.1 287.8}
+        ray_in_data[27] {308.1 287.9}
         ray_in_data[28] {309.3 289.0}
         ray_in_data[29] {317.2 297.2}
-        ray_in_data[30] {326.9 305.8}
+        ray_in_data[30] {327.0 305.8}
         ray_in_data[31] {332.2 310.7}
         ray_in_data[32] {326.1 305.4}
         ray_in_data[33] {322.6 302.4}
-        ray_in_data[34] {328.9 311.2}
+        ray_in_data[34] {328.9 311.3}
         ray_in_data[35] {336.0 314.8}
-        ray_in_data[36] {325.3 304.4}
+        ray_in_data[36] {325.3 304.5}
         ray_in_data[37] {345.0 323.4}
         ray_in_data[38] {325.6 304.9}
         ray_in_data[39] {330.4 309.4}
-        ray_in_data[40] {323.9 305.2}
-        ray_in_data[41] {346.3 323.8}
-        ray_in_data[42] {342.8 320.6}
+        ray_in_data[40] {324.0 305.2}
+        ray_in_data[41] {346.4 323.8}
+        ray_in_data[42] {342.8 320.7}
         ray_in_data[43] {336.6 315.3}
         ray_in_data[44] {350.2 328.3}
-        ray_in_data[45] {348.8 326.1}
+        ray_in_data[45] {348.8 326.2}
         ray_in_data[46] {356.2 333.9}
-        ray_in_data[47] {351.1 329.5}
-        ray_in_data[48] {350.6 328.5}
+        ray_in_data[47] {351.1 329.6}
+        ray_in_data[48] {350.6 328.6}
         ray_in_data[49] {349.0 326.8}
         ray_in_data[50] {354.0 332.0}
         ray_in_data[51] {355.2 335.5}
@@ -625,28 +625,28 @@ set chain_delays {
         ray_in_data[54] {365.9 340.5}
         ray_in_data[55] {356.1 334.5}
         ray_in_data[56] {353.6 329.3}
-        ray_in_data[57] {369.3 343.4}
+        ray_in_data[57] {369.4 343.4}
         ray_in_data[58] {360.2 336.9}
         ray_in_data[59] {351.7 330.7}
         ray_in_data[60] {359.9 340.4}
         ray_in_data[61] {354.5 329.1}
-        ray_in_data[62] {367.7 347.3}
+        ray_in_data[62] {367.7 347.4}
         ray_in_data[63] {364.7 338.2}
         ray_in_data[64] {370.5 343.2}
         ray_in_data[65] {371.8 350.3}
-        ray_in_data[66] {356.1 335.8}
-        ray_in_data[67] {373.3 346.1}
-        ray_in_data[68] {361.4 339.0}
+        ray_in_data[66] {356.1 335.7}
+        ray_in_data[67] {373.2 346.1}
+        ray_in_data[68] {361.5 339.0}
         ray_in_data[69] {358.3 337.4}
         ray_in_data[70] {369.4 347.9}
         ray_in_data[71] {377.4 355.6}
-        ray_in_data[72] {361.9 341.1}
-        ray_in_data[73] {367.2 344.7}
+        ray_in_data[72] {361.2 340.5}
+        ray_in_data[73] {366.9 344.4}
         ray_in_data[74] {370.8 344.7}
-        ray_in_data[75] {367.8 346.4}
-        ray_in_data[76] {381.3 359.4}
-        ray_in_data[77] {430.5 397.7}
-        ray_in_data[78] {378.6 357.0}
+        ray_in_data[75] {367.8 346.5}
+        ray_in_data[76] {381.2 359.4}
+        ray_in_data[77] {430.1 397.3}
+        ray_in_data[78] {378.9 357.3}
         ray_in_data[79] {369.2 348.8}
         ray_out_ready {330.3 278.5}
         res_in_valid {332.1 304.0}
@@ -661,37 +661,37 @@ set chain_delays {
         res_in_index[8] {287.0 266.8}
         res_in_index[9] {297.7 278.2}
         res_in_index[10] {304.9 284.7}
-        res_in_data[0] {330.5 313.8}
-        res_in_data[1] {329.3 313.1}
+        res_in_data[0] {330.6 313.9}
+        res_in_data[1] {329.3 313.2}
         res_in_data[2] {329.9 305.7}
-        res_in_data[3] {329.3 312.7}
+        res_in_data[3] {329.4 312.7}
         res_in_data[4] {327.7 303.5}
         res_in_data[5] {333.6 309.3}
-        res_in_data[6] {332.2 314.8}
+        res_in_data[6] {332.3 314.9}
         res_in_data[7] {297.0 277.2}
         res_in_data[8] {329.1 305.0}
         res_in_data[9] {330.4 307.1}
         res_in_data[10] {332.2 308.1}
-        res_in_data[11] {293.6 276.4}
+        res_in_data[11] {293.6 276.5}
         res_in_data[12] {334.3 310.1}
         res_in_data[13] {335.4 311.5}
-        res_in_data[14] {338.9 321.5}
-        res_in_data[15] {326.1 308.5}
+        res_in_data[14] {339.0 321.6}
+        res_in_data[15] {326.1 308.6}
         res_in_data[16] {328.0 305.1}
-        res_in_data[17] {306.1 287.8}
-        res_in_data[18] {321.0 302.9}
+        res_in_data[17] {306.1 287.9}
+        res_in_data[18] {321.1 303.0}
         res_in_data[19] {302.6 284.6}
-        res_in_data[20] {299.6 281.6}
-        res_in_data[21] {296.5 278.7}
-        res_in_data[22] {304.5 285.3}
-        res_in_data[23] {290.4 272.5}
-        res_in_data[24] {289.3 271.5}
-        res_in_data[25] {289.9 271.9}
-        res_in_data[26] {287.2 269.5}
+        res_in_data[20] {299.7 281.7}
+        res_in_data[21] {296.6 278.8}
+        res_in_data[22] {304.5 285.4}
+        res_in_data[23] {290.5 272.5}
+        res_in_data[24] {289.4 271.5}
+        res_in_data[25] {289.9 272.0}
+        res_in_data[26] {287.3 269.6}
         res_in_data[27] {300.1 281.9}
-        res_in_data[28] {298.6 281.2}
-        res_in_data[29] {312.3 295.1}
-        res_in_data[30] {311.7 294.5}
+        res_in_data[28] {298.7 281.2}
+        res_in_data[29] {312.4 295.1}
+        res_in_data[30] {311.8 294.6}
         res_in_data[31] {300.7 283.2}
         ray_out_valid {-33.3 -169.4}
         ray_out_kind[0] {-30.7 -168.3}
@@ -699,20 +699,20 @@ set chain_delays {
         ray_out_data[0] {-88.6 -168.8}
         ray_out_data[1] {-101.1 -169.2}
         ray_out_data[2] {-86.9 -167.2}
-        ray_out_data[3] {-90.3 -167.0}
+        ray_out_data[3] {-90.3 -167.1}
         ray_out_data[4] {-96.8 -164.6}
-        ray_out_data[5] {-97.8 -164.1}
+        ray_out_data[5] {-97.8 -164.2}
         ray_out_data[6] {-95.4 -163.1}
         ray_out_data[7] {-100.0 -168.4}
         ray_out_data[8] {-96.2 -164.7}
         ray_out_data[9] {-92.4 -163.2}
-        ray_out_data[10] {-92.2 -168.1}
-        ray_out_data[11] {-93.7 -164.1}
-        ray_out_data[12] {-51.5 -134.8}
-        ray_out_data[13] {-43.7 -123.4}
-        ray_out_data[14] {-35.6 -116.6}
-        ray_out_data[15] {-36.1 -115.5}
-        ray_out_data[16] {-95.4 -162.4}
+        ray_out_data[10] {-92.3 -168.2}
+        ray_out_data[11] {-93.6 -164.0}
+        ray_out_data[12] {-51.7 -134.7}
+        ray_out_data[13] {-43.7 -123.2}
+        ray_out_data[14] {-36.0 -116.6}
+        ray_out_data[15] {-35.9 -115.0}
+        ray_out_data[16] {-95.4 -162.5}
         ray_out_data[17] {-95.9 -162.8}
         ray_out_data[18] {-95.5 -163.0}
         ray_out_data[19] {-92.0 -160.0}
@@ -723,110 +723,110 @@ set chain_delays {
         ray_out_data[24] {-95.3 -168.8}
         ray_out_data[25] {-90.2 -162.9}
         ray_out_data[26] {-99.0 -171.6}
-        ray_out_data[27] {-90.6 -165.7}
-        ray_out_data[28] {-92.5 -166.9}
+        ray_out_data[27] {-90.7 -165.7}
+        ray_out_data[28] {-92.5 -167.0}
         ray_out_data[29] {-92.5 -163.2}
-        ray_out_data[30] {-92.7 -163.3}
-        ray_out_data[31] {-94.1 -164.8}
-        ray_out_data[32] {-49.0 -132.1}
-        ray_out_data[33] {-34.6 -118.7}
-        ray_out_data[34] {-50.6 -134.1}
-        ray_out_data[35] {-59.8 -143.1}
-        ray_out_data[36] {-51.2 -127.3}
-        ray_out_data[37] {-91.8 -162.0}
-        ray_out_data[38] {-94.7 -169.9}
-        ray_out_data[39] {-54.6 -139.6}
-        ray_out_data[40] {-71.4 -145.6}
-        ray_out_data[41] {-58.8 -137.1}
-        ray_out_data[42] {-52.8 -136.4}
-        ray_out_data[43] {-54.7 -131.3}
-        ray_out_data[44] {-61.3 -137.9}
-        ray_out_data[45] {-66.7 -147.9}
-        ray_out_data[46] {-48.6 -126.2}
-        ray_out_data[47] {-94.1 -169.6}
-        ray_out_data[48] {-60.8 -141.3}
-        ray_out_data[49] {-60.6 -140.3}
-        ray_out_data[50] {-62.2 -141.6}
-        ray_out_data[51] {-73.3 -152.1}
-        ray_out_data[52] {-65.3 -147.6}
-        ray_out_data[53] {-69.9 -150.6}
-        ray_out_data[54] {-66.1 -146.5}
-        ray_out_data[55] {-60.3 -138.7}
-        ray_out_data[56] {-77.8 -154.8}
-        ray_out_data[57] {-71.6 -151.0}
-        ray_out_data[58] {-82.0 -160.4}
-        ray_out_data[59] {-66.0 -143.1}
-        ray_out_data[60] {-56.7 -135.9}
-        ray_out_data[61] {-83.5 -161.2}
-        ray_out_data[62] {-90.5 -167.7}
-        ray_out_data[63] {-75.5 -157.5}
-        ray_out_data[64] {-85.3 -168.8}
-        ray_out_data[65] {-99.4 -172.1}
-        ray_out_data[66] {-95.9 -168.4}
-        ray_out_data[67] {-96.8 -168.7}
-        ray_out_data[68] {-93.3 -165.2}
-        ray_out_data[69] {-90.2 -169.2}
-        ray_out_data[70] {-99.9 -170.5}
-        ray_out_data[71] {-96.7 -170.3}
-        ray_out_data[72] {-99.7 -169.9}
-        ray_out_data[73] {-90.1 -166.6}
-        ray_out_data[74] {-93.0 -169.3}
+        ray_out_data[30] {-92.8 -163.3}
+        ray_out_data[31] {-94.2 -164.8}
+        ray_out_data[32] {-49.0 -131.9}
+        ray_out_data[33] {-34.7 -118.6}
+        ray_out_data[34] {-50.6 -133.8}
+        ray_out_data[35] {-59.8 -142.9}
+        ray_out_data[36] {-51.2 -127.1}
+        ray_out_data[37] {-89.6 -161.1}
+        ray_out_data[38] {-88.1 -158.6}
+        ray_out_data[39] {-54.6 -139.3}
+        ray_out_data[40] {-71.4 -145.3}
+        ray_out_data[41] {-58.3 -136.4}
+        ray_out_data[42] {-52.9 -136.2}
+        ray_out_data[43] {-54.7 -131.0}
+        ray_out_data[44] {-60.7 -137.2}
+        ray_out_data[45] {-66.8 -147.7}
+        ray_out_data[46] {-48.6 -126.0}
+        ray_out_data[47] {-94.2 -169.6}
+        ray_out_data[48] {-60.7 -140.9}
+        ray_out_data[49] {-60.8 -140.2}
+        ray_out_data[50] {-62.2 -141.3}
+        ray_out_data[51] {-73.5 -152.0}
+        ray_out_data[52] {-65.2 -147.3}
+        ray_out_data[53] {-70.2 -150.7}
+        ray_out_data[54] {-66.1 -146.3}
+        ray_out_data[55] {-60.4 -138.5}
+        ray_out_data[56] {-78.0 -154.8}
+        ray_out_data[57] {-71.2 -150.4}
+        ray_out_data[58] {-82.1 -160.2}
+        ray_out_data[59] {-66.4 -143.2}
+        ray_out_data[60] {-56.8 -135.8}
+        ray_out_data[61] {-81.6 -159.3}
+        ray_out_data[62] {-90.5 -167.5}
+        ray_out_data[63] {-75.6 -157.3}
+        ray_out_data[64] {-85.3 -169.0}
+        ray_out_data[65] {-88.4 -165.1}
+        ray_out_data[66] {-92.1 -168.6}
+        ray_out_data[67] {-92.8 -168.9}
+        ray_out_data[68] {-93.5 -165.4}
+        ray_out_data[69] {-90.3 -164.5}
+        ray_out_data[70] {-87.1 -162.1}
+        ray_out_data[71] {-96.7 -165.9}
+        ray_out_data[72] {-95.7 -169.9}
+        ray_out_data[73] {-97.8 -166.8}
+        ray_out_data[74] {-93.1 -164.4}
         ray_out_data[75] {-56.4 -128.2}
         ray_out_data[76] {-86.6 -154.0}
-        ray_out_data[77] {-80.8 -151.2}
+        ray_out_data[77] {-80.8 -151.3}
         ray_out_data[78] {-47.7 -120.8}
         ray_out_data[79] {-61.9 -140.0}
-        ray_in_ready {-17.6 -169.6}
-        res_out_valid {-102.6 -166.1}
-        res_out_index[0] {-104.2 -169.6}
-        res_out_index[1] {-109.4 -172.0}
-        res_out_index[2] {-97.7 -160.8}
-        res_out_index[3] {-94.9 -158.2}
-        res_out_index[4] {-97.5 -160.3}
-        res_out_index[5] {-96.6 -159.7}
-        res_out_index[6] {-96.9 -160.0}
-        res_out_index[7] {-104.3 -168.0}
-        res_out_index[8] {-95.7 -158.8}
-        res_out_index[9] {-110.8 -170.6}
+        ray_in_ready {-17.6 -169.7}
+        res_out_valid {-102.7 -166.1}
+        res_out_index[0] {-104.4 -169.8}
+        res_out_index[1] {-109.5 -172.1}
+        res_out_index[2] {-97.7 -160.9}
+        res_out_index[3] {-95.0 -158.3}
+        res_out_index[4] {-97.5 -160.4}
+        res_out_index[5] {-96.7 -159.7}
+        res_out_index[6] {-96.9 -160.1}
+        res_out_index[7] {-104.4 -168.0}
+        res_out_index[8] {-95.8 -158.9}
+        res_out_index[9] {-110.9 -170.6}
         res_out_index[10] {-96.7 -159.8}
-        res_out_data[0] {-93.7 -157.4}
-        res_out_data[1] {-93.1 -157.0}
-        res_out_data[2] {-108.6 -171.1}
-        res_out_data[3] {-95.4 -158.8}
-        res_out_data[4] {-96.8 -160.4}
-        res_out_data[5] {-96.4 -160.1}
-        res_out_data[6] {-97.7 -161.3}
-        res_out_data[7] {-97.5 -160.7}
-        res_out_data[8] {-96.2 -160.0}
-        res_out_data[9] {-97.9 -161.4}
-        res_out_data[10] {-96.1 -160.2}
+        res_out_data[0] {-93.8 -157.5}
+        res_out_data[1] {-93.2 -157.1}
+        res_out_data[2] {-108.7 -171.2}
+        res_out_data[3] {-95.3 -158.8}
+        res_out_data[4] {-96.9 -160.5}
+        res_out_data[5] {-96.5 -160.2}
+        res_out_data[6] {-97.8 -161.4}
+        res_out_data[7] {-97.6 -160.9}
+        res_out_data[8] {-96.5 -160.2}
+        res_out_data[9] {-98.0 -161.5}
+        res_out_data[10] {-96.2 -160.3}
         res_out_data[11] {-107.8 -170.6}
         res_out_data[12] {-96.0 -159.8}
-        res_out_data[13] {-94.5 -158.4}
-        res_out_data[14] {-94.5 -158.5}
-        res_out_data[15] {-95.6 -159.6}
-        res_out_data[16] {-96.3 -159.9}
-        res_out_data[17] {-97.1 -160.9}
-        res_out_data[18] {-105.8 -170.0}
-        res_out_data[19] {-96.8 -160.5}
-        res_out_data[20] {-96.4 -160.2}
-        res_out_data[21] {-98.6 -161.9}
-        res_out_data[22] {-96.7 -161.4}
-        res_out_data[23] {-94.9 -159.5}
-        res_out_data[24] {-94.9 -159.9}
-        res_out_data[25] {-105.2 -168.2}
-        res_out_data[26] {-102.6 -167.4}
-        res_out_data[27] {-107.5 -169.8}
-        res_out_data[28] {-106.4 -169.0}
-        res_out_data[29] {-102.6 -167.3}
-        res_out_data[30] {-95.2 -160.6}
-        res_out_data[31] {-96.3 -161.0}
+        res_out_data[13] {-94.5 -158.5}
+        res_out_data[14] {-94.6 -158.6}
+        res_out_data[15] {-95.7 -159.6}
+        res_out_data[16] {-96.4 -159.9}
+        res_out_data[17] {-97.2 -161.0}
+        res_out_data[18] {-105.9 -170.1}
+        res_out_data[19] {-96.9 -160.5}
+        res_out_data[20] {-96.5 -160.3}
+        res_out_data[21] {-98.7 -162.0}
+        res_out_data[22] {-96.8 -161.4}
+        res_out_data[23] {-95.4 -159.9}
+        res_out_data[24] {-95.0 -160.0}
+        res_out_data[25] {-105.2 -168.3}
+        res_out_data[26] {-102.6 -167.5}
+        res_out_data[27] {-107.6 -169.8}
+        res_out_data[28] {-106.5 -169.1}
+        res_out_data[29] {-102.7 -167.4}
+        res_out_data[30] {-95.2 -160.7}
+        res_out_data[31] {-96.4 -161.1}
     }
 }
 
 set engine_arrival {
-    SS {clk 321.4 ring_clk 73.0}
-    TT {clk 249.9 ring_clk 59.3}
+    SS {clk 321.3 ring_clk 73.0}
+    TT {clk 249.8 ring_clk 59.3}
     FF {clk 211.4 ring_clk 52.1}
 }
 
