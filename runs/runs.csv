@@ -71,3 +71,8 @@ release-01,sign-off,152010,24395,8.2,0,7.5,,0,make signoff on a fresh clone of 0
 ci-07,CI,,,10,0,9.2,,0,fresh clone of e355642; 36 passed and 0 failed in 40 minutes; the same finished DEF as signoff-07; the changed-gate equivalence test found its difference in 458 s at 8 threads
 equiv-01,equivalence,,,,,,,,the equivalence test's fault gave no answer in 900 s on the netlist of signoff-07 at 4 threads; three other AND2 faults too; an inverted output port was found in 249 s; led to the reset ticks counted in rounds of both clocks and to equivalence-test-port
 pair-06,sign-off,,,11.1,0,35.6,,0,whole sign-off run of the pair with --record after the scan ports on clk count from the engines' mean register arrival (251afb3; engine of signoff-07); OPEN: 26 passed; open: ir (tool; 2.67%/2.49%) and sdc; slack passes (scan_out +214.8 ps at SS was -163.9 ps); seam +39.2 ps views and +39.7 ps flat at SS
+cts-05-c1,ECO,,,10.3,0,3.6,,,clock buffers above the latest clock pins sized up in the first ECO round (latest pin first; any larger size); clk 379.0 ps and 46.1 ps of skew at SS; two leaves tied at 376.8 ps in the ECO; not kept
+cts-05-c2,ECO,,,10.3,0,8.5,,,as c1 and ties broken by the sum over the cap; none over 374 ps in the ECO but 387.5 ps finished: a BUFx10 moved 6 um from its clock gate by legalization; not kept
+cts-05-c3,ECO,,,10.4,0,8.5,,,as c2 with every clock cell held while the rows are legalized; 378.9 ps and 46.0 ps at SS; flops moved by legalization left 377.3 ps in the ECO; not kept
+cts-05-c4,ECO,,,10.3,0,8.5,,0,as c3 in every ECO round (91804b7); clk 333.0 to 375.9 ps and 42.9 ps of skew at SS; 297.5 ps at TT and 257.6 ps at FF; kept
+signoff-08,sign-off,152095,24405,8.5,0,7.5,,0,whole sign-off run of the layout of 91804b7 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.4 ps; clk insertion 375.9 ps at SS (project check; met)
