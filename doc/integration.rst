@@ -19,9 +19,9 @@ What the engine needs and guarantees
    * - Supply
      - VDD and VSS are M9 straps 2.0 um wide, 50 um apart per net and the full height, VSS centred 12.16 um and VDD 37.16 um from the west edge, so abutted engines join them end to end. A bump belongs on each strap pair at the middle of the engine's height, with a 16 um pad footprint (signoff/vega_sqs.power.toml gives the points sign-off fed).
    * - Power and drop
-     - 126.9 mW at TT in the bench's workload (runs/signoff-07). The engine's own static drop is 1.85% on VDD and 1.96% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
+     - 127.0 mW at TT in the bench's workload (runs/signoff-08). The engine's own static drop is 1.85% on VDD and 1.96% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
    * - Clocks
-     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 332.9 to 383.9 ps at SS (over the 380 ps limit, see signoff/pending), and it is held inside the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 36.8 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 74.3 ps bounds the spread the other way.
+     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 333.0 to 375.9 ps at SS (the limit is 380 ps; runs/signoff-08), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 38.7 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 75.4 ps bounds the spread the other way.
    * - Resets
      - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers and are bounded by one period of their domain. The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
    * - Chain ends
@@ -87,7 +87,7 @@ The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1
 Hand-off views
 --------------
 
-The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-07 (built with the flow of commit a4a0e93).
+The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-08 (built with the flow of commit 91804b7).
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
@@ -102,7 +102,7 @@ Views against the engine's timing
 
 ``make views`` also compares every setup, hold and clock-to-output arc of each view with the router's timer on the same routed layout and SPEF, at the same corner and with only that corner loaded; ``make signoff`` runs the comparison after the pair's run. Both sides are read at the slew and load of the engine's constraints, 0 ps at every input and 4 fF at every output. Clock uncertainty is left out on both sides, because the level above applies its own. The view's clock-to-output arcs carry no derate, since the level above derates the engine as a cell, while its setup and hold arcs carry the engine's 5%, and the timer is set up the same way for each kind. An arc fails where the two differ by more than 5 ps or where one side lacks it. ``make views-test`` shows the comparison failing on an SS view written by a run that read the FF libraries after the SS ones (1,178 of 1,236 arcs fail) and on a view with one table row cut.
 
-On the layout of signoff-07 the comparison passes only with the misses that signoff/pending lists. Differences are the view less the timer, so a negative one is a view that is optimistic:
+On the layout of signoff-08 the comparison passes only with the misses that signoff/pending lists. Differences are the view less the timer, so a negative one is a view that is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -112,15 +112,15 @@ On the layout of signoff-07 the comparison passes only with the misses that sign
      - TT
      - FF
    * - All 1,232 arcs, over 5 ps
-     - 34
+     - 35
      - 12
      - 8
    * - Setup of the 3 bounded inputs, 8 arcs
-     - 8, -67.1 to -291.1 ps
-     - 8, -54.6 to -227.8 ps
-     - 8, -48.1 to -194.0 ps
+     - 8, -66.9 to -291.2 ps
+     - 8, -54.4 to -227.8 ps
+     - 8, -47.9 to -194.1 ps
    * - Clock-to-output of ``ray_out_data``, late and early
-     - 12 and 14, worst -8.9 ps
+     - 13 and 14, worst -8.9 ps
      - 1 and 3, worst -6.1 ps
      - none
    * - Setup and hold of the clocked inputs, 612 arcs
@@ -143,7 +143,7 @@ Abutment check
 - Each shared west pin (``clk``, ``ring_clk``, resets, ``scan_en``, ``test_mode``) stands midway between the two engine pins it feeds. The tree builder puts one leaf buffer in front of each engine pin.
 - The pair's M9 straps stand on the x of the engines' straps, VSS first, 50 um apart. pdngen stops them 2 um short of the engines, so a hook carries each strap on to the engine's edge. The straps of ``u_north`` and ``u_south`` meet end to end at the seam, and the grid check finds both nets connected.
 
-The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-07):
+The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-08, pair of runs/pair-07):
 
 .. list-table::
    :header-rows: 1
@@ -154,37 +154,37 @@ The router left no violation. ``make pair-flat-timing`` times the seam and the p
      - FF views
      - FF flat
    * - Setup, ``ray_out`` of ``u_north`` into ``u_south``
-     - +36.8
-     - +37.3
-     - +322.3
-     - +322.7
+     - +38.7
+     - +39.2
+     - +323.9
+     - +324.3
    * - Hold, ``ray_out`` of ``u_north`` into ``u_south``
-     - +206.6
-     - +206.7
-     - +85.2
-     - +85.4
+     - +208.9
+     - +209.0
+     - +86.3
+     - +86.5
    * - Setup, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - +91.4
-     - +92.1
-     - +360.8
-     - +361.1
+     - +93.5
+     - +94.2
+     - +361.8
+     - +362.2
    * - Hold, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - +203.2
-     - +203.3
-     - +89.5
-     - +89.8
+     - +205.4
+     - +205.5
+     - +90.7
+     - +90.9
    * - Setup, ``res_out`` of ``u_south`` into ``u_north``
-     - +163.1
-     - +163.8
-     - +428.6
-     - +429.0
+     - +165.3
+     - +165.9
+     - +429.6
+     - +430.0
    * - Hold, ``res_out`` of ``u_south`` into ``u_north``
-     - +191.5
-     - +191.6
-     - +74.3
-     - +74.5
+     - +193.7
+     - +193.8
+     - +75.4
+     - +75.6
 
-Both seam paths meet setup and hold at SS and FF, with the views and flat. On pair-03 they missed setup at SS by 11.3 ps (data) and 23.8 ps (ready), although each engine met its own 35% port budgets (review row E14). The data path then ran into ``u_south``'s slot gate, whose clock arrives about 190 ps before the registers', and the ready path started at ``u_south``'s port reset synchronizer about 270 um from ``ray_in_ready``. The slot gates are now enabled by ``ray_in_ready`` and the write pointer, so ``ray_in_valid`` reaches only registers, and the ready pins stand beside ``ray_in_valid`` at the west end of the ray group. Views and flat agree within 0.7 ps on every seam path. On the layout of signoff-06 the data setup differed by 7.5 ps at SS, because its worst bits (``ray_out_data[62]`` and ``[78]``) had lost their port buffer to timing-driven global placement and the views read their clock-to-output without the engine's own wire; the flow now gives those ports their buffers back (runs/cts-04). Hold across the seam keeps at least 74 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup keeps 36.8 ps at SS with the views.
+Both seam paths meet setup and hold at SS and FF, with the views and flat. On pair-03 they missed setup at SS by 11.3 ps (data) and 23.8 ps (ready), although each engine met its own 35% port budgets (review row E14). The data path then ran into ``u_south``'s slot gate, whose clock arrives about 190 ps before the registers', and the ready path started at ``u_south``'s port reset synchronizer about 270 um from ``ray_in_ready``. The slot gates are now enabled by ``ray_in_ready`` and the write pointer, so ``ray_in_valid`` reaches only registers, and the ready pins stand beside ``ray_in_valid`` at the west end of the ray group. Views and flat agree within 0.7 ps on every seam path. On the layout of signoff-06 the data setup differed by 7.5 ps at SS, because its worst bits (``ray_out_data[62]`` and ``[78]``) had lost their port buffer to timing-driven global placement and the views read their clock-to-output without the engine's own wire; the flow now gives those ports their buffers back (runs/cts-04). Hold across the seam keeps at least 75 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup keeps 38.7 ps at SS with the views.
 
 Chain ports of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -198,7 +198,7 @@ Outside the pair the chain ports meet another engine, so we constrain them from 
 
 Sign-off times one corner in each session and names it, so the constraints take that corner's figures. ``make pair-flat-timing`` names the corner in ``VEGA_PAIR_CORNER``. Without a corner the worst over the three corners applies, which is at least as hard as each corner's own figure. Shift takes the same figures, which do not depend on the period; with 35% of the shift period and a minimum of 0 the chain inputs missed hold by up to 301 ps. The layout flow keeps 35% of the core period from the mean arrival: with the views' figures the flow's repair moved the port buffers, and the tree builder then put 27 ps between the two engines' ``clk`` pins, which broke the ready path across the seam. ``scripts/chain_budgets.py`` prints the figures from the views, and with ``--check`` fails when the constraints no longer hold them.
 
-Worst slack of the pair's own chain ports against the neighbour's views, with the views and flat (ps, engine of runs/signoff-07):
+Worst slack of the pair's own chain ports against the neighbour's views, with the views and flat (ps, engine of runs/signoff-08):
 
 .. list-table::
    :header-rows: 1
@@ -209,42 +209,42 @@ Worst slack of the pair's own chain ports against the neighbour's views, with th
      - FF views
      - FF flat
    * - Setup into the outputs
+     - +10.9
      - +11.1
-     - +11.4
-     - +300.8
-     - +301.1
+     - +301.3
+     - +301.6
    * - Hold at the outputs
-     - +220.2
-     - +220.4
+     - +219.4
+     - +219.6
+     - +88.7
      - +89.1
-     - +89.5
    * - Setup from the inputs
-     - +38.0
-     - +38.1
-     - +323.8
-     - +323.9
+     - +39.2
+     - +39.2
+     - +325.7
+     - +325.7
    * - Hold from the inputs
-     - +231.8
-     - +231.8
-     - +97.0
-     - +97.0
+     - +232.8
+     - +232.8
+     - +97.4
+     - +97.4
 
-Every chain port of the pair meets setup and hold at SS and FF with the views and flat; the least setup at SS is 11.1 ps, at ``ray_out_data[78]``. The views and flat agree within 0.5 ps. On the layout of signoff-06, before the port buffers came back, the margins were 0.5 ps and 2.3 ps and the two differed by up to 7.1 ps.
+Every chain port of the pair meets setup and hold at SS and FF with the views and flat; the least setup at SS is 10.9 ps, at ``ray_out_data[78]``. The views and flat agree within 0.5 ps. On the layout of signoff-06, before the port buffers came back, the margins were 0.5 ps and 2.3 ps and the two differed by up to 7.1 ps.
 
-The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +96.1 ps and +31.6 ps (engine of runs/signoff-07). Flat timing reads the ring ports 82 to 152 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
+The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +104.2 ps and +36.0 ps (engine of runs/signoff-08). Flat timing reads the ring ports 79 to 144 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
 
-The scan ports keep 35% of their clock's period, counted from the mean clock arrival at the registers, as the engine's own scan ports do: they meet the array's scan logic, whose clock is balanced to the engines' registers. Through the views the pair's timer sees no register, so a budget taken from ``at_mean_arrival`` counts from the ``clk`` port, before the engines' insertion. With that reference the scan outputs missed setup in func by up to 163.9 ps at SS, and each scan input on ``clk`` needed a chain of 24 BUFx2 in the channel for hold (runs/pair-04, pair-05). ``make views`` now also writes the engine's mean clock arrival at its registers from each clock pin (``vega_sqs_CORNER.arrival``: 321.4, 249.9 and 211.4 ps for ``clk`` at SS, TT and FF on the layout of signoff-07, measured without a driving cell, as the views are written), ``scripts/chain_budgets.py`` copies the figures into the constraints beside the chain delays, and the scan ports on ``clk`` count from each engine's ``clk`` pin plus that figure. The hold chains on those inputs are gone; the two scan inputs on ``ring_clk`` keep six buffers, since they count from the ``ring_clk`` port as the ring ports do. ``make pair-flat-timing`` compares the reference with the registers' own mean: the modelled mean is 3.3 ps before the flat one at SS and 1.5 ps at FF, because the engine's insertion grows a little with the slew at its pin. On the pair of runs/pair-06 the scan ports have +178.3 ps of setup into the engines and +214.8 ps out of them at SS, and +36.2 ps of hold at FF, views and flat within 0.3 ps.
+The scan ports keep 35% of their clock's period, counted from the mean clock arrival at the registers, as the engine's own scan ports do: they meet the array's scan logic, whose clock is balanced to the engines' registers. Through the views the pair's timer sees no register, so a budget taken from ``at_mean_arrival`` counts from the ``clk`` port, before the engines' insertion. With that reference the scan outputs missed setup in func by up to 163.9 ps at SS, and each scan input on ``clk`` needed a chain of 24 BUFx2 in the channel for hold (runs/pair-04, pair-05). ``make views`` now also writes the engine's mean clock arrival at its registers from each clock pin (``vega_sqs_CORNER.arrival``: 321.3, 249.8 and 211.4 ps for ``clk`` at SS, TT and FF on the layout of signoff-08, measured without a driving cell, as the views are written), ``scripts/chain_budgets.py`` copies the figures into the constraints beside the chain delays, and the scan ports on ``clk`` count from each engine's ``clk`` pin plus that figure. The hold chains on those inputs are gone; the two scan inputs on ``ring_clk`` keep six buffers, since they count from the ``ring_clk`` port as the ring ports do. ``make pair-flat-timing`` compares the reference with the registers' own mean: the modelled mean is 3.3 ps before the flat one at SS and 1.5 ps at FF, because the engine's insertion grows a little with the slew at its pin. On the pair of runs/pair-07 the scan ports have +178.4 ps of setup into the engines and +214.7 ps out of them at SS, and +36.2 ps of hold at FF, views and flat within 0.3 ps.
 
-Sign-off's sdc check takes the engines' ``clk`` pins for the registers of this level and reads the project's 35% range for ``scan_*`` from them, so it finds the scan inputs' minimum delay at 321.4 ps instead of at most 0, and the outputs' maximum at -73.3 ps instead of at least 248.2 ps. That check stays open under the rows of the chain ports (vega_pair:sdc), whose view-derived delays it cannot judge either.
+Sign-off's sdc check takes the engines' ``clk`` pins for the registers of this level and reads the project's 35% range for ``scan_*`` from them, so it finds the scan inputs' minimum delay at 321.3 ps instead of at most 0, and the outputs' maximum at -73.2 ps instead of at least 248.2 ps. That check stays open under the rows of the chain ports (vega_pair:sdc), whose view-derived delays it cannot judge either.
 
 Supply feed of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The array feeds each engine through its own M9 straps under its bumps, and we feed the pair the same way. The pair's M9 straps run from die edge to die edge, over each engine on the engine's own strap, so that sign-off can take feed points at the engines' pad footprints. That metal is drawn twice in the merged GDS and adds none. ``scripts/power_sources.py`` writes ``signoff/vega_pair.power.toml`` from the routed DEF with ``--over vega_sqs``: two 16 um pads on each strap of each engine, at the engine's own footprints.
 
-The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (126.9 mW from the engine's own run, runs/signoff-07) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.30% on VDD and 2.09% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.69% on VDD and 2.51% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04, pair-05). The engine's own sign-off judges its drop with its real cells.
+The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (127.0 mW from the engine's own run, runs/signoff-08) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.30% on VDD and 2.09% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.67% on VDD and 2.49% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04 to pair-07). The engine's own sign-off judges its drop with its real cells.
 
-The pair's whole run on the engine of runs/signoff-07 (runs/pair-06) passes setup and hold in both modes at every corner, DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the sdc check's port ranges and IR, each a row of signoff/pending.
+The pair's whole run on the engine of runs/signoff-08 (runs/pair-07) passes setup and hold in both modes at every corner, DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the sdc check's port ranges and IR, each a row of signoff/pending.
 
 Hand-off folder
 ---------------

@@ -9,11 +9,11 @@ vega_pair,exceptions,6
 vega_pair,hold_slack_ns,0.03563
 vega_pair,max_delays_ns,4.709
 vega_pair,period_ns,0.709
-vega_pair,power_mw,253.908
-vega_pair,setup_slack_ns,0.011082
+vega_pair,power_mw,253.983
+vega_pair,setup_slack_ns,0.01055
 vega_pair,synth_cells,0
 vega_pair,timed_endpoints,958
-vega_pair,wire_length_um,6753.28
+vega_pair,wire_length_um,6749.19
 vega_sqs,bench_angle_cycles,50385
 vega_sqs,bench_subset_cycles,55747
 vega_sqs,cell_area_um2,24404.9
