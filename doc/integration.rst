@@ -277,6 +277,6 @@ Hand-off folder
 
 ASAP7 has one set of RC rules, so every net has the same total capacitance in the three SPEF files. The extractor still splits 45 of the 150,714 nets differently with the TT libraries loaded, and 55 with the FF ones, so each corner's file comes from an extraction of its own. The SS file is the one the views are written from.
 
-The constraints of each mode are written by the router's timer after it has read the committed SDC in that mode on the finished layout. Each port budget is tied to its reference register as chosen on the SS extraction, so the files need neither the mode variable nor the sign-off helpers. Read alone with the SS libraries and SPEF, they give the same worst slack as the committed SDC: +9.9 ps setup and +23.0 ps hold in func, +1667.2 ps and +23.0 ps in shift. Both carry the input driving cell of the engine's own sign-off.
+The constraints of each mode are written by the router's timer after it has read the committed SDC in that mode on the finished layout. Each port budget is tied to its reference register as chosen on the SS extraction, so the files need neither the mode variable nor the sign-off helpers. Read alone with the SS libraries and SPEF, they give the same worst slack as the committed SDC: +10.3 ps setup and +20.4 ps hold in func, +1777.4 ps and +20.4 ps in shift (layout of signoff-08). Both carry the input driving cell of the engine's own sign-off.
 
 .. include:: layout_note.rst
