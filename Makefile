@@ -146,7 +146,7 @@ FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx
 ECO_HOLD_MARGIN := 5
 ECO_SETUP_MARGIN := 10
 ECO_ROUNDS := 4
-# Clock pins of clk later than this (ps at SS) get their buffers sized up in the first round.
+# Clock pins of clk later than this (ps at SS) get their buffers sized up in every round.
 ECO_CLOCK_CAP := 374
 
 eco: $(BUILD)/eco/$(TOP).odb
