@@ -231,7 +231,7 @@ Worst slack of the pair's own chain ports against the neighbour's views, with th
 
 Every chain port of the pair meets setup and hold at SS and FF with the views and flat; the least setup at SS is 10.9 ps, at ``ray_out_data[78]``. The views and flat agree within 0.5 ps. On the layout of signoff-06, before the port buffers came back, the margins were 0.5 ps and 2.3 ps and the two differed by up to 7.1 ps.
 
-The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +104.2 ps and +36.0 ps (engine of runs/signoff-08). Flat timing reads the ring ports 79 to 144 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
+The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +104.2 ps and +36.0 ps (engine of runs/signoff-08). Flat timing reads the ring ports 79 to 143 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
 
 The scan ports keep 35% of their clock's period, counted from the mean clock arrival at the registers, as the engine's own scan ports do: they meet the array's scan logic, whose clock is balanced to the engines' registers. Through the views the pair's timer sees no register, so a budget taken from ``at_mean_arrival`` counts from the ``clk`` port, before the engines' insertion. With that reference the scan outputs missed setup in func by up to 163.9 ps at SS, and each scan input on ``clk`` needed a chain of 24 BUFx2 in the channel for hold (runs/pair-04, pair-05). ``make views`` now also writes the engine's mean clock arrival at its registers from each clock pin (``vega_sqs_CORNER.arrival``: 321.3, 249.8 and 211.4 ps for ``clk`` at SS, TT and FF on the layout of signoff-08, measured without a driving cell, as the views are written), ``scripts/chain_budgets.py`` copies the figures into the constraints beside the chain delays, and the scan ports on ``clk`` count from each engine's ``clk`` pin plus that figure. The hold chains on those inputs are gone; the two scan inputs on ``ring_clk`` keep six buffers, since they count from the ``ring_clk`` port as the ring ports do. ``make pair-flat-timing`` compares the reference with the registers' own mean: the modelled mean is 3.3 ps before the flat one at SS and 1.5 ps at FF, because the engine's insertion grows a little with the slew at its pin. On the pair of runs/pair-07 the scan ports have +178.4 ps of setup into the engines and +214.7 ps out of them at SS, and +36.2 ps of hold at FF, views and flat within 0.3 ps.
 
