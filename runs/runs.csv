@@ -78,3 +78,4 @@ cts-05-c4,ECO,,,10.3,0,8.5,,0,as c3 in every ECO round (91804b7); clk 333.0 to 3
 signoff-08,sign-off,152095,24405,8.5,0,7.5,,0,whole sign-off run of the layout of 91804b7 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.4 ps; clk insertion 375.9 ps at SS (project check; met)
 pair-07,sign-off,,,10.6,0,35.6,,0,whole sign-off run of the pair with --record on the engine of signoff-08 (pair built at 7c00864); OPEN: 26 passed; open: ir (tool; 2.67%/2.49%) and sdc; seam +38.7 ps views and +39.2 ps flat at SS; scan ports +178.4 ps and more at SS
 ci-08,CI,,,10,0,8.5,,0,fresh clone of 8539902; 36 passed and 0 failed in 42 minutes; the same finished DEF as signoff-08; the changed-gate equivalence test found its difference in 427 s at 8 threads
+release-02,sign-off,152095,24405,8.5,0,7.5,,0,make signoff on a fresh clone of 11dab5a with an empty build folder: engine SIGNOFF PASS (28 checks) and pair SIGNOFF OPEN (26 passed; ir, sdc) in 96 minutes; the same DEF as signoff-08
