@@ -1,5 +1,5 @@
 cts-05: clock buffers sized up above the latest clock pins, on the routed layout
-===============================================================================
+================================================================================
 
 The layout of signoff-07 meets every sign-off check but the project's insertion limit: 332.9 to
 383.9 ps at SS against 380 ps (runs/cts-04, T6). Reading the clock paths of the latest pins

@@ -1,5 +1,5 @@
 pair-07: whole sign-off run of the abutment level on the engine of signoff-08
-============================================================================
+=============================================================================
 
 ``signoff run signoff/vega_pair.toml -j 10 --record`` on the pair built by ``make pair`` at
 7c00864 around the engine of runs/signoff-08 (flow of 91804b7, the clock buffers sized up in the
@@ -24,19 +24,19 @@ runs/signoff.csv.
 
 .. image:: pair-07.png
 
-=================================  ==========================  ==========================
-Figure                             pair-06                     pair-07
-=================================  ==========================  ==========================
-levels (the engine's own run)      pass (signoff-07)           pass (signoff-08)
-worst setup with the views, SS     +11.1 ps (ray_out_data[78]) +10.6 ps (ray_out_data[78])
-worst hold with the views          +35.6 ps (FF, scan_in[27])  +35.6 ps (FF, scan_in[27])
-seam setup at SS, views and flat   +39.2 / +39.7 ps (data)     +38.7 / +39.2 ps (data)
-scan ports at SS, views            +178.3 ps in, +214.8 out    +178.4 ps in, +214.7 out
-mean arrival of clk, views / flat  365.1 / 368.4 ps SS         365.0 / 368.3 ps SS
-IR drop VDD, VSS                   2.67%, 2.49% (tool row)     2.67%, 2.49% (tool row)
-mutants, all and control           96.7%, 90.0%                96.7%, 90.0%
-DRC                                pass (258 windows)          pass (258 windows)
-=================================  ==========================  ==========================
+=================================  ===========================  ===========================
+Figure                             pair-06                      pair-07
+=================================  ===========================  ===========================
+levels (the engine's own run)      pass (signoff-07)            pass (signoff-08)
+worst setup with the views, SS     +11.1 ps (ray_out_data[78])  +10.6 ps (ray_out_data[78])
+worst hold with the views          +35.6 ps (FF, scan_in[27])   +35.6 ps (FF, scan_in[27])
+seam setup at SS, views and flat   +39.2 / +39.7 ps (data)      +38.7 / +39.2 ps (data)
+scan ports at SS, views            +178.3 ps in, +214.8 out     +178.4 ps in, +214.7 out
+mean arrival of clk, views / flat  365.1 / 368.4 ps SS          365.0 / 368.3 ps SS
+IR drop VDD, VSS                   2.67%, 2.49% (tool row)      2.67%, 2.49% (tool row)
+mutants, all and control           96.7%, 90.0%                 96.7%, 90.0%
+DRC                                pass (258 windows)           pass (258 windows)
+=================================  ===========================  ===========================
 
 The seam, scan and mean-arrival figures come from ``make pair-flat-timing`` on the same layout:
 views and flat agree within 0.7 ps on every seam path, 0.5 ps at the chain ports and 0.3 ps at

@@ -1,5 +1,5 @@
 release-02: make signoff from a clean checkout on the layout of signoff-08
-=========================================================================
+==========================================================================
 
 ``make signoff`` (8 threads, ``-j 8`` for sign-off) on a fresh clone of commit 11dab5a in a
 folder of its own, with an empty ``build/`` and an empty HOME, and with nothing else running
