@@ -32,7 +32,7 @@ signoff-02-f8,ECO,,,-9.1,,10.1,,,bank M5 0.312 um and every second M6 pair; IR 3
 signoff-02-f9,ECO,,,-15.6,,3.1,,,f8 with M8 2.0 um every 10.8 um and M9 2.0 um; IR not run
 signoff-02-f10,ECO,,,-16.3,,4.4,,,bank M5 0.312 um with the M8 and M9 of f9; IR not run
 pair-02,detailed route,,,-15.6,,-295,,0,abutment level on the engine of f8ade43; seam data path -8.5 ps flat; ready path +2.7 ps flat; view-based port budgets fail by construction
-signoff-03,sign-off,147436,24062,14.9,0,6.9,,0,whole sign-off run of f8ade43 (RTL c5ce919); FAIL: ir 6.64%/4.70%, port skew 54.7 ps, record missing; 26 checks pass
+signoff-03,sign-off,147436,24062,14.9,0,6.9,,0,"whole sign-off run of f8ade43 (RTL c5ce919); FAIL: ir 6.64%/4.70%, port skew 54.7 ps, record missing; 26 checks pass"
 signoff-04,sign-off,147436,24062,14.9,0,6.9,,0,same layout as signoff-03 with --record; writes runs/signoff.csv; same figures
 signoff-03a,sign-off,,,,,,,,whole run on the layout of 9e68e0a stopped after 20 minutes; crossings found rst_n through a redundant AO222 term and slack rst_n to ray_in_ready -143 ps; led to c5ce919 and f8ade43
 ci-02,CI,,,,,,,,fresh clone of 980dde4; 28 passed and 1 failed (pair pending row keyed as a check)
@@ -46,16 +46,16 @@ g3,ECO,,,-14.0,-1301,7.7,,0,g1 with the chain port registers placed at their pin
 c2,ECO,,,0.4,0,7.5,,0,e89f4f8: routed tree evened out in the ECO; clk 354.3 to 394.1 ps and 39.9 ps of skew at SS; sign-off setup -3.7 ps (stopped whole run)
 c3,ECO,,,1.6,0,7.5,,0,ECO to the 10 ps margin in four rounds; sign-off --only slack read -2.4 ps at SS
 signoff-05,sign-off,150135,24203,4.2,0,7.0,,0,whole sign-off run of 1a126d6 with --record; SIGNOFF PASS with 28 checks; IR 1.95%/1.94%; port skew 13.3 ps; clk insertion 394.1 ps at SS (project check; pending)
-pair-03,sign-off,,,-211.6,,-301.4,,3404,whole sign-off run of the pair on the engine of 1a126d6 with --record; FAIL: drc (M4.W.3 inside u_north); open: ir (tool), slack, electrical, sdc; levels and mutants (96.7%) pass
+pair-03,sign-off,,,-211.6,,-301.4,,3404,"whole sign-off run of the pair on the engine of 1a126d6 with --record; FAIL: drc (M4.W.3 inside u_north); open: ir (tool), slack, electrical, sdc; levels and mutants (96.7%) pass"
 ci-04,CI,,,7.5,0,7.5,,0,fresh clone of 74ef7e6; 35 passed and 0 failed; the same finished DEF as signoff-05
-e1-timing,sign-off,,,15.2,0,8.0,,,--only slack,clocks,electrical on the layout of flow-e1: all pass; port skew 26.5 ps at SS against 35.45 ps, which showed the stock tree could meet it
+e1-timing,sign-off,,,15.2,0,8.0,,,"--only slack,clocks,electrical on the layout of flow-e1: all pass; port skew 26.5 ps at SS against 35.45 ps, which showed the stock tree could meet it"
 rct-trial,ECO,,,,,,,,repair_clock_tree -max_skew 40 on the ECO database of d0454c9 in a trial script: clk skew 60.3 to 45.6 ps at SS and insertion unchanged (398.3 ps); led to e89f4f8
 rrt-trial,ECO,,,5.9,0,7.5,,,repair_routed_timing on the ECO database of c3 in a trial script: setup +1.6 to +5.9 ps; led to 1a126d6
 e14-patch,ECO,,,10.6,0,7.8,,32790,9d8cd8d: M4 patches of 0.120 um over the bank landings; 6558 router shorts and 26232 non-rectangular shapes on M4; the routed clock repair undid its round (skew 84.9 ps); not signed off
 e14,ECO,,,10.2,0,9.8,,0,34ad2df: 0.072 um bank landings; clk 374.9 ps and 57.3 ps of skew at SS; whole sign-off run stopped after 23 passed checks (DRC among them) when the next layout was built into its folder
 signoff-06,sign-off,148221,24193,17.1,0,9.4,,0,whole sign-off run of b7c8ec0 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.3 ps; clk insertion 387.2 ps at SS (project check; pending); seam +15.5 ps flat and +8.0 ps with the views at SS
 port-03,ECO,,,10,0,8.6,,0,91be58c in a separate work tree: port buffers given back before sizing; seam slew and views/flat agreement fixed; clk 431.6 ps and 66.1 ps of skew at SS; not kept (33a869e)
-pair-04,sign-off,,,-173.1,,-246.9,,0,whole sign-off run of the pair on the engine of signoff-06 with --record; OPEN: 24 passed; open: ir (tool; 2.70%/2.52% with sign-off 1.6d), slack (scan ports only), electrical (two seam nets' slew), sdc; DRC passes; seam +8.0 ps views and +15.5 ps flat at SS
+pair-04,sign-off,,,-173.1,,-246.9,,0,"whole sign-off run of the pair on the engine of signoff-06 with --record; OPEN: 24 passed; open: ir (tool; 2.70%/2.52% with sign-off 1.6d), slack (scan ports only), electrical (two seam nets' slew), sdc; DRC passes; seam +8.0 ps views and +15.5 ps flat at SS"
 ci-05,CI,,,11.2,0,9.5,,0,fresh clone of 677612f; 34 passed and 1 failed (equivalence test: no answer from any power-up); the same finished DEF as signoff-06
 ci-06,CI,,,11.2,0,9.5,,0,fresh clone of c848009; 35 passed and 0 failed in about 40 minutes; the same finished DEF as signoff-06
 cts-04-t1,ECO,,,,,,,,port buffers of port-03 with the clock wire estimate of M5 and trees of BUFx12f; clk 420.4 ps and 92.5 ps of skew at SS; not kept
@@ -66,8 +66,8 @@ cts-04-t5,ECO,,,,,,,,port buffers of port-03 with each clock gate moved to the m
 cts-04-t6,ECO,,,10.3,0,9.2,,0,clock ports left out of the port buffering (a4a0e93); clk 332.9 to 383.9 ps and 51.0 ps of skew at SS; kept
 signoff-07,sign-off,152010,24395,8.2,0,7.5,,0,whole sign-off run of the layout of a4a0e93 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.2 ps; clk insertion 383.9 ps at SS (project check; pending); seam +36.8 ps with the views and +37.3 ps flat at SS
 pair-scan20,sign-off,,,-172.6,,-13.9,,,--only slack and electrical on the pair with 20 hold buffers on each scan input on clk (engine of signoff-06): scan_in on clk 4.4 ps short of hold at FF and scan_in[15] and [31] 13.9 ps; led to 24 and 6 buffers
-pair-05,sign-off,,,-163.9,,26.9,,0,whole sign-off run of the pair on the engine of signoff-07 with --record; OPEN: 25 passed; open: ir (tool; 2.69%/2.51%), slack (scan outputs in func at SS and TT), sdc; electrical and hold pass; seam +36.8 ps views and +37.3 ps flat at SS
-release-01,sign-off,152010,24395,8.2,0,7.5,,0,make signoff on a fresh clone of 000be1e with an empty build folder: engine SIGNOFF PASS (28 checks) and pair SIGNOFF OPEN (25 passed; ir, slack, sdc) in 87 minutes; the same DEF as signoff-07
+pair-05,sign-off,,,-163.9,,26.9,,0,"whole sign-off run of the pair on the engine of signoff-07 with --record; OPEN: 25 passed; open: ir (tool; 2.69%/2.51%), slack (scan outputs in func at SS and TT), sdc; electrical and hold pass; seam +36.8 ps views and +37.3 ps flat at SS"
+release-01,sign-off,152010,24395,8.2,0,7.5,,0,"make signoff on a fresh clone of 000be1e with an empty build folder: engine SIGNOFF PASS (28 checks) and pair SIGNOFF OPEN (25 passed; ir, slack, sdc) in 87 minutes; the same DEF as signoff-07"
 ci-07,CI,,,10,0,9.2,,0,fresh clone of e355642; 36 passed and 0 failed in 40 minutes; the same finished DEF as signoff-07; the changed-gate equivalence test found its difference in 458 s at 8 threads
 equiv-01,equivalence,,,,,,,,the equivalence test's fault gave no answer in 900 s on the netlist of signoff-07 at 4 threads; three other AND2 faults too; an inverted output port was found in 249 s; led to the reset ticks counted in rounds of both clocks and to equivalence-test-port
 pair-06,sign-off,,,11.1,0,35.6,,0,whole sign-off run of the pair with --record after the scan ports on clk count from the engines' mean register arrival (251afb3; engine of signoff-07); OPEN: 26 passed; open: ir (tool; 2.67%/2.49%) and sdc; slack passes (scan_out +214.8 ps at SS was -163.9 ps); seam +39.2 ps views and +39.7 ps flat at SS
@@ -78,4 +78,8 @@ cts-05-c4,ECO,,,10.3,0,8.5,,0,as c3 in every ECO round (91804b7); clk 333.0 to 3
 signoff-08,sign-off,152095,24405,8.5,0,7.5,,0,whole sign-off run of the layout of 91804b7 with --record; SIGNOFF PASS with 28 checks; IR 1.85%/1.96%; port skew 25.4 ps; clk insertion 375.9 ps at SS (project check; met)
 pair-07,sign-off,,,10.6,0,35.6,,0,whole sign-off run of the pair with --record on the engine of signoff-08 (pair built at 7c00864); OPEN: 26 passed; open: ir (tool; 2.67%/2.49%) and sdc; seam +38.7 ps views and +39.2 ps flat at SS; scan ports +178.4 ps and more at SS
 ci-08,CI,,,10,0,8.5,,0,fresh clone of 8539902; 36 passed and 0 failed in 42 minutes; the same finished DEF as signoff-08; the changed-gate equivalence test found its difference in 427 s at 8 threads
-release-02,sign-off,152095,24405,8.5,0,7.5,,0,make signoff on a fresh clone of 11dab5a with an empty build folder: engine SIGNOFF PASS (28 checks) and pair SIGNOFF OPEN (26 passed; ir, sdc) in 96 minutes; the same DEF as signoff-08
+release-02,sign-off,152095,24405,8.5,0,7.5,,0,"make signoff on a fresh clone of 11dab5a with an empty build folder: engine SIGNOFF PASS (28 checks) and pair SIGNOFF OPEN (26 passed; ir, sdc) in 96 minutes; the same DEF as signoff-08"
+pair-06-timing,sign-off,,,11.1,0,35.6,,,--only timing on the pair rebuilt at 251afb3 (engine of signoff-07): every slack item passes; the pending row vega_pair:slack:output_setup has nothing under it and goes; the sdc check now reads the scan ports from the engines' clk pins (record: pair-06)
+sdc-probe-1,sign-off,,,,,,,,"--only sdc on a copy of the pair constraints with the chain ports on 35% from the clock port (engine of signoff-07): the check printed the scan ports' group in full, [0.3214; 0.5696] ns in func; decided the sdc rows' text (record: pair-06)"
+cts-05-c0,ECO,,,,,,,,first clock cap (one size step; judged by the sum over the cap alone): its names clobbered flow/eco.tcl's cell snapshot so round 1 took all 152122 nets for changed; build stopped (record: cts-05)
+sdc-probe-2,sign-off,,,,,,,,--only sdc probe as sdc-probe-1 on the pair of pair-07: scan ports [0.3213; 0.5695] ns in func and [0.3213; 1.721] ns in shift; the sdc rows carry these figures (record: pair-07)
