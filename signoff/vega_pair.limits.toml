@@ -27,22 +27,10 @@ modes = ["shift"]
 period_ns = 4.0
 uncertainty_ns = [0.008, 0.021]
 
-[[timing.port]]
-name = "ring_in_*"
-modes = ["func"]
-input_ns = [0.0, 1.6]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-[[timing.port]]
-name = "ring_out_*"
-modes = ["func"]
-output_ns = [0.0, 1.6]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 4
-
-# The chain ports of the pair meet only other engines, whose views hide their registers,
-# so their budgets stand in the engine's limits and the seam is timed engine to engine.
+# Every port of the pair is a port of one of its engines. Its budget is the engine's (35% of the
+# period on chain ports, 1.6 ns on ring ports), counted from the engines' registers, which the views
+# hide. The configuration gives each window from the engines' clock pins, shifted by the engine's
+# own mean insertion at each corner.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
