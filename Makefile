@@ -685,25 +685,37 @@ $(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
 		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# The pair's chain port delays in its constraints must be the figures of the current views.
-.PHONY: pair-chain-delays pair-chain-delays-test
-pair-chain-delays:
-	python3 scripts/chain_budgets.py $(VIEWS) --check $(PAIR_SDC)
+# The pair's chain port delays and engine arrivals in its constraints, and the port windows of its
+# sign-off configuration, must be the figures of the current views. pair-chain-delays-write
+# refreshes both blocks.
+.PHONY: pair-chain-delays pair-chain-delays-write pair-chain-delays-test
+PAIR_CONFIG := signoff/$(PAIR).toml
 
-# The check must fail on constraints where one chain delay or the engine's mean arrival at SS is
-# moved.
+pair-chain-delays:
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(PAIR_SDC) $(PAIR_CONFIG)
+
+pair-chain-delays-write:
+	python3 scripts/chain_budgets.py $(VIEWS) --write $(PAIR_SDC) $(PAIR_CONFIG)
+
+# The check must fail where one chain delay or the engine's mean arrival at SS is moved in the
+# constraints, or the first window of the configuration.
 pair-chain-delays-test:
 	mkdir -p $(BUILD)/tests
 	sed -E '0,/ray_in_data\[0\] \{[0-9.]+ /s/ray_in_data\[0\] \{[0-9.]+ /ray_in_data[0] {1.0 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_moved.sdc
 	! cmp -s $(PAIR_SDC) $(BUILD)/tests/vega_pair_moved.sdc
-	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_moved.sdc > $(BUILD)/tests/chain_delays.log; \
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_moved.sdc $(PAIR_CONFIG) > $(BUILD)/tests/chain_delays.log; \
 		status=$$?; tail -1 $(BUILD)/tests/chain_delays.log; \
 		test $$status -eq 1 && grep -q "^FAIL: .* does not hold these figures" $(BUILD)/tests/chain_delays.log
 	sed -E 's/^    SS \{clk [0-9.]+ /    SS {clk 1.0 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_arrival.sdc
 	! cmp -s $(PAIR_SDC) $(BUILD)/tests/vega_pair_arrival.sdc
-	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_arrival.sdc > $(BUILD)/tests/chain_arrival.log; \
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_arrival.sdc $(PAIR_CONFIG) > $(BUILD)/tests/chain_arrival.log; \
 		status=$$?; tail -1 $(BUILD)/tests/chain_arrival.log; \
 		test $$status -eq 1 && grep -q "^FAIL: .* does not hold these figures" $(BUILD)/tests/chain_arrival.log
+	sed -E '0,/^input_ns = \[[-0-9.]+,/s/^input_ns = \[[-0-9.]+,/input_ns = [0,/' $(PAIR_CONFIG) > $(BUILD)/tests/vega_pair_window.toml
+	! cmp -s $(PAIR_CONFIG) $(BUILD)/tests/vega_pair_window.toml
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(PAIR_SDC) $(BUILD)/tests/vega_pair_window.toml > $(BUILD)/tests/chain_window.log; \
+		status=$$?; tail -1 $(BUILD)/tests/chain_window.log; \
+		test $$status -eq 1 && grep -q "^FAIL: .*vega_pair_window.toml does not hold these figures" $(BUILD)/tests/chain_window.log
 
 # A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE.
 pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
