@@ -717,13 +717,36 @@ pair-chain-delays-test:
 		status=$$?; tail -1 $(BUILD)/tests/chain_window.log; \
 		test $$status -eq 1 && grep -q "^FAIL: .*vega_pair_window.toml does not hold these figures" $(BUILD)/tests/chain_window.log
 
-# A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE.
-pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
-	python3 scripts/compare_seam.py $(PAIR_FLAT) $(FLAT_CORNERS) > $(PAIR_FLAT)/compare.txt; \
-		status=$$?; cat $(PAIR_FLAT)/compare.txt; \
-		if [ $$status -ne 0 ] && ! grep -q "^flat timing: FAIL" $(PAIR_FLAT)/compare.txt; then exit 1; fi; \
+# A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE. A modelled
+# mean clock arrival more than 5 ps from the flat registers' mean always fails.
+# $(1) folder of the views_CORNER.log and flat_CORNER.log files
+define compare_flat
+	python3 scripts/compare_seam.py $(1) $(FLAT_CORNERS) > $(1)/compare.txt; \
+		status=$$?; cat $(1)/compare.txt; \
+		if grep -q "^FAIL mean " $(1)/compare.txt; then exit 1; fi; \
+		if [ $$status -ne 0 ] && ! grep -q "^flat timing: FAIL" $(1)/compare.txt; then exit 1; fi; \
 		python3 scripts/pending.py $(PENDING) --family 'pair_flat:*' \
-			$$(awk '/^FAIL flat / { print "pair_flat:" $$3 "/" $$4 "/" $$5 }' $(PAIR_FLAT)/compare.txt)
+			$$(awk '/^FAIL flat / { print "pair_flat:" $$3 "/" $$4 "/" $$5 }' $(1)/compare.txt)
+endef
+
+.PHONY: pair-flat-timing-test
+pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
+	$(call compare_flat,$(PAIR_FLAT))
+
+# The comparison must fail on the logs of the last pair-flat-timing where the modelled mean
+# arrival of clk at SS is put 6 ps before the flat one.
+PAIR_FLAT_MOVED := $(BUILD)/tests/flat_mean
+pair-flat-timing-test:
+	for log in $(foreach corner,$(FLAT_CORNERS),views_$(corner).log flat_$(corner).log); do \
+		test -f $(PAIR_FLAT)/$$log || { echo "$(PAIR_FLAT)/$$log is missing: run make pair-flat-timing first"; exit 1; }; done
+	rm -rf $(PAIR_FLAT_MOVED) && mkdir -p $(PAIR_FLAT_MOVED)
+	cp $(PAIR_FLAT)/views_*.log $(PAIR_FLAT)/flat_*.log $(PAIR_FLAT_MOVED)/
+	awk 'FNR == NR { if (/^mean: clk /) flat = $$3; next } /^mean: clk / { $$3 = sprintf("%.1f", flat - 6) } 1' \
+		$(PAIR_FLAT)/flat_ss.log $(PAIR_FLAT)/views_ss.log > $(PAIR_FLAT_MOVED)/views_ss.log
+	! cmp -s $(PAIR_FLAT)/views_ss.log $(PAIR_FLAT_MOVED)/views_ss.log
+	( $(call compare_flat,$(PAIR_FLAT_MOVED)) ) > $(PAIR_FLAT_MOVED).log 2>&1; \
+		status=$$?; grep "^FAIL mean \|^mean arrival: " $(PAIR_FLAT_MOVED).log; \
+		test $$status -ne 0 && grep -q "^FAIL mean ss clk " $(PAIR_FLAT_MOVED).log
 
 # EQUIVALENCE
 # The stage's netlist is proved against the RTL in functional mode, with scan_en and test_mode

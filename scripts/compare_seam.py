@@ -2,6 +2,11 @@ import re
 import sys
 from pathlib import Path
 
+CLOCKS = ("clk", "ring_clk")
+# Every port window of the pair is shifted by the modelled mean, so it is held to the 5 ps within
+# which the views' arcs must agree with the engine's own timing.
+MEAN_LIMIT_PS = 5.0
+
 
 def read(path):
     rows = {}
@@ -20,10 +25,11 @@ def spine(path):
 
 
 def mean(path):
-    found = re.findall(r"^mean: clk (-?[\d.]+)$", Path(path).read_text(), re.M)
-    if len(found) != 1:
-        raise SystemExit("%s gives %d mean arrivals of clk, not one" % (path, len(found)))
-    return float(found[0])
+    """{clock: ps} from the lines 'mean: CLOCK PS', which must give clk and ring_clk once each."""
+    found = re.findall(r"^mean: (\S+) (-?[\d.]+)$", Path(path).read_text(), re.M)
+    if sorted(clock for clock, _ in found) != sorted(CLOCKS):
+        raise SystemExit("%s gives the mean arrivals of %s, not of %s once each" % (path, ", ".join(clock for clock, _ in found) or "no clock", " and ".join(CLOCKS)))
+    return {clock: float(value) for clock, value in found}
 
 
 def main(folder, *corners):
@@ -36,10 +42,16 @@ def main(folder, *corners):
             other = flat.get((clock, engine), ("-", "-"))
             print("%-6s %-9s %-8s %15s %15s" % (corner, clock, engine, early + ":" + late, ":".join(other)))
     print()
-    print("%-6s %28s %9s %7s" % ("corner", "mean arrival of clk: views", "flat", "diff"))
+    print("%-6s %-9s %20s %9s %7s" % ("corner", "clock", "mean arrival: views", "flat", "diff"))
+    moved = []
     for corner in corners:
         views, flat = mean(folder / ("views_%s.log" % corner)), mean(folder / ("flat_%s.log" % corner))
-        print("%-6s %28.1f %9.1f %7.1f" % (corner, views, flat, flat - views))
+        for clock in CLOCKS:
+            print("%-6s %-9s %20.1f %9.1f %7.1f" % (corner, clock, views[clock], flat[clock], flat[clock] - views[clock]))
+            if abs(flat[clock] - views[clock]) > MEAN_LIMIT_PS:
+                moved.append("%s %s %.1f ps" % (corner, clock, flat[clock] - views[clock]))
+    for miss in moved:
+        print("FAIL mean %s (at most %.1f ps)" % (miss, MEAN_LIMIT_PS))
     print()
     print("%-6s %-22s %-5s %9s %9s %7s   %s" % ("corner", "check", "side", "views", "flat", "diff", "flat path"))
     for corner in corners:
@@ -56,7 +68,8 @@ def main(folder, *corners):
     for miss in misses:
         print("FAIL flat " + miss)
     print("flat timing: %s" % ("FAIL" if misses else "PASS"))
-    return 1 if misses else 0
+    print("mean arrival: %s" % ("FAIL" if moved else "PASS"))
+    return 1 if misses or moved else 0
 
 
 if __name__ == "__main__":

@@ -83,18 +83,20 @@ foreach clock {clk ring_clk} {
 }
 
 # MEAN ARRIVAL
-# The scan ports count from the mean clock arrival at the engines' registers. With the views the
-# constraints take it as each engine's clk pin plus the views' mean arrival from that pin; flat,
+# Every port counts from the mean clock arrival at the engines' registers. With the views the
+# constraints take it as the engines' clock pins plus the views' mean arrival from each pin; flat,
 # the registers themselves give it.
-if {$::env(VEGA_PAIR_MODEL) eq "flat"} {
-    puts [format "mean: clk %.1f" [mean_clock_arrival clk]]
-} else {
+foreach clock {clk ring_clk} {
+    if {$::env(VEGA_PAIR_MODEL) eq "flat"} {
+        puts [format "mean: %s %.1f" $clock [mean_clock_arrival $clock]]
+        continue
+    }
     set corner [string toupper $::env(VEGA_PAIR_CORNER)]
     set pins {}
     foreach engine {u_north u_south} {
-        with_output_to_variable text { report_arrival -digits 3 $engine/clk }
-        if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { error "seam: no clock arrival at $engine/clk" }
+        with_output_to_variable text { report_arrival -digits 3 $engine/$clock }
+        if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} { error "seam: no clock arrival at $engine/$clock" }
         lappend pins [expr {($early + $late) / 2}]
     }
-    puts [format "mean: clk %.1f" [expr {[tcl::mathop::+ {*}$pins] / 2 + [dict get $::engine_arrival $corner clk]}]]
+    puts [format "mean: %s %.1f" $clock [expr {[tcl::mathop::+ {*}$pins] / 2 + [dict get $::engine_arrival $corner $clock]}]]
 }
