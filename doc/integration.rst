@@ -93,7 +93,7 @@ The engine is handed over as a LEF abstract and one Liberty view for each of SS,
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
 - The constraints are the engine's own with ``scan_en`` free and ``test_mode`` held at 0 (``constraints/vega_sqs_views.sdc``), so one view serves func and shift. With ``test_mode`` free the views held the test-mode bypass of the port reset as arcs from ``rst_n`` to ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``, which case analysis at the level above cannot cut, and the pair read -143.3 ps of setup on them (runs/pair-03). In shift those arcs end at registers whose scan enable selects the scan input, so the views leave nothing out that shift times. ``VEGA_SDC_VIEWS`` leaves out the input driving cell, whose delay the view writer would otherwise add to every arc from the clock pin. With the router's present version an SS view written with the driving cell is the same file as one written without it, so the setting now only guards against a change of the writer.
 - The views carry the engine's clock insertion inside their arcs and as clock tree paths, so the level above balances only its own spine.
-- Beside each view, ``vega_sqs_CORNER.arrival`` gives the mean clock arrival at the engine's registers from its ``clk`` and ``ring_clk`` pins at that corner. The engine's port budgets count from that mean, so a level above that times the engine by its views counts its own budgets for the engine's ports from the clock pin plus this figure (section "Chain ports of the pair").
+- Beside each view, ``vega_sqs_CORNER.arrival`` gives the mean clock arrival at the engine's registers from its ``clk`` and ``ring_clk`` pins at that corner. The engine's port budgets count from that mean, so a level above that times the engine by its views counts its own budgets for the engine's ports from the clock pin plus this figure (section "Port budgets of the pair").
 
 ``make views`` also checks the abstract against the layout and the RTL. The abstract is 529.20 x 105.84 um, equal to the die, and has 312 signal pins, equal to the RTL's 312 ports, besides VDD and VSS.
 
@@ -186,19 +186,114 @@ The router left no violation. ``make pair-flat-timing`` times the seam and the p
 
 Both seam paths meet setup and hold at SS and FF, with the views and flat. On pair-03 they missed setup at SS by 11.3 ps (data) and 23.8 ps (ready), although each engine met its own 35% port budgets (review row E14). The data path then ran into ``u_south``'s slot gate, whose clock arrives about 190 ps before the registers', and the ready path started at ``u_south``'s port reset synchronizer about 270 um from ``ray_in_ready``. The slot gates are now enabled by ``ray_in_ready`` and the write pointer, so ``ray_in_valid`` reaches only registers, and the ready pins stand beside ``ray_in_valid`` at the west end of the ray group. Views and flat agree within 0.7 ps on every seam path. On the layout of signoff-06 the data setup differed by 7.5 ps at SS, because its worst bits (``ray_out_data[62]`` and ``[78]``) had lost their port buffer to timing-driven global placement and the views read their clock-to-output without the engine's own wire; the flow now gives those ports their buffers back (runs/cts-04). Hold across the seam keeps at least 75 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup keeps 38.7 ps at SS with the views.
 
-Chain ports of the pair
-~~~~~~~~~~~~~~~~~~~~~~~
+Port budgets of the pair
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-Outside the pair the chain ports meet another engine, so we constrain them from the engine's own views (``build/flow/views/vega_sqs_{ss,tt,ff}.lib``) rather than with a port budget:
+Every port of the pair is a port of one of its engines, and it keeps that engine's budget, counted from the mean clock arrival at the engine's registers as in the engine's own constraints:
 
-- An input of the pair is driven by the neighbour's output register. Its input delay is the view's clock-to-output of the neighbour's pin of the opposite name (``ray_out_data`` for ``ray_in_data``, ``ray_in_ready`` for ``ray_out_ready``). The late arc gives ``-max`` and the early arc ``-min``, at a load of the output's own port wire (the table's first index) and the partner pin.
-- An output of the pair feeds the neighbour's input register. Its output delay is the view's setup of that input (``-max``) and minus its hold (``-min``), at data slews up to the transition of the output that drives it at the seam.
-- Every engine of the array has the same layout, so each bit meets the same bit of the neighbour and takes that bit's own figure, the worst over clock slews at the engine's ``clk`` pin from 0 to 80 ps. Sign-off's clocks check holds the clock-pin slew to 60 ps at TT. With the worst over each bus, a port combined the neighbour's slowest bit with its own tightest one and missed by 38.7 ps where the seam itself passed.
-- The delays count from the clock at the engine's own ``clk`` pin (``-reference_pin`` on the leaf buffer in front of it), because the array feeds every engine's clock with matched latency. The views already hold the engine's insertion delay in their arcs.
+.. list-table::
+   :header-rows: 1
 
-Sign-off times one corner in each session and names it, so the constraints take that corner's figures. ``make pair-flat-timing`` names the corner in ``VEGA_PAIR_CORNER``. Without a corner the worst over the three corners applies, which is at least as hard as each corner's own figure. Shift takes the same figures, which do not depend on the period; with 35% of the shift period and a minimum of 0 the chain inputs missed hold by up to 301 ps. The layout flow keeps 35% of the core period from the mean arrival: with the views' figures the flow's repair moved the port buffers, and the tree builder then put 27 ps between the two engines' ``clk`` pins, which broke the ready path across the seam. ``scripts/chain_budgets.py`` prints the figures from the views, and with ``--check`` fails when the constraints no longer hold them.
+   * - Ports
+     - Engine
+     - Clock
+     - Budget in func
+     - Budget in shift
+   * - ``ray_in_*``, ``res_out_*``, ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``u_north``
+     - ``clk``
+     - 248.15 ps (35% of 709 ps)
+     - 1.4 ns (35% of 4 ns)
+   * - ``ray_out_*``, ``res_in_*``, ``scan_in[30:16]``, ``scan_out[30:16]``
+     - ``u_south``
+     - ``clk``
+     - 248.15 ps
+     - 1.4 ns
+   * - ``ring_in_*``, ``scan_in[15]``, ``scan_out[15]``
+     - ``u_north``
+     - ``ring_clk``
+     - 1.6 ns
+     - 1.6 ns
+   * - ``ring_out_*``, ``scan_in[31]``, ``scan_out[31]``
+     - ``u_south``
+     - ``ring_clk``
+     - 1.6 ns
+     - 1.6 ns
 
-Worst slack of the pair's own chain ports against the neighbour's views, with the views and flat (ps, engine of runs/signoff-08):
+The scan chains on ``ring_clk`` take the ring budget in the constraints, as in the engine's own, and the engine's window of 35% of the ``ring_clk`` period (1.4 ns) in the sign-off configuration.
+
+The views hide the engines' registers, so the pair's timer cannot take their mean. Each delay therefore counts from the clock at the engine's own pin (``-reference_pin`` on the leaf buffer in front of it, since the array feeds every engine's clock with matched latency) plus the engine's mean arrival L from that pin, which ``make views`` writes beside each view (``vega_sqs_CORNER.arrival``, engine of runs/signoff-08):
+
+.. list-table::
+   :header-rows: 1
+
+   * - L (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 321.3
+     - 249.8
+     - 211.4
+   * - ``ring_clk``
+     - 73.0
+     - 59.3
+     - 52.1
+
+With the budget B, an input has ``-max`` L + B and ``-min`` L, and an output has ``-max`` B - L and ``-min`` -L, each at the corner's own L. Sign-off times one corner in each session and names it, and ``make pair-flat-timing`` names it in ``VEGA_PAIR_CORNER``. Without a corner each delay takes its worst over the three corners.
+
+Chain ports
+^^^^^^^^^^^
+
+Outside the pair the chain ports meet another engine, whose views (``build/flow/views/vega_sqs_{ss,tt,ff}.lib``) give each bit a figure of its own:
+
+- An input of the pair is driven by the neighbour's output register. The view's clock-to-output of the neighbour's pin of the opposite name (``ray_out_data`` for ``ray_in_data``, ``ray_in_ready`` for ``ray_out_ready``) gives ``-max`` by its late arc and ``-min`` by its early arc, at a load of the output's own port wire (the table's first index) and the partner pin.
+- An output of the pair feeds the neighbour's input register. The view's setup of that input gives ``-max`` and minus its hold gives ``-min``, at data slews up to the transition of the output that drives it at the seam.
+- Every engine of the array has the same layout, so each bit meets the same bit of the neighbour and takes that bit's figure, the worst over clock slews at the engine's ``clk`` pin from 0 to 80 ps. Sign-off's clocks check holds the clock-pin slew to 60 ps at TT. With the worst over each bus, a port combined the neighbour's slowest bit with its own tightest one and missed by 38.7 ps where the seam itself passed.
+
+Each chain port takes the stricter of the neighbour's figure and the budget, so the pair is no easier than the specification or than the real neighbour. For an input ``-max`` is max(view, L + B) and ``-min`` is min(view, L). For an output ``-max`` is max(view, B - L) and ``-min`` is min(view, -L). The neighbour binds only at SS in func, on 58 of the 128 input maxima and 43 of the 128 output maxima, and on one input maximum at TT. Everywhere else the budget binds, and every minimum is the budget's.
+
+Sign-off windows
+^^^^^^^^^^^^^^^^
+
+The locked limits give the pair no port window. The project's windows in ``signoff/vega_pair.toml`` give every port its engine's budget from the engine's clock pin, and sign-off's sdc check asks each ``-min`` to be at most the window's first figure and each ``-max`` at least its second. Through the views the check finds no register either, so it reads each delay as written against its reference pin, and it does so at SS, TT and FF against one window a mode. A window taken at SS alone fails at TT (the inputs on ``clk`` read [0.2498, 0.498] ns against [0.3213, 0.56945] ns). Each window therefore holds at all three corners. An input's window is [L at SS, L at FF + B] and an output's [-L at FF, B - L at SS]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Input window (ns)
+     - Output window (ns)
+   * - ``ray_*``, ``res_*``, scan ports on ``clk``
+     - func
+     - [0.3213, 0.45955]
+     - [-0.2114, -0.07315]
+   * - ``ray_*``, ``res_*``, scan ports on ``clk``
+     - shift
+     - [0.3213, 1.6114]
+     - [-0.2114, 1.0787]
+   * - ``ring_in_*``, ``ring_out_*``
+     - both
+     - [0.073, 1.6521]
+     - [-0.0521, 1.527]
+   * - scan ports on ``ring_clk``
+     - both
+     - [0.073, 1.4521]
+     - [-0.0521, 1.327]
+
+The windows are given against the pin (``against = "pin"``), since they count from the engines' clock pins. Against the mean the check also asks every output's ``-max`` to be above 0, and B - L is -73.15 ps on ``clk`` at SS in func. Both modes pass the check at the three corners with no pending row. A window counted from the clock port fails, for example [0, 0.24815] ns for the scan ports in func::
+
+   fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 27 more: [0.3213, 0.5695] ns against the pin edge at SS (min at most 0, max at least 0.24815)
+
+``scripts/chain_budgets.py`` generates the chain delays and L for the constraints and the windows for the configuration from the views, and ``make pair-chain-delays-write`` writes both blocks. ``make pair-chain-delays`` fails when either no longer holds the figures of the current views, and ``make pair-chain-delays-test`` shows it failing on a moved chain delay, a moved L and a moved window.
+
+The layout flow keeps 35% of the core period from the clock port on the chain ports. With the neighbour's figures the flow's repair moved the port buffers, and the tree builder then put 27 ps between the two engines' ``clk`` pins, which broke the ready path across the seam. The flow counts the scan and ring ports as sign-off does, since their figures do not depend on the neighbour.
+
+Slack at the ports
+^^^^^^^^^^^^^^^^^^
+
+Worst slack of the pair's own ports, with the views and flat, from ``make pair-flat-timing`` on the pair built without ring hold buffers (ps, engine of runs/signoff-08):
 
 .. list-table::
    :header-rows: 1
@@ -208,34 +303,92 @@ Worst slack of the pair's own chain ports against the neighbour's views, with th
      - SS flat
      - FF views
      - FF flat
-   * - Setup into the outputs
+   * - Setup into the chain outputs
      - +10.9
      - +11.1
-     - +301.3
-     - +301.6
-   * - Hold at the outputs
-     - +219.4
-     - +219.6
-     - +88.7
-     - +89.1
-   * - Setup from the inputs
+     - +183.8
+     - +184.0
+   * - Hold at the chain outputs
+     - +118.7
+     - +118.9
+     - +49.3
+     - +49.8
+   * - Setup from the chain inputs
+     - +39.1
      - +39.2
-     - +39.2
-     - +325.7
-     - +325.7
-   * - Hold from the inputs
-     - +232.8
-     - +232.8
-     - +97.4
-     - +97.4
+     - +233.4
+     - +233.4
+   * - Hold from the chain inputs
+     - +101.2
+     - +101.2
+     - +43.8
+     - +43.7
+   * - Hold from the ring inputs
+     - +129.8
+     - +129.4
+     - +60.2
+     - +60.0
+   * - Hold from the scan inputs on ``clk``
+     - +100.2
+     - +100.1
+     - +36.2
+     - +36.2
+   * - Hold at the scan outputs on ``clk``
+     - +118.5
+     - +118.9
+     - +52.7
+     - +53.1
 
-Every chain port of the pair meets setup and hold at SS and FF with the views and flat; the least setup at SS is 10.9 ps, at ``ray_out_data[78]``. The views and flat agree within 0.5 ps. On the layout of signoff-06, before the port buffers came back, the margins were 0.5 ps and 2.3 ps and the two differed by up to 7.1 ps.
+The least setup at SS is 10.9 ps, at ``ray_out_data[78]``, where the neighbour's setup binds. The budget makes the outputs' hold and the FF setup harder than the neighbour alone did (output hold at FF was +88.7 ps and output setup at FF +301.3 ps with the neighbour's figures). Views and flat agree within 1.3 ps on every path that the comparison reports, the ring ports included, which before read 79 to 143 ps apart while the ring ports counted from the mean over the flat ring registers.
 
-The ring ports keep the budgets of the limits, with a minimum input delay of 0 from the ``ring_clk`` port. The pair has no register of its own, so in the views that is the port's edge, about 63 ps before the engines' ``ring_clk`` pins, and ``ring_in_valid`` missed hold by 9.9 ps at SS and 31.7 ps at FF. Six buffers in the channel on each ring input leave +104.2 ps and +36.0 ps (engine of runs/signoff-08). Flat timing reads the ring ports 79 to 143 ps apart from the views, because there the mean arrival is taken over the engines' ring registers, about 80 ps behind their pins; the views' figures are the ones sign-off judges.
+The views' model of the mean arrival stands behind every window, so ``make pair-flat-timing`` compares it with the mean over the flat registers and fails where the two differ by more than 5 ps, the tolerance to which the views' arcs are held against the engine's own timing. ``make pair-flat-timing-test`` shows the comparison failing with the modelled mean of ``clk`` at SS put 6 ps off. The model is early because the engine's insertion grows a little with the slew at its pin:
 
-The scan ports keep 35% of their clock's period, counted from the mean clock arrival at the registers, as the engine's own scan ports do: they meet the array's scan logic, whose clock is balanced to the engines' registers. Through the views the pair's timer sees no register, so a budget taken from ``at_mean_arrival`` counts from the ``clk`` port, before the engines' insertion. With that reference the scan outputs missed setup in func by up to 163.9 ps at SS, and each scan input on ``clk`` needed a chain of 24 BUFx2 in the channel for hold (runs/pair-04, pair-05). ``make views`` now also writes the engine's mean clock arrival at its registers from each clock pin (``vega_sqs_CORNER.arrival``: 321.3, 249.8 and 211.4 ps for ``clk`` at SS, TT and FF on the layout of signoff-08, measured without a driving cell, as the views are written), ``scripts/chain_budgets.py`` copies the figures into the constraints beside the chain delays, and the scan ports on ``clk`` count from each engine's ``clk`` pin plus that figure. The hold chains on those inputs are gone; the two scan inputs on ``ring_clk`` keep six buffers, since they count from the ``ring_clk`` port as the ring ports do. ``make pair-flat-timing`` compares the reference with the registers' own mean: the modelled mean is 3.3 ps before the flat one at SS and 1.5 ps at FF, because the engine's insertion grows a little with the slew at its pin. On the pair of runs/pair-07 the scan ports have +178.4 ps of setup into the engines and +214.7 ps out of them at SS, and +36.2 ps of hold at FF, views and flat within 0.3 ps.
+.. list-table::
+   :header-rows: 1
 
-Sign-off's sdc check takes the engines' ``clk`` pins for the registers of this level and reads the project's 35% range for ``scan_*`` from them, so it finds the scan inputs' minimum delay at 321.3 ps instead of at most 0, and the outputs' maximum at -73.2 ps instead of at least 248.2 ps. That check stays open under the rows of the chain ports (vega_pair:sdc), whose view-derived delays it cannot judge either.
+   * - Mean arrival (ps)
+     - Views
+     - Flat
+     - Difference
+   * - ``clk`` at SS
+     - 365.0
+     - 368.2
+     - 3.2
+   * - ``ring_clk`` at SS
+     - 129.0
+     - 132.8
+     - 3.8
+   * - ``clk`` at FF
+     - 236.5
+     - 238.1
+     - 1.6
+   * - ``ring_clk`` at FF
+     - 82.7
+     - 83.5
+     - 0.8
+
+Ring inputs without hold buffers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Counted from the ``ring_clk`` port with a minimum of 0, the ring inputs missed hold by 9.9 ps at SS and 31.7 ps at FF, and the scan inputs on ``ring_clk`` by 13.9 ps at FF, because the engines' pins sit one spine buffer after the port. Six BUFx2 in the channel on each of these inputs left +36.0 ps at FF. Counted from the engines' ``ring_clk`` pins plus L, the inputs hold data well past the pins, so the buffers are gone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst hold at FF (ps)
+     - ``ring_in_*``
+     - ``scan_in[15]``, ``scan_in[31]``
+   * - Clock port, six buffers (engine of runs/signoff-08)
+     - +36.0
+     - not recorded
+   * - Engine pins plus L, six buffers
+     - +115.0
+     - +122.5
+   * - Engine pins plus L, no buffers
+     - +60.1
+     - +64.3
+
+The last two rows come from sign-off's timing sessions in func, the buffered one on the pair as built before the buffers were taken out and the other on the pair rebuilt without them. Shift gives the same figures.
 
 Supply feed of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -244,7 +397,7 @@ The array feeds each engine through its own M9 straps under its bumps, and we fe
 
 The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (127.0 mW from the engine's own run, runs/signoff-08) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.30% on VDD and 2.09% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.67% on VDD and 2.49% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04 to pair-07). The engine's own sign-off judges its drop with its real cells.
 
-The pair's whole run on the engine of runs/signoff-08 (runs/pair-07) passes setup and hold in both modes at every corner, DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the sdc check's port ranges and IR, each a row of signoff/pending.
+The pair's whole run on the engine of runs/signoff-08 (runs/pair-07) passes setup and hold in both modes at every corner, DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the sdc check's port ranges and IR, each a row of signoff/pending. The sdc check has passed in both modes since the pair took the windows of section "Port budgets of the pair", so only the IR row stays.
 
 Hand-off folder
 ---------------
