@@ -685,33 +685,68 @@ $(PAIR_FLAT)/flat_%.log: $(PAIR_FLAT)/$(PAIR).spef FORCE
 		$(PNR) flow/pair/seam_timing.tcl > $@.tmp 2>&1 || { tail -20 $@.tmp; exit 1; }
 	mv $@.tmp $@
 
-# The pair's chain port delays in its constraints must be the figures of the current views.
-.PHONY: pair-chain-delays pair-chain-delays-test
-pair-chain-delays:
-	python3 scripts/chain_budgets.py $(VIEWS) --check $(PAIR_SDC)
+# The pair's chain port delays and engine arrivals in its constraints, and the port windows of its
+# sign-off configuration, must be the figures of the current views. pair-chain-delays-write
+# refreshes both blocks.
+.PHONY: pair-chain-delays pair-chain-delays-write pair-chain-delays-test
+PAIR_CONFIG := signoff/$(PAIR).toml
 
-# The check must fail on constraints where one chain delay or the engine's mean arrival at SS is
-# moved.
+pair-chain-delays:
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(PAIR_SDC) $(PAIR_CONFIG)
+
+pair-chain-delays-write:
+	python3 scripts/chain_budgets.py $(VIEWS) --write $(PAIR_SDC) $(PAIR_CONFIG)
+
+# The check must fail where one chain delay or the engine's mean arrival at SS is moved in the
+# constraints, or the first window of the configuration.
 pair-chain-delays-test:
 	mkdir -p $(BUILD)/tests
 	sed -E '0,/ray_in_data\[0\] \{[0-9.]+ /s/ray_in_data\[0\] \{[0-9.]+ /ray_in_data[0] {1.0 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_moved.sdc
 	! cmp -s $(PAIR_SDC) $(BUILD)/tests/vega_pair_moved.sdc
-	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_moved.sdc > $(BUILD)/tests/chain_delays.log; \
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_moved.sdc $(PAIR_CONFIG) > $(BUILD)/tests/chain_delays.log; \
 		status=$$?; tail -1 $(BUILD)/tests/chain_delays.log; \
 		test $$status -eq 1 && grep -q "^FAIL: .* does not hold these figures" $(BUILD)/tests/chain_delays.log
 	sed -E 's/^    SS \{clk [0-9.]+ /    SS {clk 1.0 /' $(PAIR_SDC) > $(BUILD)/tests/vega_pair_arrival.sdc
 	! cmp -s $(PAIR_SDC) $(BUILD)/tests/vega_pair_arrival.sdc
-	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_arrival.sdc > $(BUILD)/tests/chain_arrival.log; \
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(BUILD)/tests/vega_pair_arrival.sdc $(PAIR_CONFIG) > $(BUILD)/tests/chain_arrival.log; \
 		status=$$?; tail -1 $(BUILD)/tests/chain_arrival.log; \
 		test $$status -eq 1 && grep -q "^FAIL: .* does not hold these figures" $(BUILD)/tests/chain_arrival.log
+	sed -E '0,/^input_ns = \[[-0-9.]+,/s/^input_ns = \[[-0-9.]+,/input_ns = [0,/' $(PAIR_CONFIG) > $(BUILD)/tests/vega_pair_window.toml
+	! cmp -s $(PAIR_CONFIG) $(BUILD)/tests/vega_pair_window.toml
+	python3 scripts/chain_budgets.py $(VIEWS) --check $(PAIR_SDC) $(BUILD)/tests/vega_pair_window.toml > $(BUILD)/tests/chain_window.log; \
+		status=$$?; tail -1 $(BUILD)/tests/chain_window.log; \
+		test $$status -eq 1 && grep -q "^FAIL: .*vega_pair_window.toml does not hold these figures" $(BUILD)/tests/chain_window.log
 
-# A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE.
-pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
-	python3 scripts/compare_seam.py $(PAIR_FLAT) $(FLAT_CORNERS) > $(PAIR_FLAT)/compare.txt; \
-		status=$$?; cat $(PAIR_FLAT)/compare.txt; \
-		if [ $$status -ne 0 ] && ! grep -q "^flat timing: FAIL" $(PAIR_FLAT)/compare.txt; then exit 1; fi; \
+# A flat miss fails unless signoff/pending lists it as pair_flat:CORNER/CHECK/SIDE. A modelled
+# mean clock arrival more than 5 ps from the flat registers' mean always fails.
+# $(1) folder of the views_CORNER.log and flat_CORNER.log files
+define compare_flat
+	python3 scripts/compare_seam.py $(1) $(FLAT_CORNERS) > $(1)/compare.txt; \
+		status=$$?; cat $(1)/compare.txt; \
+		if grep -q "^FAIL mean " $(1)/compare.txt; then exit 1; fi; \
+		if [ $$status -ne 0 ] && ! grep -q "^flat timing: FAIL" $(1)/compare.txt; then exit 1; fi; \
 		python3 scripts/pending.py $(PENDING) --family 'pair_flat:*' \
-			$$(awk '/^FAIL flat / { print "pair_flat:" $$3 "/" $$4 "/" $$5 }' $(PAIR_FLAT)/compare.txt)
+			$$(awk '/^FAIL flat / { print "pair_flat:" $$3 "/" $$4 "/" $$5 }' $(1)/compare.txt)
+endef
+
+.PHONY: pair-flat-timing-test
+pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).log $(PAIR_FLAT)/flat_$(corner).log)
+	$(call compare_flat,$(PAIR_FLAT))
+
+# The comparison must fail on the logs of the last pair-flat-timing where the modelled mean
+# arrival of clk at SS is put 6 ps before the flat one.
+PAIR_FLAT_MOVED := $(BUILD)/tests/flat_mean
+pair-flat-timing-test:
+	for log in $(foreach corner,$(FLAT_CORNERS),views_$(corner).log flat_$(corner).log); do \
+		test -f $(PAIR_FLAT)/$$log || { echo "$(PAIR_FLAT)/$$log is missing: run make pair-flat-timing first"; exit 1; }; done
+	rm -rf $(PAIR_FLAT_MOVED) && mkdir -p $(PAIR_FLAT_MOVED)
+	cp $(PAIR_FLAT)/views_*.log $(PAIR_FLAT)/flat_*.log $(PAIR_FLAT_MOVED)/
+	awk 'FNR == NR { if (/^mean: clk /) flat = $$3; next } /^mean: clk / { $$3 = sprintf("%.1f", flat - 6) } 1' \
+		$(PAIR_FLAT)/flat_ss.log $(PAIR_FLAT)/views_ss.log > $(PAIR_FLAT_MOVED)/views_ss.log
+	! cmp -s $(PAIR_FLAT)/views_ss.log $(PAIR_FLAT_MOVED)/views_ss.log
+	( $(call compare_flat,$(PAIR_FLAT_MOVED)) ) > $(PAIR_FLAT_MOVED).log 2>&1; \
+		status=$$?; grep "^FAIL mean \|^mean arrival: " $(PAIR_FLAT_MOVED).log; \
+		test $$status -ne 0 && grep -q "^FAIL mean ss clk " $(PAIR_FLAT_MOVED).log
 
 # EQUIVALENCE
 # The stage's netlist is proved against the RTL in functional mode, with scan_en and test_mode
