@@ -26,11 +26,16 @@ foreach bank [dict keys [dict get $plan macros]] {
 
 # KEEP-OUTS ABOVE AND BELOW THE COLUMNS
 # The rows between a column and the core edge are too short for taps, so no cell goes there.
+# The two rows along the core edge stay whole: the port buffers of the pins above a column go
+# there (flow/port_buffers.tcl). Pushed to the ends of the keep-out, they stood up to 13 um from
+# their pins, and the views, which leave out the wire between buffer and pin, read their
+# clock-to-output up to 8.9 ps early (runs/signoff-08).
 set core [$block getCoreArea]
+set edge_rows [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach column [dict get $plan columns] {
     lassign $column x y0 y1
     set x0 [expr {round($x * $dbu) - $halo}]
     set x1 [expr {round(($x + 16.72) * $dbu) + $halo}]
-    odb::dbBlockage_create $block $x0 [$core yMin] $x1 [expr {round($y0 * $dbu)}]
-    odb::dbBlockage_create $block $x0 [expr {round($y1 * $dbu)}] $x1 [$core yMax]
+    odb::dbBlockage_create $block $x0 [expr {[$core yMin] + $edge_rows}] $x1 [expr {round($y0 * $dbu)}]
+    odb::dbBlockage_create $block $x0 [expr {round($y1 * $dbu)}] $x1 [expr {[$core yMax] - $edge_rows}]
 }

@@ -184,14 +184,16 @@ foreach inst [dict values $found] {
 puts "[dict size $found] banks upright, $pair_count west banks facing their partners"
 
 # KEEP-OUTS
-# Above and below each column lies a placement blockage, and no cell sits in a halo.
+# Above and below each column lies a placement blockage, which leaves the two rows along the
+# core edge to the port buffers, and no cell sits in a halo.
 set blockages [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set edge_rows [expr {2 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 foreach column [dict get $plan columns] {
     lassign $column x y0 y1
     set x0 [expr {round($x * $dbu)}]
     set y0 [expr {round($y0 * $dbu)}]
     set y1 [expr {round($y1 * $dbu)}]
-    foreach span [list [list [$core yMin] $y0] [list $y1 [$core yMax]]] {
+    foreach span [list [list [expr {[$core yMin] + $edge_rows}] $y0] [list $y1 [expr {[$core yMax] - $edge_rows}]]] {
         lassign $span low high
         if {$high <= $low} continue
         set covered 0
