@@ -60,7 +60,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(VEGA_ROOT)/flow/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(VEGA_ROOT)/flow/port_nets.tcl
-export PRE_DETAIL_PLACE_TCL = $(VEGA_ROOT)/flow/port_buffers.tcl
+export PRE_DETAIL_PLACE_TCL = $(VEGA_ROOT)/flow/detail_place.tcl
+# Clock gates farther than this (um) from the middle of their registers are moved there.
+export VEGA_GATE_REACH = 20
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
