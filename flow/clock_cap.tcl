@@ -34,18 +34,24 @@ proc cap_arrivals {floor} {
     return $found
 }
 
-# The cell that drives the pin's net, if it is a buffer of the ladder.
+# {size vt} of a buffer cell, or nothing for any other cell.
+proc cap_buffer {cell} {
+    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> size vt]} { return {} }
+    return [list $size $vt]
+}
+
+# The cell that drives the pin's net, if it is a buffer.
 proc cap_driver {pin} {
     set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} { return "" }
     set cell [get_cells -of_objects $driver]
-    if {![regexp {^(BUFx\d+f?)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> size vt]} { return "" }
+    if {[cap_buffer $cell] eq {}} { return "" }
     return $cell
 }
 
-# The larger sizes of the cell's buffer, smallest first.
+# The larger sizes of the buffer on the ladder, smallest first.
 proc cap_larger {cell} {
-    regexp {^(BUFx\d+f?)_ASAP7_75t_(L|R|SL)$} [get_property $cell ref_name] -> size vt
+    lassign [cap_buffer $cell] size vt
     set index [lsearch -exact $::cap_ladder $size]
     if {$index < 0} { return {} }
     return [lmap larger [lrange $::cap_ladder [expr {$index + 1}] end] { string cat $larger _ASAP7_75t_ $vt }]
@@ -148,7 +154,10 @@ proc cap_legalize {} {
     foreach inst $held { $inst setPlacementStatus PLACED }
     # A buffer that grew into a fixed cell (a row's end cap beside a macro) still overlaps it,
     # and is moved by a second pass; each such move is reported.
-    detailed_placement
+    if {[catch {check_placement} failure]} {
+        puts "clock cap: $failure"
+        detailed_placement
+    }
     set moved 0
     foreach inst $held {
         lassign [dict get $where [$inst getName]] x y

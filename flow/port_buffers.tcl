@@ -10,15 +10,13 @@ set die [$block getDieArea]
 set site_width [[lindex [$block getRows] 0] getSpacing]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+source $::env(VEGA_ROOT)/flow/port_buffer.tcl
 set buffers {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} continue
-    set inst [[lindex $iterms 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-
+    set inst [port_buffer_of $net]
+    if {$inst eq ""} continue
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

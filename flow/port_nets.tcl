@@ -12,13 +12,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-proc port_buffer_of {net} {
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} { return "" }
-    set inst [[lindex $iterms 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} { return "" }
-    return $inst
-}
+source $::env(VEGA_ROOT)/flow/port_buffer.tcl
 
 set clock_ports {}
 foreach clock [all_clocks] {

@@ -34,6 +34,12 @@ proc output_net {inst} {
     return $net
 }
 
+# {prefix stage} of a synchronizer stage's flop, or nothing for any other flop.
+proc sync_stage {name} {
+    if {![regexp {^(.*\.)stage([12])(_n)?(\$.*)?$} $name -> prefix stage]} { return {} }
+    return [list $prefix $stage]
+}
+
 # FLOPS BY DOMAIN
 # A unit is one flop, or a synchronizer's two stages in order, placed where its first flop is.
 set flops {}
@@ -42,9 +48,10 @@ foreach inst [$block getInsts] {
 }
 set units {core {} ring {}}
 dict for {name inst} $flops {
-    if {[regexp {\.stage2(_n)?(\$|$)} $name]} continue
+    lassign [sync_stage $name] prefix stage
+    if {$stage eq "2"} continue
     set members [list $inst]
-    if {[regexp {^(.*\.)stage1(_n)?(\$.*)?$} $name -> prefix]} {
+    if {$stage eq "1"} {
         set partner [dict filter $flops key "${prefix}stage2*"]
         if {[dict size $partner] != 1} { error "scan_stitch: no second stage beside $name" }
         lappend members {*}[dict values $partner]
@@ -54,7 +61,8 @@ dict for {name inst} $flops {
     dict lappend units $domain [list $x $y $members]
 }
 dict for {name inst} $flops {
-    if {[regexp {^(.*\.)stage2(_n)?(\$.*)?$} $name -> prefix] && ![dict size [dict filter $flops key "${prefix}stage1*"]]} {
+    lassign [sync_stage $name] prefix stage
+    if {$stage eq "2" && ![dict size [dict filter $flops key "${prefix}stage1*"]]} {
         lassign [$inst getLocation] x y
         dict lappend units [expr {[clock_root $inst] eq "ring_clk" ? "ring" : "core"}] [list $x $y [list $inst]]
     }

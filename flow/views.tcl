@@ -30,6 +30,8 @@ report_worst_slack -min -digits 1
 if {[info exists ::env(VEGA_ARRIVAL_OUT)]} {
     set out [open $::env(VEGA_ARRIVAL_OUT) w]
     foreach clock {clk ring_clk} {
+        # With no register on the clock the mean reads 0.0, which would pass for an arrival.
+        if {[llength [all_registers -clock $clock -clock_pins]] == 0} { error "views: $clock reaches no register" }
         puts $out [format "%s %.1f" $clock [mean_clock_arrival $clock]]
     }
     close $out
