@@ -34,6 +34,25 @@ def straps(def_path):
     return found
 
 
+def placements(def_path):
+    """{instance: (master, x, y, orientation)} of the DEF's COMPONENTS, in um; None where unplaced."""
+    found = {}
+    with open(def_path) as stream:
+        text = stream.read()
+    section = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"power_sources: {def_path} has no COMPONENTS")
+    for statement in section.group(1).split(";"):
+        if not statement.strip():
+            continue
+        head = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+        if not head:
+            sys.exit(f"power_sources: unread component in {def_path}: {statement.strip()[:80]}")
+        place = re.search(r"\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement)
+        found[head.group(1)] = (head.group(2), int(place.group(1)) / 1000, int(place.group(2)) / 1000, place.group(3)) if place else None
+    return found
+
+
 def macro_boxes(def_path, lef_path, macro):
     """The boxes (um) of the DEF's placed instances of macro, upright only."""
     size = re.search(rf"MACRO {re.escape(macro)}\b.*?SIZE ([\d.]+) BY ([\d.]+)", open(lef_path).read(), re.S)
@@ -41,11 +60,13 @@ def macro_boxes(def_path, lef_path, macro):
         sys.exit(f"power_sources: {lef_path} has no MACRO {macro}")
     width, height = float(size.group(1)), float(size.group(2))
     boxes = []
-    for name, x, y, orient in re.findall(rf"^\s*-\s+(\S+)\s+{re.escape(macro)}\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
-                                         open(def_path).read(), re.M):
+    for name, place in placements(def_path).items():
+        if not place or place[0] != macro:
+            continue
+        _, x, y, orient = place
         if orient not in ("N", "FN", "S", "FS"):
             sys.exit(f"power_sources: {name} stands turned ({orient}), which this script does not place")
-        boxes.append((int(x) / 1000, int(y) / 1000, int(x) / 1000 + width, int(y) / 1000 + height))
+        boxes.append((x, y, x + width, y + height))
     if not boxes:
         sys.exit(f"power_sources: {def_path} places no {macro}")
     return boxes
