@@ -306,12 +306,13 @@ pair-early: $(BUILD)/pair/place/vega_pair.odb
 	signoff run signoff/vega_pair.toml -j $(THREADS) --early $(BUILD)/pair/place/vega_pair.def --out build/signoff/vega_pair.early
 
 # Whole sign-off runs of both levels, one at a time; the engine's run must exist for the pair's.
-# The views are compared with the engine's own timing at the end, so that a difference does not
-# keep the pair from its run.
+# The pair's own drop check follows its run, on that run's power. The views are compared with the
+# engine's own timing at the end, so that a difference does not keep the pair from its run.
 signoff: finish
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory views-build STAGE=finish pair
 	signoff run signoff/vega_pair.toml -j $(THREADS) --out build/signoff/vega_pair
+	$(MAKE) --no-print-directory pair-ir pair-ir-test PAIR_IR_LOADS="$(PAIR_IR_RUN)"
 	$(MAKE) --no-print-directory views STAGE=finish
 
 bench:
@@ -712,6 +713,39 @@ pair-flat-timing: $(foreach corner,$(FLAT_CORNERS),$(PAIR_FLAT)/views_$(corner).
 		if [ $$status -ne 0 ] && ! grep -q "^flat timing: FAIL" $(PAIR_FLAT)/compare.txt; then exit 1; fi; \
 		python3 scripts/pending.py $(PENDING) --family 'pair_flat:*' \
 			$$(awk '/^FAIL flat / { print "pair_flat:" $$3 "/" $$4 "/" $$5 }' $(PAIR_FLAT)/compare.txt)
+
+# SUPPLY DROP OF THE PAIR
+# The pair's own check of its VDD and VSS grid, solved from the finished DEF at the array's pads
+# (signoff/vega_pair.power.toml). The watts of each instance come from PAIR_IR_LOADS, written by
+# make pair-ir-loads RECORD=pair-NN after a whole run of the pair; make signoff reads its fresh runs.
+.PHONY: pair-ir pair-ir-test pair-ir-loads
+PAIR_IR_LOADS ?= --loads runs/pair-07-loads.tsv
+PAIR_IR_RUN := --run build/signoff/vega_pair --engine-report build/signoff/$(TOP)/report.json
+
+# $(1) DEF, $(2) source of the watts
+pair_ir = python3 scripts/pair_ir.py $(1) --engine-lef $(VIEWS)/$(ENGINE).lef --engine $(ENGINE) --cell-lefs $(KIT_CELL_LEFS) \
+	--tech-lef $(KIT_TECH_LEF) --rc $(KIT)/setRC.tcl --sources signoff/vega_pair.power.toml --limits signoff/vega_pair.limits.toml $(2)
+
+pair-ir:
+	mkdir -p $(PAIR_BUILD)/ir
+	$(call pair_ir,$(PAIR_BUILD)/finish/$(PAIR).def,$(PAIR_IR_LOADS)) > $(PAIR_BUILD)/ir/pair_ir.log; \
+		status=$$?; cat $(PAIR_BUILD)/ir/pair_ir.log; exit $$status
+
+# The check must fail on a copy of the DEF without the pair's M9 over the westmost VDD strap of
+# u_south, since two of the array's pads land on that metal and would feed nothing.
+PAIR_IR_CUT := NEW M9 2000 + SHAPE STRIPE ( 58760 6480 ) ( 58760 112320 )
+
+pair-ir-test:
+	mkdir -p $(BUILD)/tests
+	sed 's/$(PAIR_IR_CUT)//' $(PAIR_BUILD)/finish/$(PAIR).def > $(BUILD)/tests/vega_pair_cut.def
+	! cmp -s $(PAIR_BUILD)/finish/$(PAIR).def $(BUILD)/tests/vega_pair_cut.def
+	$(call pair_ir,$(BUILD)/tests/vega_pair_cut.def,$(PAIR_IR_LOADS)) > $(BUILD)/tests/pair_ir_cut.log; \
+		status=$$?; grep "^FAIL" $(BUILD)/tests/pair_ir_cut.log; \
+		test $$status -ne 0 && grep -q "^FAIL pair_ir: VDD: the feed point M9 (58.76, 26.4) lies on no wire of VDD" $(BUILD)/tests/pair_ir_cut.log
+
+pair-ir-loads:
+	@test -n "$(RECORD)" || { echo "pair-ir-loads: name the run record of the pair's whole run, RECORD=pair-NN"; exit 1; }
+	$(call pair_ir,$(PAIR_BUILD)/finish/$(PAIR).def,$(PAIR_IR_RUN) --record $(RECORD) --write-loads runs/$(RECORD)-loads.tsv)
 
 # EQUIVALENCE
 # The stage's netlist is proved against the RTL in functional mode, with scan_en and test_mode
