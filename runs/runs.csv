@@ -83,3 +83,4 @@ pair-06-timing,sign-off,,,11.1,0,35.6,,,--only timing on the pair rebuilt at 251
 sdc-probe-1,sign-off,,,,,,,,"--only sdc on a copy of the pair constraints with the chain ports on 35% from the clock port (engine of signoff-07): the check printed the scan ports' group in full, [0.3214; 0.5696] ns in func; decided the sdc rows' text (record: pair-06)"
 cts-05-c0,ECO,,,,,,,,first clock cap (one size step; judged by the sum over the cap alone): its names clobbered flow/eco.tcl's cell snapshot so round 1 took all 152122 nets for changed; build stopped (record: cts-05)
 sdc-probe-2,sign-off,,,,,,,,--only sdc probe as sdc-probe-1 on the pair of pair-07: scan ports [0.3213; 0.5695] ns in func and [0.3213; 1.721] ns in shift; the sdc rows carry these figures (record: pair-07)
+pair-ir-01,abutment level,,,,,,,,"make pair-ir on the pair of pair-07 with the watts of its whole run: pair's grid 0.369% on VDD and 0.383% on VSS at clkbuf_leaf_0_clk against 0.5% (PASS); with the engines' straps 1.351% and 1.277%; sign-off's one-node draw in the same solver 2.673% and 2.478% against its 2.67% and 2.49%; make pair-ir-test fails on the cut strap"
