@@ -244,6 +244,10 @@ The array feeds each engine through its own M9 straps under its bumps, and we fe
 
 The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (127.0 mW from the engine's own run, runs/signoff-08) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.30% on VDD and 2.09% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.67% on VDD and 2.49% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04 to pair-07). The engine's own sign-off judges its drop with its real cells.
 
+We check the pair's grid ourselves with ``make pair-ir`` (``scripts/pair_ir.py``, runs/pair-ir-01). It solves the special wiring of VDD and VSS in the finished DEF, rails, straps and via stacks included, with the kit's resistances (``setRC.tcl`` for M1 to M7 and the vias, and M7's 0.401 ohm/sq for M8 and M9, as sign-off takes them), fed at the same pad points. Each engine draws the power of its own run along its M9 pins in proportion to their length, and each logic cell of the pair draws what sign-off drew for it in the pair's whole run. Drawn that way, each strap carries its current over the 19.92 um beyond its pads, and the strap ends read 0.98% on VDD and 0.90% on VSS from the engines' own current (1.35% and 1.28% at the leaf buffer of ``clk``, whose channel hangs on them).
+
+The engine's own run is fed at the same footprints and counts that drop, so the check judges the pair's grid with the metal on the engines' pins taken as ideal: 0.369% on VDD and 0.383% on VSS at the leaf buffer of ``clk`` against 0.5%. Four fifths of it lie in the 3.3 um of rail between the channel's last M5 strap and the leaf buffers at the channel's east edge, so an M5 pair there is the first change if margin is needed. With sign-off's one-node draw the same solver gives sign-off's 2.67% and 2.49%. The check is static, takes each pad as its 16 um footprint (sign-off's source squares hold up to 1 um more of the strap) and leaves the engines' inner grid to their own run. Without a whole run it takes the watts of ``runs/pair-07-loads.tsv``, which must name the same instances as the pair it checks.
+
 The pair's whole run on the engine of runs/signoff-08 (runs/pair-07) passes setup and hold in both modes at every corner, DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the sdc check's port ranges and IR, each a row of signoff/pending.
 
 Hand-off folder
