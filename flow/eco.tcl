@@ -92,6 +92,34 @@ for {set round 1} {$round <= $::env(VEGA_ECO_ROUNDS)} {incr round} {
     global_connect
 }
 
+# CHAIN OUTPUTS IN SLVT
+# A chain output meets the neighbour engine's input, which takes more of the period than the
+# engine's own 35% budget gives it (its views' setup arcs). The engine's budget left the path to
+# ray_out_valid 130 ps of slack, so the rounds kept its cells in LVT and RVT, and the pair's
+# flat timing against the neighbour's figures missed setup there by 11.1 ps at SS. Each cell on
+# the latest path to every chain output on clk, registers aside, is swapped to its SLVT twin,
+# which keeps its footprint and wires; the repair below takes back any hold it costs.
+set swapped 0
+set chain_outputs {ray_out_valid ray_out_kind[*] ray_out_data[*] ray_in_ready res_out_valid res_out_index[*] res_out_data[*]}
+foreach port [get_ports $chain_outputs] {
+    foreach end [find_timing_paths -to $port -path_delay max -group_path_count 1] {
+        foreach point [get_property $end points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq "" || [get_property $cell is_sequential]} continue
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst eq "NULL"} continue
+            set name [[$inst getMaster] getName]
+            if {![regsub {_ASAP7_75t_(L|R)$} $name {_ASAP7_75t_SL} twin]} continue
+            set master [[ord::get_db] findMaster $twin]
+            if {$master eq "NULL"} continue
+            $inst swapMaster $master
+            incr swapped
+        }
+    }
+}
+puts "eco: $swapped cells on the paths to the chain outputs swapped to SLVT"
+if {$swapped == 0} { error "eco: no cell on the paths to the chain outputs was swapped" }
+
 # LAST VIOLATIONS
 # A hook of the tools repairs what the rounds left on the routed layout, with its own extraction
 # and routing, and keeps a round only where it gains.
