@@ -84,3 +84,6 @@ sdc-probe-1,sign-off,,,,,,,,"--only sdc on a copy of the pair constraints with t
 cts-05-c0,ECO,,,,,,,,first clock cap (one size step; judged by the sum over the cap alone): its names clobbered flow/eco.tcl's cell snapshot so round 1 took all 152122 nets for changed; build stopped (record: cts-05)
 sdc-probe-2,sign-off,,,,,,,,--only sdc probe as sdc-probe-1 on the pair of pair-07: scan ports [0.3213; 0.5695] ns in func and [0.3213; 1.721] ns in shift; the sdc rows carry these figures (record: pair-07)
 pair-ir-01,abutment level,,,,,,,,"make pair-ir on the pair of pair-07 with the watts of its whole run: pair's grid 0.369% on VDD and 0.383% on VSS at clkbuf_leaf_0_clk against 0.5% (PASS); with the engines' straps 1.351% and 1.277%; sign-off's one-node draw in the same solver 2.673% and 2.478% against its 2.67% and 2.49%; make pair-ir-test fails on the cut strap"
+port-04-a,ECO,,,-12.4,-153.3,5.2,,,"keep-outs from two rows above the core edge, every port buffer within 3.2 um of its pin; a read gate left 170 um from its flops gave -627 ps at its enable after the tree (record: port-04)"
+port-04-b,ECO,,,0.4,0,8.6,,,"as port-04-a with clock gates moved to their registers with their enable cells; sign-off --only slack +3.7 / +8.5 ps; the pair's ray_out_valid missed setup by 11.1 ps at SS (record: port-04)"
+port-04-c,ECO,,,0.4,0,8.6,,,"as port-04-b with the cells on the paths to the chain outputs in SLVT (278); views within 2.03 ps but the bounded inputs; the layout of signoff-09 (record: port-04)"
