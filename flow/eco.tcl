@@ -52,6 +52,7 @@ for {set round 1} {$round <= $::env(VEGA_ECO_ROUNDS)} {incr round} {
     # Each round's extraction shows where the last round's legalization and routes left the
     # latest clock pins, so the cap is applied again in every round.
     source [file join [file dirname [info script]] clock_cap.tcl]
+    source [file join [file dirname [info script]] clock_slew.tcl]
     # Setup repair keeps to threshold swaps and sizing, which leave most wires in place. It aims
     # above zero because the hold buffers and the new wires that follow take some slack back.
     repair_timing -setup -setup_margin $::env(VEGA_SETUP_MARGIN) -sequence {vt_swap size} -verbose
