@@ -87,3 +87,5 @@ pair-ir-01,abutment level,,,,,,,,"make pair-ir on the pair of pair-07 with the w
 port-04-a,ECO,,,-12.4,-153.3,5.2,,,"keep-outs from two rows above the core edge, every port buffer within 3.2 um of its pin; a read gate left 170 um from its flops gave -627 ps at its enable after the tree (record: port-04)"
 port-04-b,ECO,,,0.4,0,8.6,,,"as port-04-a with clock gates moved to their registers with their enable cells; sign-off --only slack +3.7 / +8.5 ps; the pair's ray_out_valid missed setup by 11.1 ps at SS (record: port-04)"
 port-04-c,ECO,,,0.4,0,8.6,,,"as port-04-b with the cells on the paths to the chain outputs in SLVT (278); views within 2.03 ps but the bounded inputs; the layout of signoff-09 (record: port-04)"
+signoff-09-first,sign-off,150637,,3.7,,8.5,,0,"whole run with --record on the layout of 978d0d6 (port-04-c): SIGNOFF FAIL on clocks alone, two voxel-window flops 33 um from their leaf at 71.5 ps of clock slew at TT against 60 (record: signoff-09)"
+signoff-09,sign-off,150630,24233.5,3.7,,8.5,,0,"whole run with --record on the layout of 81bb54b: SIGNOFF PASS, 28 checks; IR 1.84%/1.93%; port skew 29.4 ps; clock slew 46.1 ps at TT; 126.8 mW (record: signoff-09)"

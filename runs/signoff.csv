@@ -16,16 +16,16 @@ vega_pair,timed_endpoints,958
 vega_pair,wire_length_um,6749.19
 vega_sqs,bench_angle_cycles,50385
 vega_sqs,bench_subset_cycles,55747
-vega_sqs,cell_area_um2,24404.9
+vega_sqs,cell_area_um2,24233.5
 vega_sqs,core_area_um2,53285.8
 vega_sqs,die_area_um2,56010.5
 vega_sqs,excepted_endpoints,3216
 vega_sqs,exceptions,10
-vega_sqs,hold_slack_ns,0.007491
+vega_sqs,hold_slack_ns,0.008516
 vega_sqs,max_delays_ns,4.709
 vega_sqs,period_ns,0.709
-vega_sqs,power_mw,126.974
-vega_sqs,setup_slack_ns,0.008456
+vega_sqs,power_mw,126.81
+vega_sqs,setup_slack_ns,0.003694
 vega_sqs,synth_cells,116637
 vega_sqs,timed_endpoints,139800
-vega_sqs,wire_length_um,1.45575e+06
+vega_sqs,wire_length_um,1.4465e+06
