@@ -851,7 +851,11 @@ proc engine_clock {engine clock} {
 
 # An input arrives between the mean arrival and the mean plus the budget, and an output is due its
 # budget before the next mean and holds past the mean. A chain port takes the stricter of that and
-# the neighbour's figure.
+# the neighbour's figure. Sign-off reads every delay against the mean arrival at the engines' clock
+# pins and asks an output's -max to be above 0 there, so an output due before the clock pin's edge
+# (35% of 709 ps less the mean insertion is -71.75 ps at SS) is held to output_floor (ps) instead,
+# which is stricter than the budget.
+set output_floor 1.0
 proc port_delay {corner port clock kind side budget} {
     set corners [expr {$corner eq "" ? [dict keys $::engine_arrival] : [list $corner]}]
     set figures {}
@@ -863,6 +867,7 @@ proc port_delay {corner port clock kind side budget} {
             set neighbour [lindex [dict get $::chain_delays $name $port] [expr {$side eq "max" ? 0 : 1}]]
             set figure [tcl::mathfunc::$side $figure $neighbour]
         }
+        if {$kind eq "output" && $side eq "max"} { set figure [expr {max($figure, $::output_floor)}] }
         lappend figures $figure
     }
     return [tcl::mathfunc::$side {*}$figures]

@@ -245,7 +245,7 @@ def windows(means):
     lines = [WINDOWS_HEAD.rstrip("\n")]
     for names, mode, (inputs, outputs) in groups:
         lines += ["", "[[timing.port]]", "name = [" + ", ".join(f'"{name}"' for name in names) + "]", f'modes = ["{mode}"]',
-                  f"input_ns = [{ns(inputs[0])}, {ns(inputs[1])}]", f"output_ns = [{ns(outputs[0])}, {ns(outputs[1])}]", 'against = "pin"']
+                  f"input_ns = [{ns(inputs[0])}, {ns(inputs[1])}]", f"output_ns = [{ns(outputs[0])}, {ns(outputs[1])}]"]
     return "\n".join(lines + ["", WINDOWS_TAIL])
 
 
