@@ -756,7 +756,7 @@ pair-flat-timing-test:
 # (signoff/vega_pair.power.toml). The watts of each instance come from PAIR_IR_LOADS, written by
 # make pair-ir-loads RECORD=pair-NN after a whole run of the pair; make signoff reads its fresh runs.
 .PHONY: pair-ir pair-ir-test pair-ir-loads
-PAIR_IR_LOADS ?= --loads runs/pair-07-loads.tsv
+PAIR_IR_LOADS ?= --loads runs/pair-08-loads.tsv
 PAIR_IR_RUN := --run build/signoff/vega_pair --engine-report build/signoff/$(TOP)/report.json
 
 # $(1) DEF, $(2) source of the watts

@@ -89,3 +89,5 @@ port-04-b,ECO,,,0.4,0,8.6,,,"as port-04-a with clock gates moved to their regist
 port-04-c,ECO,,,0.4,0,8.6,,,"as port-04-b with the cells on the paths to the chain outputs in SLVT (278); views within 2.03 ps but the bounded inputs; the layout of signoff-09 (record: port-04)"
 signoff-09-first,sign-off,150637,,3.7,,8.5,,0,"whole run with --record on the layout of 978d0d6 (port-04-c): SIGNOFF FAIL on clocks alone, two voxel-window flops 33 um from their leaf at 71.5 ps of clock slew at TT against 60 (record: signoff-09)"
 signoff-09,sign-off,150630,24233.5,3.7,,8.5,,0,"whole run with --record on the layout of 81bb54b: SIGNOFF PASS, 28 checks; IR 1.84%/1.93%; port skew 29.4 ps; clock slew 46.1 ps at TT; 126.8 mW (record: signoff-09)"
+pair-08-first,sign-off,,,25.4,,37.0,,0,"whole run of the pair with --record at 8d6698c: SIGNOFF FAIL on lock alone (the windows set timing.port.against outside the locked files); 26 passed, IR open (record: pair-08)"
+pair-08,sign-off,,30.95,25.4,,37.0,,0,"whole run of the pair with --record at 5995531: SIGNOFF OPEN on IR alone ('tool:' row, 2.66%/2.48%), 27 passed, sdc passes in both modes; make pair-ir 0.360%/0.374% (record: pair-08)"
