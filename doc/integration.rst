@@ -19,9 +19,9 @@ What the engine needs and guarantees
    * - Supply
      - VDD and VSS are M9 straps 2.0 um wide, 50 um apart per net and the full height, VSS centred 12.16 um and VDD 37.16 um from the west edge, so abutted engines join them end to end. A bump belongs on each strap pair at the middle of the engine's height, with a 16 um pad footprint (signoff/vega_sqs.power.toml gives the points sign-off fed).
    * - Power and drop
-     - 127.0 mW at TT in the bench's workload (runs/signoff-08). The engine's own static drop is 1.85% on VDD and 1.96% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
+     - 126.8 mW at TT in the bench's workload (runs/signoff-09). The engine's own static drop is 1.84% on VDD and 1.93% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
    * - Clocks
-     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 333.0 to 375.9 ps at SS (the limit is 380 ps; runs/signoff-08), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 38.7 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 75.4 ps bounds the spread the other way.
+     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 333.6 to 373.2 ps at SS (the limit is 380 ps; runs/signoff-09), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 77.9 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 70.3 ps bounds the spread the other way.
    * - Resets
      - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers and are bounded by one period of their domain. The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
    * - Chain ends
@@ -29,7 +29,7 @@ What the engine needs and guarantees
    * - Ring
      - One addressed packet outstanding at a time, 32 idle ring cycles after a broadcast and 640 after a broadcast VIEW_COMMIT; a dropped packet is never answered (interface page, section "Register ring").
    * - Timing views
-     - Liberty views at SS, TT and FF, one corner a run, and a LEF abstract (``make views``, ``make handoff``). They agree with the engine's own timing within 5 ps except on the arcs listed below and in signoff/pending.
+     - Liberty views at SS, TT and FF, one corner a run, and a LEF abstract (``make views``, ``make handoff``). They agree with the engine's own timing within 1.5 ps except on the three bounded inputs, listed below and in signoff/pending.
    * - Not signed off
      - The items of signoff/pending, each with its figure and cause; the README lists them.
 
@@ -87,7 +87,7 @@ The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1
 Hand-off views
 --------------
 
-The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-08 (built with the flow of commit 91804b7).
+The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-09 (built with the flow of commit 81bb54b).
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
@@ -102,7 +102,7 @@ Views against the engine's timing
 
 ``make views`` also compares every setup, hold and clock-to-output arc of each view with the router's timer on the same routed layout and SPEF, at the same corner and with only that corner loaded; ``make signoff`` runs the comparison after the pair's run. Both sides are read at the slew and load of the engine's constraints, 0 ps at every input and 4 fF at every output. Clock uncertainty is left out on both sides, because the level above applies its own. The view's clock-to-output arcs carry no derate, since the level above derates the engine as a cell, while its setup and hold arcs carry the engine's 5%, and the timer is set up the same way for each kind. An arc fails where the two differ by more than 5 ps or where one side lacks it. ``make views-test`` shows the comparison failing on an SS view written by a run that read the FF libraries after the SS ones (1,178 of 1,236 arcs fail) and on a view with one table row cut.
 
-On the layout of signoff-08 the comparison passes only with the misses that signoff/pending lists. Differences are the view less the timer, so a negative one is a view that is optimistic:
+On the layout of signoff-09 the comparison passes only with the misses that signoff/pending lists, all on the three bounded inputs. Differences are the view less the timer, so a negative one is a view that is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -112,26 +112,26 @@ On the layout of signoff-08 the comparison passes only with the misses that sign
      - TT
      - FF
    * - All 1,232 arcs, over 5 ps
-     - 35
-     - 12
+     - 8
+     - 8
      - 8
    * - Setup of the 3 bounded inputs, 8 arcs
-     - 8, -66.9 to -291.2 ps
-     - 8, -54.4 to -227.8 ps
-     - 8, -47.9 to -194.1 ps
-   * - Clock-to-output of ``ray_out_data``, late and early
-     - 13 and 14, worst -8.9 ps
-     - 1 and 3, worst -6.1 ps
-     - none
+     - 8, -73.4 to -283.8 ps
+     - 8, -59.6 to -223.7 ps
+     - 8, -52.0 to -191.9 ps
+   * - Clock-to-output, late and early
+     - none, worst -1.43 ps
+     - none, worst -1.03 ps
+     - none, worst -0.85 ps
    * - Setup and hold of the clocked inputs, 612 arcs
      - none, within 0.01 ps
      - none, within 0.01 ps
      - none, within 0.01 ps
 
-There are two causes, and both make the views optimistic:
+Both causes below make the views optimistic, and only the first still fails:
 
-- ``rst_n``, ``ring_rst_n`` and ``scan_en`` have no input delay (``test_mode`` is held at 0 in the views). The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 350 ps for ``clk`` and 80 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds (one period of their domain from the pin to the synchronizer) and not by the views.
-- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The ports that fail are chain outputs whose port buffer stands 7 to 13 um from the pin, and the error grows with that wire. On the layout of signoff-06, where 17 chain ports had lost their port buffer to timing-driven global placement and hung on drivers up to 100 um away, it reached -55.8 ps; since the flow gives those ports their buffers again (runs/cts-04) it is at most -8.9 ps. Placing the port registers at their pins was tried and not kept (runs/port-02).
+- ``rst_n``, ``ring_rst_n`` and ``scan_en`` have no input delay (``test_mode`` is held at 0 in the views). The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 350 ps for ``clk`` and 80 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds (one period of their domain from the pin to the synchronizer) and not by the views. A false path from the three pins in the views' constraints gives views without these arcs (tried on the layout of signoff-08), but a bound at the level above then has no path through the engine to time, and the split of the bound between the level above and the engine is not in the specification, so the views keep the arcs and signoff/pending lists them.
+- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The error grows with that wire. On the layout of signoff-06, where 17 chain ports had lost their port buffer to timing-driven global placement and hung on drivers up to 100 um away, it reached -55.8 ps; with the buffers given back (runs/cts-04) it was at most -8.9 ps on signoff-08, at buffers 7 to 13 um from their pins at the ends of the keep-outs under the bank columns. The two rows along the core edge are now open to the port buffers, which stand within 3.2 um of their pins, and the error is at most -1.43 ps (runs/port-04). Placing the port registers at their pins was tried and not kept (runs/port-02).
 
 Abutment check
 ~~~~~~~~~~~~~~
@@ -143,7 +143,7 @@ Abutment check
 - Each shared west pin (``clk``, ``ring_clk``, resets, ``scan_en``, ``test_mode``) stands midway between the two engine pins it feeds. The tree builder puts one leaf buffer in front of each engine pin.
 - The pair's M9 straps stand on the x of the engines' straps, VSS first, 50 um apart. pdngen stops them 2 um short of the engines, so a hook carries each strap on to the engine's edge. The straps of ``u_north`` and ``u_south`` meet end to end at the seam, and the grid check finds both nets connected.
 
-The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-08, pair of runs/pair-07):
+The router left no violation. ``make pair-flat-timing`` times the seam and the pair's ports at SS and FF twice, with the views and flat, that is with both engines' final netlists and parasitics under ``u_north`` and ``u_south`` (engine of runs/signoff-09, pair of runs/pair-08):
 
 .. list-table::
    :header-rows: 1
@@ -154,37 +154,37 @@ The router left no violation. ``make pair-flat-timing`` times the seam and the p
      - FF views
      - FF flat
    * - Setup, ``ray_out`` of ``u_north`` into ``u_south``
-     - +38.7
-     - +39.2
-     - +323.9
-     - +324.3
+     - +83.0
+     - +83.4
+     - +356.2
+     - +356.4
    * - Hold, ``ray_out`` of ``u_north`` into ``u_south``
-     - +208.9
-     - +209.0
-     - +86.3
-     - +86.5
+     - +202.0
+     - +202.1
+     - +89.4
+     - +89.6
    * - Setup, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - +93.5
-     - +94.2
-     - +361.8
-     - +362.2
+     - +77.9
+     - +78.4
+     - +345.3
+     - +345.5
    * - Hold, ``ray_in_ready`` of ``u_south`` into ``u_north``
-     - +205.4
-     - +205.5
-     - +90.7
-     - +90.9
+     - +203.1
+     - +203.3
+     - +95.8
+     - +96.1
    * - Setup, ``res_out`` of ``u_south`` into ``u_north``
-     - +165.3
-     - +165.9
-     - +429.6
-     - +430.0
+     - +225.1
+     - +225.6
+     - +446.6
+     - +446.8
    * - Hold, ``res_out`` of ``u_south`` into ``u_north``
-     - +193.7
-     - +193.8
-     - +75.4
-     - +75.6
+     - +175.5
+     - +175.7
+     - +70.3
+     - +70.5
 
-Both seam paths meet setup and hold at SS and FF, with the views and flat. On pair-03 they missed setup at SS by 11.3 ps (data) and 23.8 ps (ready), although each engine met its own 35% port budgets (review row E14). The data path then ran into ``u_south``'s slot gate, whose clock arrives about 190 ps before the registers', and the ready path started at ``u_south``'s port reset synchronizer about 270 um from ``ray_in_ready``. The slot gates are now enabled by ``ray_in_ready`` and the write pointer, so ``ray_in_valid`` reaches only registers, and the ready pins stand beside ``ray_in_valid`` at the west end of the ray group. Views and flat agree within 0.7 ps on every seam path. On the layout of signoff-06 the data setup differed by 7.5 ps at SS, because its worst bits (``ray_out_data[62]`` and ``[78]``) had lost their port buffer to timing-driven global placement and the views read their clock-to-output without the engine's own wire; the flow now gives those ports their buffers back (runs/cts-04). Hold across the seam keeps at least 75 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup keeps 38.7 ps at SS with the views.
+Both seam paths meet setup and hold at SS and FF, with the views and flat. On pair-03 they missed setup at SS by 11.3 ps (data) and 23.8 ps (ready), although each engine met its own 35% port budgets (review row E14). The data path then ran into ``u_south``'s slot gate, whose clock arrives about 190 ps before the registers', and the ready path started at ``u_south``'s port reset synchronizer about 270 um from ``ray_in_ready``. The slot gates are now enabled by ``ray_in_ready`` and the write pointer, so ``ray_in_valid`` reaches only registers, and the ready pins stand beside ``ray_in_valid`` at the west end of the ray group. Views and flat agree within 0.5 ps on every seam path. On the layout of signoff-06 the data setup differed by 7.5 ps at SS, because its worst bits (``ray_out_data[62]`` and ``[78]``) had lost their port buffer to timing-driven global placement and the views read their clock-to-output without the engine's own wire; the flow now gives those ports their buffers back (runs/cts-04). Hold across the seam keeps at least 70 ps at FF, which bounds how far a neighbour's ``clk`` may arrive before its partner's; setup keeps 77.9 ps at SS with the views (38.7 ps on the engine of signoff-08, before the chain outputs were made SLVT).
 
 Port budgets of the pair
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -222,7 +222,7 @@ Every port of the pair is a port of one of its engines, and it keeps that engine
 
 The scan chains on ``ring_clk`` take the ring budget in the constraints, as in the engine's own, and the engine's window of 35% of the ``ring_clk`` period (1.4 ns) in the sign-off configuration.
 
-The views hide the engines' registers, so the pair's timer cannot take their mean. Each delay therefore counts from the clock at the engine's own pin (``-reference_pin`` on the leaf buffer in front of it, since the array feeds every engine's clock with matched latency) plus the engine's mean arrival L from that pin, which ``make views`` writes beside each view (``vega_sqs_CORNER.arrival``, engine of runs/signoff-08):
+The views hide the engines' registers, so the pair's timer cannot take their mean. Each delay therefore counts from the clock at the engine's own pin (``-reference_pin`` on the leaf buffer in front of it, since the array feeds every engine's clock with matched latency) plus the engine's mean arrival L from that pin, which ``make views`` writes beside each view (``vega_sqs_CORNER.arrival``, engine of runs/signoff-09):
 
 .. list-table::
    :header-rows: 1
@@ -232,13 +232,13 @@ The views hide the engines' registers, so the pair's timer cannot take their mea
      - TT
      - FF
    * - ``clk``
-     - 321.3
-     - 249.8
+     - 319.9
+     - 249.1
      - 211.4
    * - ``ring_clk``
-     - 73.0
-     - 59.3
-     - 52.1
+     - 82.9
+     - 68.0
+     - 60.2
 
 With the budget B, an input has ``-max`` L + B and ``-min`` L, and an output has ``-max`` B - L and ``-min`` -L, each at the corner's own L. Sign-off times one corner in each session and names it, and ``make pair-flat-timing`` names it in ``VEGA_PAIR_CORNER``. Without a corner each delay takes its worst over the three corners.
 
@@ -256,7 +256,7 @@ Each chain port takes the stricter of the neighbour's figure and the budget, so 
 Sign-off windows
 ^^^^^^^^^^^^^^^^
 
-The locked limits give the pair no port window. The project's windows in ``signoff/vega_pair.toml`` give every port its engine's budget from the engine's clock pin, and sign-off's sdc check asks each ``-min`` to be at most the window's first figure and each ``-max`` at least its second. Through the views the check finds no register either, so it reads each delay as written against its reference pin, and it does so at SS, TT and FF against one window a mode. A window taken at SS alone fails at TT (the inputs on ``clk`` read [0.2498, 0.498] ns against [0.3213, 0.56945] ns). Each window therefore holds at all three corners. An input's window is [L at SS, L at FF + B] and an output's [-L at FF, B - L at SS]:
+The locked limits give the pair no port window. The project's windows in ``signoff/vega_pair.toml`` give every port its engine's budget from the engine's clock pin, and sign-off's sdc check asks each ``-min`` to be at most the window's first figure and each ``-max`` at least its second. Through the views the check finds no register either, so it reads each delay as written against its reference pin, and it does so at SS, TT and FF against one window a mode. A window taken at SS alone fails at TT (on the views of signoff-08 the inputs on ``clk`` read [0.2498, 0.498] ns against [0.3213, 0.56945] ns). Each window therefore holds at all three corners. An input's window is [L at SS, L at FF + B] and an output's [-L at FF, B - L at SS]:
 
 .. list-table::
    :header-rows: 1
@@ -267,22 +267,22 @@ The locked limits give the pair no port window. The project's windows in ``signo
      - Output window (ns)
    * - ``ray_*``, ``res_*``, scan ports on ``clk``
      - func
-     - [0.3213, 0.45955]
-     - [-0.2114, -0.07315]
+     - [0.3199, 0.45955]
+     - [-0.2114, -0.07175]
    * - ``ray_*``, ``res_*``, scan ports on ``clk``
      - shift
-     - [0.3213, 1.6114]
-     - [-0.2114, 1.0787]
+     - [0.3199, 1.6114]
+     - [-0.2114, 1.0801]
    * - ``ring_in_*``, ``ring_out_*``
      - both
-     - [0.073, 1.6521]
-     - [-0.0521, 1.527]
+     - [0.0829, 1.6602]
+     - [-0.0602, 1.5171]
    * - scan ports on ``ring_clk``
      - both
-     - [0.073, 1.4521]
-     - [-0.0521, 1.327]
+     - [0.0829, 1.4602]
+     - [-0.0602, 1.3171]
 
-The windows are given against the pin (``against = "pin"``), since they count from the engines' clock pins. Against the mean the check also asks every output's ``-max`` to be above 0, and B - L is -73.15 ps on ``clk`` at SS in func. Both modes pass the check at the three corners with no pending row. A window counted from the clock port fails, for example [0, 0.24815] ns for the scan ports in func::
+The windows keep sign-off's own reference, the mean clock arrival at the registers, which through the views are the engines' clock pins; the lock check refuses a project file that sets ``against`` (the first whole run of pair-08 failed it with windows given against the pin). Against the mean the check also asks every output's ``-max`` to be above 0, while B - L is -71.75 ps on ``clk`` at SS and -0.95 ps at TT in func. The constraints therefore hold such an output's ``-max`` to 1 ps, which is stricter than the budget by up to 72.75 ps, and the output window's second figure stays B - L. Both modes pass the check at the three corners with no pending row. A window counted from the clock port fails, for example [0, 0.24815] ns for the scan ports in func (views of signoff-08)::
 
    fail input_delay/func: scan_in[0], scan_in[10], scan_in[11] and 27 more: [0.3213, 0.5695] ns against the pin edge at SS (min at most 0, max at least 0.24815)
 
@@ -293,7 +293,7 @@ The layout flow keeps 35% of the core period from the clock port on the chain po
 Slack at the ports
 ^^^^^^^^^^^^^^^^^^
 
-Worst slack of the pair's own ports, with the views and flat, from ``make pair-flat-timing`` on the pair built without ring hold buffers (ps, engine of runs/signoff-08):
+Worst slack of the pair's own ports, with the views and flat, from ``make pair-flat-timing`` on the pair built without ring hold buffers (ps, engine of runs/signoff-09, pair of runs/pair-08):
 
 .. list-table::
    :header-rows: 1
@@ -304,44 +304,44 @@ Worst slack of the pair's own ports, with the views and flat, from ``make pair-f
      - FF views
      - FF flat
    * - Setup into the chain outputs
-     - +10.9
-     - +11.1
-     - +183.8
-     - +184.0
+     - +33.5
+     - +33.9
+     - +241.3
+     - +241.3
    * - Hold at the chain outputs
-     - +118.7
-     - +118.9
-     - +49.3
-     - +49.8
+     - +101.7
+     - +102.0
+     - +47.5
+     - +47.9
    * - Setup from the chain inputs
-     - +39.1
-     - +39.2
-     - +233.4
-     - +233.4
+     - +24.9
+     - +24.9
+     - +208.6
+     - +208.7
    * - Hold from the chain inputs
-     - +101.2
-     - +101.2
-     - +43.8
-     - +43.7
+     - +91.3
+     - +91.3
+     - +37.4
+     - +37.4
    * - Hold from the ring inputs
-     - +129.8
-     - +129.4
-     - +60.2
-     - +60.0
+     - +131.8
+     - +131.3
+     - +58.1
+     - +57.3
    * - Hold from the scan inputs on ``clk``
-     - +100.2
-     - +100.1
-     - +36.2
-     - +36.2
+     - +111.9
+     - +111.8
+     - +44.4
+     - +44.3
    * - Hold at the scan outputs on ``clk``
-     - +118.5
-     - +118.9
-     - +52.7
-     - +53.1
+     - +109.6
+     - +109.9
+     - +48.5
+     - +48.8
 
-The least setup at SS is 10.9 ps, at ``ray_out_data[78]``, where the neighbour's setup binds. The budget makes the outputs' hold and the FF setup harder than the neighbour alone did (output hold at FF was +88.7 ps and output setup at FF +301.3 ps with the neighbour's figures). Views and flat agree within 1.3 ps on every path that the comparison reports, the ring ports included, which before read 79 to 143 ps apart while the ring ports counted from the mean over the flat ring registers.
+The least setup at SS is 24.9 ps, from ``ray_out_ready`` into ``u_south``'s output register, where the neighbour's clock-to-output binds. On the engine of signoff-08 it was 10.9 ps at ``ray_out_data[78]``, and a first build of the new layout missed 11.1 ps at ``ray_out_valid`` (runs/port-04): the engine's own budget left that path 130 ps, so its cells had stayed LVT and RVT, while the neighbour's input needs more than its own 35%. The ECO now puts the cells on the latest path to every chain output in SLVT. The budget makes the outputs' hold and the FF setup harder than the neighbour alone did (output hold at FF was +88.7 ps and output setup at FF +301.3 ps with the neighbour's figures, engine of signoff-08). Views and flat agree within 1.7 ps on every path that the comparison reports, the ring ports included, which before read 79 to 143 ps apart while the ring ports counted from the mean over the flat ring registers.
 
-The views' model of the mean arrival stands behind every window, so ``make pair-flat-timing`` compares it with the mean over the flat registers and fails where the two differ by more than 5 ps, the tolerance to which the views' arcs are held against the engine's own timing. ``make pair-flat-timing-test`` shows the comparison failing with the modelled mean of ``clk`` at SS put 6 ps off. The model is early because the engine's insertion grows a little with the slew at its pin:
+The views' model of the mean arrival stands behind every window, so ``make pair-flat-timing`` compares it with the mean over the flat registers and fails where the two differ by more than 5 ps, the tolerance to which the views' arcs are held against the engine's own timing. ``make pair-flat-timing-test`` shows the comparison failing with the modelled mean of ``clk`` at SS put 6 ps off. The model is early because the engine's insertion grows a little with the slew at its pin (engine of signoff-09, pair of pair-08):
 
 .. list-table::
    :header-rows: 1
@@ -351,21 +351,21 @@ The views' model of the mean arrival stands behind every window, so ``make pair-
      - Flat
      - Difference
    * - ``clk`` at SS
-     - 365.0
-     - 368.2
-     - 3.2
+     - 363.8
+     - 367.1
+     - 3.3
    * - ``ring_clk`` at SS
-     - 129.0
-     - 132.8
-     - 3.8
+     - 162.1
+     - 162.6
+     - 0.5
    * - ``clk`` at FF
-     - 236.5
-     - 238.1
+     - 236.6
+     - 238.2
      - 1.6
    * - ``ring_clk`` at FF
-     - 82.7
-     - 83.5
-     - 0.8
+     - 103.5
+     - 102.7
+     - -0.8
 
 Ring inputs without hold buffers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -336,7 +336,7 @@ M8 and M9 carry no signals, so the stronger upper grid costs no routing. The ban
 Clocking
 --------
 
-``clk`` enters at the west pin (x = 0, y = 58.3 um) and is distributed by the tree builder's own tree, built with SLVT buffers and a leaf slew aim of 50 ps. Its insertion at SS, on the latest flop of the finished layout of signoff-08, is:
+``clk`` enters at the west pin (x = 0, y = 58.3 um) and is distributed by the tree builder's own tree, built with SLVT buffers and a leaf slew aim of 50 ps. Its insertion at SS, on the latest flop of the finished layout of signoff-09, is:
 
 .. list-table::
    :header-rows: 1
@@ -349,23 +349,25 @@ Clocking
      - 1
      - 23.0 ps
      - 23.0 ps
-   * - distribution along the strip (spans of about 110, 106, 131 and 41 um, and a last buffer)
+   * - distribution along the strip (spans of about 117, 129, 108 and 29 um, and a last buffer)
      - 5
-     - 199.7 ps
-     - 222.7 ps
+     - 200.9 ps
+     - 223.9 ps
    * - clock gate
      - 1
-     - 35.3 ps
-     - 258.0 ps
+     - 33.6 ps
+     - 257.5 ps
    * - levels behind the gate, to the register's pin
      - 3
-     - 117.9 ps
-     - 375.9 ps
+     - 115.7 ps
+     - 373.2 ps
 
 Registers without a gate are fed from a deeper leaf of the distribution, so that they land in the same window. The tree builder balances gated branches against the rest, and the clock gates arrive about 130 ps before the registers. Global routes read the tree 60 to 70 ps late, so a tree is judged on extracted wires. Routing spreads the tree by 10 to 20 ps, so the ECO stage first evens out the routed tree on extracted wires, and then repairs timing.
 
-The stock tree alone did not meet the insertion limit at SS: on the layout of signoff-07 it read 332.9 to 383.9 ps and 51.0 ps of skew, with the bank ``u_banks.u_grad3.u_macro`` latest behind a BUFx2 that padded its branch and twelve line registers behind a BUFx3 leaf. With the same settings, the stock tree gave 360.0, 374.9, 376.5, 387.2 and 398.5 ps at the latest register on earlier layouts of this RTL and the RTL before E14 (runs/cts-03, signoff-05, signoff-06), and settings of the tree builder tried on one placement (its clock wire estimate, a single buffer size, a bound on leaf clusters, copies of clock gates, gates moved to their registers) gave no routed tree under the stock one (runs/cts-04). The ECO therefore sizes up the clock buffers above the latest pins on extracted wires (``flow/clock_cap.tcl``, runs/cts-05). In each round, while a clock pin of ``clk`` arrives after 374 ps at SS, the leaf driver of the latest pin and the two buffers above it are tried at every larger size, and the trial that makes the latest pin earliest is kept, each trial judged on every clock pin near the cap, since a larger buffer slows its siblings. The rows are then legalized with every clock cell held in place, because a buffer that the legalizer moves away from its wires comes out later than judged (12 ps in one trial), and the round routes the changed nets again. The cap is applied in every round, because legalization also moves flops and with them the leaf wires. On the layout of signoff-08 the tree reads 333.0 to 375.9 ps and 42.9 ps of skew at SS (258.8 to 297.5 ps and 38.7 ps at TT, 215.8 to 257.6 ps and 41.8 ps at FF); the four rounds took 25, 15, 4 and 5 steps of sizing. The aim of about 350 ps at SS, which would leave routing and the ECO a wider margin, is not reached; the 374 ps cap leaves 4.1 ps.
+The stock tree alone did not meet the insertion limit at SS: on the layout of signoff-07 it read 332.9 to 383.9 ps and 51.0 ps of skew, with the bank ``u_banks.u_grad3.u_macro`` latest behind a BUFx2 that padded its branch and twelve line registers behind a BUFx3 leaf. With the same settings, the stock tree gave 360.0, 374.9, 376.5, 387.2 and 398.5 ps at the latest register on earlier layouts of this RTL and the RTL before E14 (runs/cts-03, signoff-05, signoff-06), and settings of the tree builder tried on one placement (its clock wire estimate, a single buffer size, a bound on leaf clusters, copies of clock gates, gates moved to their registers) gave no routed tree under the stock one (runs/cts-04). The ECO therefore sizes up the clock buffers above the latest pins on extracted wires (``flow/clock_cap.tcl``, runs/cts-05). In each round, while a clock pin of ``clk`` arrives after 374 ps at SS, the leaf driver of the latest pin and the two buffers above it are tried at every larger size, and the trial that makes the latest pin earliest is kept, each trial judged on every clock pin near the cap, since a larger buffer slows its siblings. The rows are then legalized with every clock cell held in place, because a buffer that the legalizer moves away from its wires comes out later than judged (12 ps in one trial), and the round routes the changed nets again. The cap is applied in every round, because legalization also moves flops and with them the leaf wires. On the layout of signoff-09 the tree reads 333.6 to 373.2 ps and 39.5 ps of skew at SS (257.7 to 293.7 ps and 36.0 ps at TT, 216.6 to 252.9 ps and 36.4 ps at FF); the four rounds took 11, 3, 1 and 0 steps of sizing. The aim of about 350 ps at SS, which would leave routing and the ECO a wider margin, is not reached; the 374 ps cap leaves 6.8 ps.
+
+The tree builder moves every clock gate to the middle of the registers it gates, but not the cells that drive its enable. Before the rows are legalized, the flow moves each gate farther than 20 um from the middle of its registers there itself, with up to two cells that drive only its enable (``flow/clock_gates.tcl``). A read gate and its enable flop left 170 um from the gate's registers had given -627 ps at the enable pin after the tree (runs/port-04). The tree builder can also hang a few registers on a leaf far from them: in each ECO round, a register clock pin with more than 65 ps of slew at SS moves to the sibling leaf nearest to it (``flow/clock_slew.tcl``). On signoff-09 two flops of the voxel window moved that way, from 71.5 ps at TT to 44.3 ps at most, against 60 ps.
 
 The architecture planned a trunk on M6 and M7 with taps at fixed columns. Built by query with eight taps joined level by level (runs/cts-03), it reached every tap within 2.4 ps, but only at 227 ps, because each trunk stage took 38 to 55 ps on global routes. The columns below it were also very unequal (85 to 1,536 clock pins, up to 163 of them gates), and the tree builder cannot balance columns against each other under a fixed trunk. It ended at 171.6 ps of skew against 81.9 ps for the stock tree on the same placement, so the flow does not build it.
 
-The port registers (the registers on the chain, residual, ring and scan port paths) must sit within 5% of the period (35.45 ps) of the mean arrival at every corner, since port budgets count from that mean. Placing them in the rows next to their pins, to shorten the seam, cost setup and clock slew and was not kept (runs/port-02). Each chain port has a buffer in the row next to its pin, and the net from the pin to it is kept from repair. Timing-driven global placement takes that buffer from 17 chain ports, so before sizing the flow gives each of them a buffer at its pin again (``flow/port_nets.tcl``). The clock ports are left to the tree: a buffer on ``clk`` put a BUFx2 at the root of the tree and cost about 45 ps of insertion (runs/cts-04).
+The port registers (the registers on the chain, residual, ring and scan port paths) must sit within 5% of the period (35.45 ps) of the mean arrival at every corner, since port budgets count from that mean. Placing them in the rows next to their pins, to shorten the seam, cost setup and clock slew and was not kept (runs/port-02). Each port has a buffer in the row next to its pin, and the net from the pin to it is kept from repair. The keep-outs above and below the bank columns leave the two rows along the core edge open, so that the buffers of the pins above a column stand at their pins too (within 3.2 um, from up to 13 um, runs/port-04). The cells on the latest path to every chain output are SLVT, since the neighbour's input needs more of the period than the engine's own budget gives it. Timing-driven global placement takes that buffer from 17 chain ports, so before sizing the flow gives each of them a buffer at its pin again (``flow/port_nets.tcl``). The clock ports are left to the tree: a buffer on ``clk`` put a BUFx2 at the root of the tree and cost about 45 ps of insertion (runs/cts-04).

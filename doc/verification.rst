@@ -209,9 +209,9 @@ Results on the layout of runs/signoff-07 (built with the flow of commit a4a0e93,
      - not equivalent, first difference at ``ray_in_ready``
      - 249 s at 4 threads; 221 s at 8 threads
 
-On the layout of runs/signoff-08 (flow of 91804b7) both jobs of ``make equivalence STAGE=finish`` proved in 32.9 s and 30.6 s at 8 threads beside a sign-off run, and in 28 s and 29 s in CI (runs/ci-08), where ``equivalence-test`` found its difference in 427 s and ``equivalence-test-port`` in 224 s.
+On the layout of runs/signoff-09 (flow of 81bb54b) both jobs of ``make equivalence STAGE=finish`` proved in 35.5 s and 35.1 s at 2 threads beside a sign-off run. On the layout of signoff-08 they proved in 32.9 s and 30.6 s at 8 threads, and in 28 s and 29 s in CI (runs/ci-08), where ``equivalence-test`` found its difference in 427 s and ``equivalence-test-port`` in 224 s.
 
-Sign-off's own comparison of the netlist with the RTL (its check ``rtl``, runs/signoff-08) passes but says what it did not prove: it proved 33,330 of the 34,084 registers' next states, every output, clock, reset and macro input, and rests 754 of its 103,823 compare points (the entry transform's ``stage3_bin_high`` and others) on 64 random runs of 20,000 cycles, which found no difference; on signoff-07 it was 749. ``make equivalence`` proves the whole netlist in both jobs.
+Sign-off's own comparison of the netlist with the RTL (its check ``rtl``, runs/signoff-09) passes but says what it did not prove: it rests 725 of its 103,823 compare points (the entry transform's ``stage3_bin_high`` and others) on random runs of 20,000 cycles, which found no difference; on signoff-08 it was 754 and on signoff-07 749, where it proved 33,330 of the 34,084 registers' next states and every output, clock, reset and macro input. ``make equivalence`` proves the whole netlist in both jobs.
 
 ``make equivalence-test`` changes one gate in a copy of the real netlist with ``tests/cases/swap_gate.py``. It takes the first AND2, by instance name, that is fed by registers of the update unit alone and steers an SRAM pin in the same cycle, and makes it the OR2 of the same size. The target runs the job from the reset and passes when the checker reports a difference. A proof fails it. No answer fails it too, unless signoff/pending lists the row ``equivalence_test:update_unit``, which it now does: on the netlist of signoff-06 the checker found this fault at ``u_banks.u_image1.u_macro.ce_in`` in 520 s, and on the netlist of signoff-07, where the rule picks the same gate (``_158705_``), it found it in 458 s at 8 threads in CI (runs/ci-07), but gave no answer within 900 s at 4 threads beside a sign-off run, with the reset ticks counted or not. Three other AND2 faults on that netlist (the update unit's second, the geometry unit's first, one of the ray ports in front of a port register) gave no answer at 4 threads either. So whether the check finds a deep fault from the reset within its budget depends on the threads and the load of the machine; this is a weakness of the checks, not of the design.
 
