@@ -395,13 +395,13 @@ Supply feed of the pair
 
 The array feeds each engine through its own M9 straps under its bumps, and we feed the pair the same way. The pair's M9 straps run from die edge to die edge, over each engine on the engine's own strap, so that sign-off can take feed points at the engines' pad footprints. That metal is drawn twice in the merged GDS and adds none. ``scripts/power_sources.py`` writes ``signoff/vega_pair.power.toml`` from the routed DEF with ``--over vega_sqs``: two 16 um pads on each strap of each engine, at the engine's own footprints.
 
-The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (127.0 mW from the engine's own run, runs/signoff-08) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.30% on VDD and 2.09% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.67% on VDD and 2.49% on VSS, because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04 to pair-07). The engine's own sign-off judges its drop with its real cells.
+The figure stays above the level's 0.5%, and the pair's grid is not the cause. Sign-off's solver draws each engine's whole power (126.8 mW from the engine's own run, runs/signoff-09) at one node, tied to the middle and both ends of every M9 strap of the engine. Fed at the footprints, each strap carries its share over about 17 um of the engine's own M9 to that node, which then reads 2.30% on VDD and 2.09% on VSS. The clock spine's leaf buffers in the channel read the worst, 2.66% on VDD and 2.48% on VSS on runs/pair-08 (2.67% and 2.49% on pair-07), because the strips tie the channel to the ends of the engines' straps. Sign-off 1.6d draws the engines the same way (runs/pair-04 to pair-08). The engine's own sign-off judges its drop with its real cells.
 
-We check the pair's grid ourselves with ``make pair-ir`` (``scripts/pair_ir.py``, runs/pair-ir-01). It solves the special wiring of VDD and VSS in the finished DEF, rails, straps and via stacks included, with the kit's resistances (``setRC.tcl`` for M1 to M7 and the vias, and M7's 0.401 ohm/sq for M8 and M9, as sign-off takes them), fed at the same pad points. Each engine draws the power of its own run along its M9 pins in proportion to their length, and each logic cell of the pair draws what sign-off drew for it in the pair's whole run. Drawn that way, each strap carries its current over the 19.92 um beyond its pads, and the strap ends read 0.98% on VDD and 0.90% on VSS from the engines' own current (1.35% and 1.28% at the leaf buffer of ``clk``, whose channel hangs on them).
+We check the pair's grid ourselves with ``make pair-ir`` (``scripts/pair_ir.py``, runs/pair-ir-01 and pair-08). ``make signoff`` runs it after the pair's whole run, on that run's watts, and the test command runs it on the watts of ``runs/pair-08-loads.tsv``. It solves the special wiring of VDD and VSS in the finished DEF, rails, straps and via stacks included, with the kit's resistances (``setRC.tcl`` for M1 to M7 and the vias, and M7's 0.401 ohm/sq for M8 and M9, as sign-off takes them), fed at the same pad points. Each engine draws the power of its own run along its M9 pins in proportion to their length, and each logic cell of the pair draws what sign-off drew for it in the pair's whole run. Drawn that way, each strap carries its current over the 19.92 um beyond its pads, and the strap ends read 0.98% on VDD and 0.90% on VSS from the engines' own current (1.35% and 1.28% at the leaf buffer of ``clk``, whose channel hangs on them).
 
-The engine's own run is fed at the same footprints and counts that drop, so the check judges the pair's grid with the metal on the engines' pins taken as ideal: 0.369% on VDD and 0.383% on VSS at the leaf buffer of ``clk`` against 0.5%. Four fifths of it lie in the 3.3 um of rail between the channel's last M5 strap and the leaf buffers at the channel's east edge, so an M5 pair there is the first change if margin is needed. With sign-off's one-node draw the same solver gives sign-off's 2.67% and 2.49%. The check is static, takes each pad as its 16 um footprint (sign-off's source squares hold up to 1 um more of the strap) and leaves the engines' inner grid to their own run. Without a whole run it takes the watts of ``runs/pair-07-loads.tsv``, which must name the same instances as the pair it checks.
+The engine's own run is fed at the same footprints and counts that drop, so the check judges the pair's grid with the metal on the engines' pins taken as ideal: 0.360% on VDD and 0.374% on VSS at the leaf buffer of ``clk`` against 0.5% on pair-08 (0.369% and 0.383% on pair-07). Four fifths of it lie in the 3.3 um of rail between the channel's last M5 strap and the leaf buffers at the channel's east edge, so an M5 pair there is the first change if margin is needed. With sign-off's one-node draw the same solver gives sign-off's 2.67% and 2.49%. The check is static, takes each pad as its 16 um footprint (sign-off's source squares hold up to 1 um more of the strap) and leaves the engines' inner grid to their own run. Without a whole run it takes the watts of ``runs/pair-08-loads.tsv``, which must name the same instances as the pair it checks.
 
-The pair's whole run on the engine of runs/signoff-08 (runs/pair-07) passes setup and hold in both modes at every corner, DRC on the 258 windows its deck drew, the level check, LVS, the electrical check (the seam nets' slew, which failed on runs/pair-04 while 17 chain ports had lost their port buffers) and its bench's mutants, and stays open on the sdc check's port ranges and IR, each a row of signoff/pending. The sdc check has passed in both modes since the pair took the windows of section "Port budgets of the pair", so only the IR row stays.
+The pair's whole run on the engine of runs/signoff-09 (runs/pair-08) passes setup and hold in both modes at every corner, the sdc check on the windows of section "Port budgets of the pair", DRC on the 258 windows its deck drew, the level check, LVS, the electrical check and its bench's mutants, and stays open on IR alone, a 'tool:' row of signoff/pending.
 
 Hand-off folder
 ---------------
@@ -432,8 +432,8 @@ Hand-off folder
    * - ``layout_note.rst``
      - The layout note below
 
-ASAP7 has one set of RC rules, so every net has the same total capacitance in the three SPEF files. The extractor still splits 45 of the 150,714 nets differently with the TT libraries loaded, and 55 with the FF ones, so each corner's file comes from an extraction of its own. The SS file is the one the views are written from.
+ASAP7 has one set of RC rules, so every net has the same total capacitance in the three SPEF files. The extractor still splits some nets differently with the TT or FF libraries loaded (45 and 55 of 150,714 on the layout of signoff-08), so each corner's file comes from an extraction of its own. The SS file is the one the views are written from.
 
-The constraints of each mode are written by the router's timer after it has read the committed SDC in that mode on the finished layout. Each port budget is tied to its reference register as chosen on the SS extraction, so the files need neither the mode variable nor the sign-off helpers. Read alone with the SS libraries and SPEF, they give the same worst slack as the committed SDC: +10.3 ps setup and +20.4 ps hold in func, +1777.4 ps and +20.4 ps in shift (layout of signoff-08). Both carry the input driving cell of the engine's own sign-off.
+The constraints of each mode are written by the router's timer after it has read the committed SDC in that mode on the finished layout. Each port budget is tied to its reference register as chosen on the SS extraction, so the files need neither the mode variable nor the sign-off helpers. Read alone with the SS libraries and SPEF, they gave the same worst slack as the committed SDC on the layout of signoff-08 (+10.3 ps setup and +20.4 ps hold in func, +1777.4 ps and +20.4 ps in shift). On the layout of signoff-09 the session that writes them reads +0.4 ps and +22.7 ps in func, +1733.1 ps and +22.7 ps in shift; the files were not read alone again. Both carry the input driving cell of the engine's own sign-off.
 
 .. include:: layout_note.rst
