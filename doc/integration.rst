@@ -87,7 +87,7 @@ The ring passes ``u_north`` first, so ``u_north`` is hop 0 and ``u_south`` hop 1
 Hand-off views
 --------------
 
-The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-09 (built with the flow of commit 81bb54b).
+The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-09 (built with the flow of commit 81bb54b), which is the layout of release 1.1 (commit 3e061f8): ``make signoff`` on a clean clone of it rebuilt the same files and gave the same figures (runs/release-03).
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.
@@ -401,7 +401,7 @@ We check the pair's grid ourselves with ``make pair-ir`` (``scripts/pair_ir.py``
 
 The engine's own run is fed at the same footprints and counts that drop, so the check judges the pair's grid with the metal on the engines' pins taken as ideal: 0.360% on VDD and 0.374% on VSS at the leaf buffer of ``clk`` against 0.5% on pair-08 (0.369% and 0.383% on pair-07). Four fifths of it lie in the 3.3 um of rail between the channel's last M5 strap and the leaf buffers at the channel's east edge, so an M5 pair there is the first change if margin is needed. With sign-off's one-node draw the same solver gives sign-off's 2.67% and 2.49%. The check is static, takes each pad as its 16 um footprint (sign-off's source squares hold up to 1 um more of the strap) and leaves the engines' inner grid to their own run. Without a whole run it takes the watts of ``runs/pair-08-loads.tsv``, which must name the same instances as the pair it checks.
 
-The pair's whole run on the engine of runs/signoff-09 (runs/pair-08) passes setup and hold in both modes at every corner, the sdc check on the windows of section "Port budgets of the pair", DRC on the 258 windows its deck drew, the level check, LVS, the electrical check and its bench's mutants, and stays open on IR alone, a 'tool:' row of signoff/pending.
+The pair's whole run on the engine of runs/signoff-09 (runs/pair-08) passes setup and hold in both modes at every corner, the sdc check on the windows of section "Port budgets of the pair", DRC on the 258 windows its deck drew, the level check, LVS, the electrical check and its bench's mutants, and stays open on IR alone, a 'tool:' row of signoff/pending. The release run of 1.1 (runs/release-03) gave the same verdict, and ``make pair-ir`` passed on its watts.
 
 Hand-off folder
 ---------------

@@ -91,3 +91,4 @@ signoff-09-first,sign-off,150637,,3.7,,8.5,,0,"whole run with --record on the la
 signoff-09,sign-off,150630,24233.5,3.7,,8.5,,0,"whole run with --record on the layout of 81bb54b: SIGNOFF PASS, 28 checks; IR 1.84%/1.93%; port skew 29.4 ps; clock slew 46.1 ps at TT; 126.8 mW (record: signoff-09)"
 pair-08-first,sign-off,,,25.4,,37.0,,0,"whole run of the pair with --record at 8d6698c: SIGNOFF FAIL on lock alone (the windows set timing.port.against outside the locked files); 26 passed, IR open (record: pair-08)"
 pair-08,sign-off,,30.95,25.4,,37.0,,0,"whole run of the pair with --record at 5995531: SIGNOFF OPEN on IR alone ('tool:' row, 2.66%/2.48%), 27 passed, sdc passes in both modes; make pair-ir 0.360%/0.374% (record: pair-08)"
+release-03,sign-off,150630,24233.5,3.7,,8.5,,0,"make signoff on a fresh clone of 3e061f8 (release 1.1) with an empty build folder: engine SIGNOFF PASS, pair SIGNOFF OPEN on IR alone ('tool:' row), make pair-ir 0.360%/0.374% PASS, views PASS; the layouts of signoff-09 and pair-08; 75 minutes (record: release-03)"
