@@ -148,7 +148,7 @@ ECO_SETUP_MARGIN := 10
 ECO_ROUNDS := 4
 # Clock pins of clk later than this (ps at SS) get their buffers sized up in every round.
 ECO_CLOCK_CAP := 374
-# Register clock pins of clk with a slew over this (ps at SS) get a buffer of their own.
+# Register clock pins of clk with a slew over this (ps at SS) move to the nearest sibling leaf.
 ECO_CLOCK_SLEW := 65
 
 eco: $(BUILD)/eco/$(TOP).odb
