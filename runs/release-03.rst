@@ -27,5 +27,5 @@ and ended with exit 0.
 - The pair stays open only on IR, where sign-off draws each engine at one node; ``make pair-ir``
   stands in for it and passed on this run's watts.
 
-Commits after 3e061f8 change the README, the documents and runs/; none is read by ``make
-signoff``'s steps.
+Commits after 3e061f8 change the README, the documents, runs/ and one comment of the Makefile;
+none changes what ``make signoff``'s steps do.

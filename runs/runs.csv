@@ -92,3 +92,6 @@ signoff-09,sign-off,150630,24233.5,3.7,,8.5,,0,"whole run with --record on the l
 pair-08-first,sign-off,,,25.4,,37.0,,0,"whole run of the pair with --record at 8d6698c: SIGNOFF FAIL on lock alone (the windows set timing.port.against outside the locked files); 26 passed, IR open (record: pair-08)"
 pair-08,sign-off,,30.95,25.4,,37.0,,0,"whole run of the pair with --record at 5995531: SIGNOFF OPEN on IR alone ('tool:' row, 2.66%/2.48%), 27 passed, sdc passes in both modes; make pair-ir 0.360%/0.374% (record: pair-08)"
 release-03,sign-off,150630,24233.5,3.7,,8.5,,0,"make signoff on a fresh clone of 3e061f8 (release 1.1) with an empty build folder: engine SIGNOFF PASS, pair SIGNOFF OPEN on IR alone ('tool:' row), make pair-ir 0.360%/0.374% PASS, views PASS; the layouts of signoff-09 and pair-08; 75 minutes (record: release-03)"
+win-sdc,sign-off,,,,,,,,"a helper's --only sdc and timing runs on the pair of signoff-08's engine with the new windows given against the pin: sdc 21 of 21, setup +10.5 ps at SS, ring inputs' hold at FF +60.1 ps without the channel buffers; a window from L at SS alone failed at TT; superseded by pair-08, where the lock refused 'against' (notes: integration notes, Port budgets of the pair)"
+views-fp-probe,views,,,,,,,,"views of signoff-08's layout written from a views SDC with a false path from rst_n, ring_rst_n and scan_en: no arc on the three pins; a pair bound from rst_n to the engines' pins timed as an internal path end; not kept, the rows stay (record: port-04)"
+pair-sdc-probe,sign-off,,,,,,,,"--only lock,sdc,slack,constrained,exceptions on the pair after the windows lost 'against' and outputs due before the clock pin were held to 1 ps: all five pass; decided commit 5995531 (record: pair-08)"
