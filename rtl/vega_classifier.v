@@ -13,7 +13,6 @@ module vega_classifier (
     input  wire [5:0]   word_entry,
     output wire         word_take,
     output wire         out_valid,
-    output wire         out_offer,
     output wire [1:0]   out_kind,
     output wire [79:0]  out_data,
     input  wire         out_take,
@@ -39,7 +38,6 @@ module vega_classifier (
     input  wire         unload_valid,
     input  wire [63:0]  unload_data,
     output wire         miss_valid,
-    output wire         miss_offer,
     output wire [91:0]  miss_payload,
     input  wire         miss_take,
     input  wire         path_empty,
@@ -189,11 +187,12 @@ module vega_classifier (
     assign out_data = middle_data;
     assign middle_leave = middle_hit | (out_valid & out_take) | (middle_residual & miss_take);
 
-    // OFFERS
-    // The middle word is offered to the path that a miss takes, and the next word enters when
-    // that path takes the offer, hit or not, since a hit leaves for the hit FIFO in any case.
-    // The hit test then reaches valid bits only, not the load enables of the word registers
-    // along the north and south edges. A hit that meets a closed path leaves a one-cycle gap.
+    // NEXT WORD
+    // The next word enters when the path that a miss takes is open, hit or not, since a hit
+    // leaves for the hit FIFO in any case. The hit test then stays off the load enable of the
+    // middle word, which spans the north edge. A hit that meets a closed path leaves a gap.
+    wire out_offer;
+    wire miss_offer;
     wire middle_free;
 
     assign out_offer = middle_valid & (middle_pass | (middle_marker & marker_go) | (middle_descriptor & ~tail));

@@ -164,7 +164,6 @@ module vega_ray_ports (
 
     // CLASSIFIER
     wire        out_valid;
-    wire        out_offer;
     wire [1:0]  out_kind;
     wire [79:0] out_data;
     wire        out_take;
@@ -176,7 +175,6 @@ module vega_ray_ports (
     wire        unload_valid;
     wire [63:0] unload_data;
     wire        miss_valid;
-    wire        miss_offer;
     wire [91:0] miss_payload;
     wire        miss_take;
     wire        residual_ret_take;
@@ -196,7 +194,6 @@ module vega_ray_ports (
         .word_entry    (head_entry),
         .word_take     (pop),
         .out_valid     (out_valid),
-        .out_offer     (out_offer),
         .out_kind      (out_kind),
         .out_data      (out_data),
         .out_take      (out_take),
@@ -222,7 +219,6 @@ module vega_ray_ports (
         .unload_valid  (unload_valid),
         .unload_data   (unload_data),
         .miss_valid    (miss_valid),
-        .miss_offer    (miss_offer),
         .miss_payload  (miss_payload),
         .miss_take     (miss_take),
         .path_empty    (path_empty),
@@ -261,7 +257,6 @@ module vega_ray_ports (
         .clk           (clk),
         .rst           (rst),
         .miss_valid    (miss_valid),
-        .miss_offer    (miss_offer),
         .miss_payload  (miss_payload),
         .miss_take     (miss_take),
         .ret_valid     (ret_valid & tail),
@@ -293,19 +288,14 @@ module vega_ray_ports (
     wire [1:0] accept_kind;
     wire [79:0] accept_data;
 
-    // The word registers follow the offer of the in-order path, and only the valid bits wait
-    // for the hit test. A retired hit waits while a descriptor is offered, even one that hits.
-    wire       offer;
-
     assign out_pop = out_register_valid & ray_out_ready;
     assign out_open = ~out_register_valid | out_pop;
     assign out_take = ~spare_valid;
-    assign take_retired = ~spare_valid & ~out_offer & ret_valid & ~tail;
+    assign take_retired = ~spare_valid & ~out_valid & ret_valid & ~tail;
     assign accept = (out_take & out_valid) | take_retired;
-    assign offer = (out_take & out_offer) | take_retired;
-    assign accept_kind = out_offer ? out_kind : 2'd0;
-    assign accept_data = out_offer ? out_data : ret_payload[79:0];
-    assign ret_ready = tail ? residual_ret_take : (~spare_valid & ~out_offer);
+    assign accept_kind = out_valid ? out_kind : 2'd0;
+    assign accept_data = out_valid ? out_data : ret_payload[79:0];
+    assign ret_ready = tail ? residual_ret_take : (~spare_valid & ~out_valid);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -327,14 +317,14 @@ module vega_ray_ports (
         if (out_open & spare_valid) begin
             out_register_kind <= spare_kind;
             out_register_data <= spare_data;
-        end else if (out_open & offer) begin
+        end else if (out_open & accept) begin
             out_register_kind <= accept_kind;
             out_register_data <= accept_data;
         end
     end
 
     always @(posedge clk) begin
-        if (~out_open & offer) begin
+        if (~out_open & accept) begin
             spare_kind <= accept_kind;
             spare_data <= accept_data;
         end

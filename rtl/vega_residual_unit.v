@@ -3,7 +3,6 @@ module vega_residual_unit (
     input  wire        clk,
     input  wire        rst,
     input  wire        miss_valid,
-    input  wire        miss_offer,
     input  wire [91:0] miss_payload,
     output wire        miss_take,
     input  wire        ret_valid,
@@ -18,8 +17,7 @@ module vega_residual_unit (
 
     // INTAKE
     // The multiplier takes two cycles a word, so a word is taken only when
-    // none was taken in the cycle before. Misses go first. The input registers
-    // follow the classifier's offer, and only the valid bit waits for its hit test.
+    // none was taken in the cycle before. Misses go first.
     reg         valid_input;
     reg         valid_difference;
     reg         valid_low;
@@ -28,15 +26,13 @@ module vega_residual_unit (
     reg         valid_result;
     wire        room;
     wire        accept;
-    wire        load;
     wire [91:0] chosen;
 
     assign room = ~valid_input;
     assign miss_take = room;
-    assign ret_take = room & ~miss_offer;
-    assign accept = room & (miss_valid | (ret_valid & ~miss_offer));
-    assign load = room & (miss_offer | ret_valid);
-    assign chosen = miss_offer ? miss_payload : ret_payload;
+    assign ret_take = room & ~miss_valid;
+    assign accept = room & (miss_valid | ret_valid);
+    assign chosen = miss_valid ? miss_payload : ret_payload;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -64,7 +60,7 @@ module vega_residual_unit (
     reg [10:0] input_index;
 
     always @(posedge clk) begin
-        if (load) begin
+        if (accept) begin
             input_partial <= chosen[31:0];
             input_measured <= chosen[63:48];
             input_weight <= chosen[47:32];
