@@ -70,25 +70,34 @@ module vega_residual_unit (
 
     // DIFFERENCE
     reg [32:0] difference;
-    reg [15:0] weight;
+    reg [7:0]  weight_high;
     reg [10:0] difference_index;
 
     always @(posedge clk) begin
         if (valid_input) begin
             difference <= {1'b0, input_partial} - {9'd0, input_measured, 8'd0};
-            weight <= input_weight;
+            weight_high <= input_weight[15:8];
             difference_index <= input_index;
         end
     end
 
     // MULTIPLY, LOW BYTE THEN HIGH BYTE
-    wire [7:0]  weight_byte;
+    // The byte of the weight is chosen a cycle ahead, so that no select sits in front of the
+    // multiplier.
+    reg  [7:0]  weight_byte;
     wire [41:0] partial_product;
     reg  [40:0] low_product;
     reg  [40:0] high_product;
     reg  [10:0] product_index;
 
-    assign weight_byte = valid_low ? weight[15:8] : weight[7:0];
+    always @(posedge clk) begin
+        if (valid_input) begin
+            weight_byte <= input_weight[7:0];
+        end else if (valid_difference) begin
+            weight_byte <= weight_high;
+        end
+    end
+
     assign partial_product = $signed(difference) * $signed({1'b0, weight_byte});
 
     always @(posedge clk) begin
