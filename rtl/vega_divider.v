@@ -98,22 +98,24 @@ module vega_divider (
     generate
         for (s = 0; s < STAGES; s = s + 1) begin : radix4
             wire [17:0] partial;
-            wire [17:0] minus1;
-            wire [17:0] minus2;
-            wire [17:0] minus3;
+            wire [18:0] minus1;
+            wire [18:0] minus2;
+            wire [18:0] minus3;
             wire        ge1;
             wire        ge2;
             wire        ge3;
             reg  [15:0] next_remainder;
             reg  [1:0]  digit;
 
+            // Each compare is the borrow of its own subtraction, so that the remainder bits
+            // drive three carry chains instead of six.
             assign partial = {stage_remainder[s], stage_bits[s][16:15]};
-            assign minus1 = partial - {2'b00, stage_divisor[s]};
-            assign minus2 = partial - {1'b0, stage_divisor[s], 1'b0};
-            assign minus3 = partial - stage_divisor3[s];
-            assign ge1 = (partial >= {2'b00, stage_divisor[s]});
-            assign ge2 = (partial >= {1'b0, stage_divisor[s], 1'b0});
-            assign ge3 = (partial >= stage_divisor3[s]);
+            assign minus1 = {1'b0, partial} - {3'b000, stage_divisor[s]};
+            assign minus2 = {1'b0, partial} - {2'b00, stage_divisor[s], 1'b0};
+            assign minus3 = {1'b0, partial} - {1'b0, stage_divisor3[s]};
+            assign ge1 = ~minus1[18];
+            assign ge2 = ~minus2[18];
+            assign ge3 = ~minus3[18];
 
             always @(*) begin
                 if (ge3) begin
