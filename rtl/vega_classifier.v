@@ -38,6 +38,7 @@ module vega_classifier (
     input  wire         unload_valid,
     input  wire [63:0]  unload_data,
     output wire         miss_valid,
+    output wire         miss_offer,
     output wire [91:0]  miss_payload,
     input  wire         miss_take,
     input  wire         path_empty,
@@ -192,7 +193,6 @@ module vega_classifier (
     // leaves for the hit FIFO in any case. The hit test then stays off the load enable of the
     // middle word, which spans the north edge. A hit that meets a closed path leaves a gap.
     wire out_offer;
-    wire miss_offer;
     wire middle_free;
 
     assign out_offer = middle_valid & (middle_pass | (middle_marker & marker_go) | (middle_descriptor & ~tail));
@@ -247,21 +247,28 @@ module vega_classifier (
     // MARKER RELEASE
     // The empty condition must hold in two consecutive cycles, which covers a
     // ray that is handed between the hit FIFO, the entry transform and the
-    // projector in a cycle where neither side reports it.
+    // projector in a cycle where neither side reports it. Both cycles are
+    // registered while the marker is held, and nothing enters the path behind
+    // a held marker, so the condition still holds at the release. The empty
+    // flags come from across the die and reach the middle stage's take
+    // through the release only as registers.
     wire drained;
-    reg  drained_before;
+    reg  drained_once;
+    reg  drained_twice;
 
     assign drained = path_empty & ~fp_valid & (~tail | residual_idle);
+    assign flush = middle_valid & middle_marker;
 
     always @(posedge clk) begin
         if (rst) begin
-            drained_before <= 1'b0;
+            drained_once <= 1'b0;
+            drained_twice <= 1'b0;
         end else begin
-            drained_before <= drained;
+            drained_once <= drained & flush;
+            drained_twice <= drained_once & flush;
         end
     end
 
-    assign marker_go = drained & drained_before;
-    assign flush = middle_valid & middle_marker;
+    assign marker_go = drained_once & drained_twice;
 
 endmodule

@@ -175,6 +175,7 @@ module vega_ray_ports (
     wire        unload_valid;
     wire [63:0] unload_data;
     wire        miss_valid;
+    wire        miss_offer;
     wire [91:0] miss_payload;
     wire        miss_take;
     wire        residual_ret_take;
@@ -219,6 +220,7 @@ module vega_ray_ports (
         .unload_valid  (unload_valid),
         .unload_data   (unload_data),
         .miss_valid    (miss_valid),
+        .miss_offer    (miss_offer),
         .miss_payload  (miss_payload),
         .miss_take     (miss_take),
         .path_empty    (path_empty),
@@ -251,7 +253,12 @@ module vega_ray_ports (
     );
 
     // RESIDUAL UNIT
+    // A retired hit waits while a descriptor is offered, so that the unit has room for it
+    // whether it hits or not and the classifier's take does not wait for the hit test.
     wire unit_idle;
+    wire unit_ret_valid;
+
+    assign unit_ret_valid = ret_valid & tail & ~miss_offer;
 
     vega_residual_unit u_residual_unit (
         .clk           (clk),
@@ -259,7 +266,7 @@ module vega_ray_ports (
         .miss_valid    (miss_valid),
         .miss_payload  (miss_payload),
         .miss_take     (miss_take),
-        .ret_valid     (ret_valid & tail),
+        .ret_valid     (unit_ret_valid),
         .ret_payload   (ret_payload),
         .ret_take      (residual_ret_take),
         .res_valid     (tail_res_valid),
@@ -291,11 +298,13 @@ module vega_ray_ports (
     assign out_pop = out_register_valid & ray_out_ready;
     assign out_open = ~out_register_valid | out_pop;
     assign out_take = ~spare_valid;
-    assign take_retired = ~spare_valid & ~out_valid & ret_valid & ~tail;
+    // A retired hit takes only an open output register, never the spare, which stays free for
+    // the in-order path: the classifier takes its next word only while the spare is free.
+    assign take_retired = out_open & ~spare_valid & ~out_valid & ret_valid & ~tail;
     assign accept = (out_take & out_valid) | take_retired;
     assign accept_kind = out_valid ? out_kind : 2'd0;
     assign accept_data = out_valid ? out_data : ret_payload[79:0];
-    assign ret_ready = tail ? residual_ret_take : (~spare_valid & ~out_valid);
+    assign ret_ready = tail ? (residual_ret_take & ~miss_offer) : (out_open & ~spare_valid & ~out_valid);
 
     always @(posedge clk) begin
         if (rst) begin
