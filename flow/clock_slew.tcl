@@ -23,21 +23,25 @@ proc slew_run {} {
         }
         set parent_net [$input getNet]
         lassign [[$iterm getInst] getLocation] x y
+        lassign [$leaf getLocation] lx ly
 
+        # Only a pin that lies nearer to a sibling than to its own leaf is moved. A pin beside
+        # its leaf is slow because the leaf is loaded, and moving it would load the sibling, so
+        # that the next round moves pins back (222 moves in four rounds on one layout).
         set best ""
-        set best_distance 0
+        set best_distance [expr {abs($lx - $x) + abs($ly - $y)}]
         foreach sibling [$parent_net getITerms] {
             set buffer [$sibling getInst]
             if {[$sibling isOutputSignal] || $buffer eq $leaf || ![string match BUF* [[$buffer getMaster] getName]]} continue
             lassign [$buffer getLocation] bx by
             set distance [expr {abs($bx - $x) + abs($by - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
+            if {$distance < $best_distance} {
                 set best $buffer
                 set best_distance $distance
             }
         }
         if {$best eq ""} {
-            puts "clock slew: [get_full_name $pin] at [format %.1f $slew] ps has no sibling leaf"
+            puts "clock slew: [get_full_name $pin] at [format %.1f $slew] ps has no sibling leaf nearer than its own"
             continue
         }
         set target [[$best findITerm Y] getNet]
