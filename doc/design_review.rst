@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1, and the abutment level gave row E1. The reset section that E1 changed was read by two readers who had only the requirements and the specification, which gave rows E2 to E12, the pair bench gave row E13, and the abutment level's flat timing gave row E14. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
+The plan was reviewed by reading, before the RTL was written, by working concrete cases through it. A second reading of the plan added five cases (S1 to S5). The specification that followed was reviewed again by a reader who had only the requirements and the specification, which gave rows B1 to B11. The upright floorplan that replaced the flat rows (row A2) was reviewed the same way, which gave rows C1 to C4. The first full sign-off run gave row D1, and the abutment level gave row E1. The reset section that E1 changed was read by two readers who had only the requirements and the specification, which gave rows E2 to E12, the pair bench gave row E13, and the abutment level's flat timing gave row E14. The classifier's take, changed after release 1.1 so that the hit test no longer drives the middle register's load enable, was read and simulated against the RTL before it by a reader who had no part in the change, which gave rows F1 to F4. Every row below held against the plan as first written. The specification carries each fix, and the last column names the bench run or flow run that covers it. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,23 @@ The plan was reviewed by reading, before the RTL was written, by working concret
      - medium
      - A slot's gate is enabled by ``ray_in_ready`` and the write pointer, so the slot takes the pins in every ready cycle and only an accepted word moves the pointers; ``ray_in_valid`` reaches only registers on the free-running clock (RTL change after freeze, naming pair-03 and E14). The ``ray_in_ready`` and ``ray_out_ready`` pins stand at the west end of the ray group, beside ``ray_in_valid`` (flow).
      - engine bench (runs/signoff-06) and pair bench (runs/pair-04); the abutment level's flat timing: seam +15.5 ps flat and +8.0 ps with the views at SS (``make pair-flat-timing`` on the layout of signoff-06)
+   * - F1
+     - In an engine that is not the tail, a miss accepted in a cycle with ``ray_out_ready`` low can find the spare register full and a hit in the middle register in the next cycle; the middle register then takes no word, and the miss leaves in cycle t+4, where the RTL of release 1.1 gave t+3.
+     - low
+     - Not changed in the RTL. The same comparison found the old RTL late as well when ``ray_out_ready`` was low before cycle t (43 words in one run), and neither late with ``ray_out_ready`` high from t-3 to t+3. The interface page now states the three-cycle rule under that condition.
+     - engine bench run ``passthrough`` (``ray_out_ready`` always high); the ray ports' unit bench (three-cycle check with ``ray_out_ready`` high from t-3 to t+3)
+   * - F2
+     - In the tail, a load or unload word that passes behind a hit leaves in cycle t+4 when the residual unit took a miss in the cycle before, because the hit then meets a residual unit without room.
+     - low
+     - Not changed in the RTL. The three-cycle rule covers misses and residual words, and the tail consumes every descriptor; the interface page states the extra cycle for words that pass the tail.
+     - reading; engine bench run ``workload`` (the engine as tail)
+   * - F3
+     - The first version loaded the output register and the residual unit's input registers on the offer. The residual unit's unit bench then did not drive the unit's new port, and the ray ports' unit bench overflowed its return ring, because a retired hit waited behind every descriptor offered, hits included.
+     - medium
+     - The residual unit keeps its ports; the ray ports hold a retired hit back from it while a tail descriptor is offered. The output register takes words by the valid bits again, and a retired hit takes only an open output register, never the spare.
+     - unit benches of the ray ports and the residual unit (``tb/unit``)
+   * - F4
+     - With the first version, a stream without gaps into an engine that is not the tail took 7 to 8% longer, since retired hits were starved. An intermediate version, in which a retired hit could fill the spare register in the cycle in which a hit left the middle register, took the pair's downstream engine to 57,801 cycles a subset (55,819 before), behind a tail that takes a descriptor every second cycle.
+     - medium
+     - As F3: retired hits take free cycles of an open output register, as before the change, and leave the spare to the in-order path.
+     - pair bench run ``chain``: 55,821 cycles downstream and 40,050 at the head; engine bench ``workload``: 55,749 cycles

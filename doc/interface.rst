@@ -216,7 +216,7 @@ In an engine that is not the tail:
 
 - a miss leaves on ``ray_out`` unchanged;
 - a hit leaves on ``ray_out`` once the engine has added its tile's share to p; only bits 31:0 change;
-- a miss accepted at the north pins in cycle t is on ``ray_out`` no later than cycle t+3 while ``ray_out_ready`` is high, and a miss may therefore overtake hits;
+- a miss accepted at the north pins in cycle t is on ``ray_out`` no later than cycle t+3 when ``ray_out_ready`` is high from cycle t-3 to t+3, and a miss may therefore overtake hits (a low ``ray_out_ready`` before cycle t can leave the output's spare register full and delay the miss by a cycle);
 - hits may leave in any order among themselves.
 
 The tail consumes every descriptor. For each one whose view entry is valid it computes the weighted residual from p (after its own share, for a hit) and sends one residual word (section "Residual bus"). A descriptor whose bin lies outside its view's bins (``bin - FIRST`` outside 0 to ``COUNT - 1``) gives no residual and sets ERROR.BIN_RANGE, and so does a descriptor whose entry is invalid. The tail accepts at most one descriptor every second cycle.
@@ -230,6 +230,7 @@ Engines are addressed by hop count. An engine that receives a load or unload wor
 - An unload word at its target leaves on ``ray_out`` with its data replaced by image word n (target 0) or by half ``n[0]`` of denominator word ``n div 2`` (target 1), and with hop count 31.
 - A load or unload word addressed to an engine that is not in phase IDLE is not executed. A load word is then dropped, an unload word passes on with hop count 30 and its data unchanged, and ERROR.LOAD_BUSY is set in that engine only.
 - A word accepted behind an unload word at its target may leave later than three cycles after it, because the unload waits for its bank read.
+- In the tail, a load or unload word that passes may leave one cycle later than three cycles after its acceptance, when it follows a hit that meets the residual unit busy with the miss before it.
 - The tail drops a load word whose hop count is not 0 and sets ERROR.LOAD_PAST. It passes an unanswered unload word on as other engines do.
 - The odd word of a denominator pair is written with whatever even half the engine holds, so a split pair writes stale data into the even half.
 

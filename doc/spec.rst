@@ -177,6 +177,8 @@ Units and pipeline
 
 The in-order path has three stages: the input skid buffer, the classifier's middle register and the output register. A word accepted at the north pins in cycle t is in the skid buffer in cycle t+1, in the middle register in t+2 and on the south pins in t+3. Hits leave the in-order path into the hit FIFO. ``ray_in_ready`` is registered, and it requires at least four free hit FIFO entries, since up to three accepted words can still be hits on their way. The output register takes words from the in-order path first and retired hits second. A spare register behind it takes a word while ``ray_out_ready`` is low, so that ``ray_out_ready`` steers only those two registers.
 
+The middle register spans the north ray pins, so its load enable must not wait for the hit test, which is a three-operand compare of the bin with the entry's window. The middle register therefore takes the next word when the path that its word would take as a miss is open: a free spare register in an engine that is not the tail, room in the residual unit in the tail. A hit leaves for the hit FIFO in any case, so this is safe whatever the test gives. A hit that meets a closed path leaves a one-cycle gap behind it. To keep that path open, a retired hit takes only an open output register and never the spare, and in the tail a retired hit waits while a descriptor is in the middle register. The marker leaves the middle register once the hit FIFO, the entry transform, the projector and the retire FIFO (and in the tail the residual unit and port) have been empty in two consecutive cycles while the marker is held, which covers a ray that is handed between two units in a cycle in which neither reports it. Both cycles are registered, so these empty flags from across the die reach the take through registers only. Nothing enters the path behind a held marker, so the condition still holds when the marker leaves.
+
 The entry transform reads the table's full port and computes c_b for each hit before the group former. The backprojection ray generator uses the same transform. In the tail, retired hits and misses go to the residual unit instead of the output, one every second cycle.
 
 Lanes and groups
