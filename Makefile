@@ -768,9 +768,12 @@ pair-ir:
 	$(call pair_ir,$(PAIR_BUILD)/finish/$(PAIR).def,$(PAIR_IR_LOADS)) > $(PAIR_BUILD)/ir/pair_ir.log; \
 		status=$$?; cat $(PAIR_BUILD)/ir/pair_ir.log; exit $$status
 
-# The check must fail on a copy of the DEF without the pair's M9 over the westmost VDD strap of
-# u_south, since two of the array's pads land on that metal and would feed nothing.
+# The check must fail on two copies of the DEF. Without the pair's M9 over the westmost VDD strap
+# of u_south, two of the array's pads land on no metal and feed nothing. Without the channel's VDD
+# M5 strap nearest the leaf buffers of clk, their rails run 5.4 um further to the next strap, and
+# the pair's grid drops more than 0.5% at clkbuf_leaf_0_clk.
 PAIR_IR_CUT := NEW M9 2000 + SHAPE STRIPE ( 58760 6480 ) ( 58760 112320 )
+PAIR_IR_WEAK := NEW M5 120 + SHAPE STRIPE ( 16944 247 ) ( 16944 224393 )
 
 pair-ir-test:
 	mkdir -p $(BUILD)/tests
@@ -779,6 +782,12 @@ pair-ir-test:
 	$(call pair_ir,$(BUILD)/tests/vega_pair_cut.def,$(PAIR_IR_LOADS)) > $(BUILD)/tests/pair_ir_cut.log; \
 		status=$$?; grep "^FAIL" $(BUILD)/tests/pair_ir_cut.log; \
 		test $$status -ne 0 && grep -q "^FAIL pair_ir: VDD: the feed point M9 (58.76, 26.4) lies on no wire of VDD" $(BUILD)/tests/pair_ir_cut.log
+	sed 's/$(PAIR_IR_WEAK)//' $(PAIR_BUILD)/finish/$(PAIR).def > $(BUILD)/tests/vega_pair_weak.def
+	! cmp -s $(PAIR_BUILD)/finish/$(PAIR).def $(BUILD)/tests/vega_pair_weak.def
+	$(call pair_ir,$(BUILD)/tests/vega_pair_weak.def,$(PAIR_IR_LOADS)) > $(BUILD)/tests/pair_ir_weak.log; \
+		status=$$?; grep "^FAIL" $(BUILD)/tests/pair_ir_weak.log; \
+		test $$status -ne 0 && ! grep -q "^FAIL pair_ir:" $(BUILD)/tests/pair_ir_weak.log && \
+		grep -q "^FAIL VDD pair's grid .* at clkbuf_leaf_0_clk .*, limit 0\.5%" $(BUILD)/tests/pair_ir_weak.log
 
 pair-ir-loads:
 	@test -n "$(RECORD)" || { echo "pair-ir-loads: name the run record of the pair's whole run, RECORD=pair-NN"; exit 1; }
