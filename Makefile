@@ -4,6 +4,7 @@ THREADS ?= 8
 BUILD := build/flow
 RTL_FILES ?= $(filter-out rtl/vega_pair.v,$(sort $(wildcard rtl/*.v)))
 SDC := constraints/vega_sqs.sdc
+CHAIN_PORTS := constraints/chain_ports.tcl
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -54,7 +55,7 @@ $(BUILD)/rtl/lint.log: $(BUILD)/rtl/inputs.sha
 synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/inputs.sha: FORCE | $(BUILD)/rtl/lint.log
-	$(call stamp,$@,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(TOP))
+	$(call stamp,$@,$(RTL_FILES) $(SDC) $(CHAIN_PORTS) tools/synth.tcl tools/tools.mk,$(TOP))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	$(call run_synthesis,$(BUILD)/synth,$(RTL_FILES),$(SDC)) || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
@@ -69,7 +70,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
-FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl) flow/pin_order.txt $(SDC) tools/tools.mk $(PNR_ECO_CLOCK_TCL) $(PNR_ECO_FINAL_TCL)
+FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl) flow/pin_order.txt $(SDC) $(CHAIN_PORTS) tools/tools.mk $(PNR_ECO_CLOCK_TCL) $(PNR_ECO_FINAL_TCL)
 
 # $(1) stage, $(2) stock flow's result name
 define save_stage
@@ -161,7 +162,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 		VEGA_RCX=$(KIT)/rcx_patterns.rules VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" VEGA_DONT_USE="$(DONT_USE)" \
 		VEGA_DB=$(BUILD)/route/$(TOP).odb VEGA_SDC=$(BUILD)/route/$(TOP).sdc VEGA_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VEGA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VEGA_ECO_ROUNDS=$(ECO_ROUNDS) VEGA_CLOCK_CAP=$(ECO_CLOCK_CAP) VEGA_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 		VEGA_FILL_CELLS="$(FILL_CELLS)" VEGA_DRC_REPORT=$(BUILD)/eco/$(TOP)_drc.rpt VEGA_SPEF=$(BUILD)/eco/route.spef \
-		VEGA_ECO_DB=$(BUILD)/eco/$(TOP).tmp.odb VEGA_ECO_CLOCK_TCL=$(PNR_ECO_CLOCK_TCL) VEGA_ECO_FINAL_TCL=$(PNR_ECO_FINAL_TCL) \
+		VEGA_ECO_DB=$(BUILD)/eco/$(TOP).tmp.odb VEGA_CHAIN_PORTS=$(CHAIN_PORTS) VEGA_ECO_CLOCK_TCL=$(PNR_ECO_CLOCK_TCL) VEGA_ECO_FINAL_TCL=$(PNR_ECO_FINAL_TCL) \
 		$(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	cp $(BUILD)/route/$(TOP).sdc $(BUILD)/eco/$(TOP).sdc
 	cp $(BUILD)/eco/$(TOP)_drc.rpt $(BUILD)/eco/5_route_drc.rpt
@@ -405,7 +406,7 @@ views-build: $(VIEWS)/check.log
 
 $(VIEWS)/inputs.sha: FORCE
 	@case "$(STAGE)" in eco|finish) ;; *) echo "views: STAGE must be eco or finish, not $(STAGE)"; exit 1 ;; esac
-	$(call stamp,$@,$(BUILD)/$(STAGE)/$(TOP).odb $(SDC) $(VIEW_SDC) flow/views.tcl tools/tools.mk,$(STAGE))
+	$(call stamp,$@,$(BUILD)/$(STAGE)/$(TOP).odb $(SDC) $(CHAIN_PORTS) $(VIEW_SDC) flow/views.tcl tools/tools.mk,$(STAGE))
 
 $(VIEWS)/$(TOP).spef: $(VIEWS)/inputs.sha
 	cp $(BUILD)/$(STAGE)/$(TOP).def $(VIEWS)/$(TOP).def
@@ -496,7 +497,7 @@ handoff: $(HANDOFF)/SHA256SUMS
 
 $(HANDOFF_WORK)/inputs.sha: FORCE | $(VIEWS)/check.log
 	@test "$(STAGE)" = finish || { echo "handoff: STAGE must be finish, not $(STAGE)"; exit 1; }
-	$(call stamp,$@,$(FINISH).odb $(FINISH).gds $(HANDOFF_VIEWS) $(SDC) flow/pin_order.txt flow/views.tcl \
+	$(call stamp,$@,$(FINISH).odb $(FINISH).gds $(HANDOFF_VIEWS) $(SDC) $(CHAIN_PORTS) flow/pin_order.txt flow/views.tcl \
 		scripts/write_netlist.tcl scripts/write_mode_sdc.tcl scripts/clock_tree.tcl scripts/check_cells.tcl scripts/layout_note.py tools/tools.mk,$(LAYOUT_NAME))
 
 # The kit has one set of RC rules, but the extractor splits a few dozen nets differently with

@@ -44,9 +44,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 source /opt/signoff/sdc.tcl
 
 # CHAIN PORTS ON CLK
+# The ECO reads the chain's port names from the same file. The path counts from the project's
+# root, because the stock flow reads a copy of these constraints from its results folder.
+source constraints/chain_ports.tcl
 set chain_budget [expr {0.35 * $clk_period}]
-set chain_inputs [get_ports {ray_in_valid ray_in_kind[*] ray_in_data[*] ray_out_ready res_in_valid res_in_index[*] res_in_data[*]}]
-set chain_outputs [get_ports {ray_out_valid ray_out_kind[*] ray_out_data[*] ray_in_ready res_out_valid res_out_index[*] res_out_data[*]}]
+set chain_inputs [get_ports $chain_input_names]
+set chain_outputs [get_ports $chain_output_names]
 set core_outside [at_mean_arrival clk]
 set_input_delay {*}$core_outside -max $chain_budget $chain_inputs
 set_input_delay {*}$core_outside -min 0 $chain_inputs

@@ -100,9 +100,11 @@ for {set round 1} {$round <= $::env(VEGA_ECO_ROUNDS)} {incr round} {
 # flat timing against the neighbour's figures missed setup there by 11.1 ps at SS. Each cell on
 # the latest path to every chain output on clk, registers aside, is swapped to its SLVT twin,
 # which keeps its footprint and wires; the repair below takes back any hold it costs.
+# The port names come from the constraints' own list, since the stage's written SDC keeps none of
+# their variables.
+source $::env(VEGA_CHAIN_PORTS)
 set swapped 0
-set chain_outputs {ray_out_valid ray_out_kind[*] ray_out_data[*] ray_in_ready res_out_valid res_out_index[*] res_out_data[*]}
-foreach port [get_ports $chain_outputs] {
+foreach port [get_ports $chain_output_names] {
     foreach end [find_timing_paths -to $port -path_delay max -group_path_count 1] {
         foreach point [get_property $end points] {
             set cell [get_cells -quiet -of_objects [get_property $point pin]]
