@@ -551,7 +551,10 @@ layout-note: $(HANDOFF)/SHA256SUMS
 
 # ABUTMENT LEVEL
 # vega_pair holds two engines as black boxes, by their LEF abstract and Liberty views. Its
-# stages follow the engine's, in a stock flow of their own under $(BUILD)/pair.
+# stages follow the engine's, in a stock flow of their own under $(BUILD)/pair. The floorplan
+# starts that flow afresh and clears its later results, even where it gives the same database
+# again, so each later stage also depends on the date of the stage before it and runs again
+# whenever that one ran.
 .PHONY: pair pair-synth pair-floorplan pair-place pair-cts pair-grt pair-route pair-picture pair-flat-timing
 PAIR := vega_pair
 ENGINE := $(TOP)
@@ -607,7 +610,7 @@ pair-place: $(PAIR_BUILD)/place/$(PAIR).odb
 $(PAIR_BUILD)/place/inputs.sha: FORCE | $(PAIR_BUILD)/floorplan/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/floorplan/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/place/$(PAIR).odb: $(PAIR_BUILD)/place/inputs.sha
+$(PAIR_BUILD)/place/$(PAIR).odb: $(PAIR_BUILD)/place/inputs.sha $(PAIR_BUILD)/floorplan/$(PAIR).odb
 	$(PAIR_ORFS) do-place
 	$(call save_pair_stage,place,3_place)
 
@@ -616,7 +619,7 @@ pair-cts: $(PAIR_BUILD)/cts/$(PAIR).odb
 $(PAIR_BUILD)/cts/inputs.sha: FORCE | $(PAIR_BUILD)/place/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/place/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/cts/$(PAIR).odb: $(PAIR_BUILD)/cts/inputs.sha
+$(PAIR_BUILD)/cts/$(PAIR).odb: $(PAIR_BUILD)/cts/inputs.sha $(PAIR_BUILD)/place/$(PAIR).odb
 	$(PAIR_ORFS) do-cts
 	$(call save_pair_stage,cts,4_cts)
 	grep -A2 "^spine: \(slow\|fast\)" $(PAIR_LOGS)/4_1_cts.log > $(PAIR_BUILD)/cts/spine.log
@@ -626,7 +629,7 @@ pair-grt: $(PAIR_BUILD)/grt/$(PAIR).odb
 $(PAIR_BUILD)/grt/inputs.sha: FORCE | $(PAIR_BUILD)/cts/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/cts/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/grt/$(PAIR).odb: $(PAIR_BUILD)/grt/inputs.sha
+$(PAIR_BUILD)/grt/$(PAIR).odb: $(PAIR_BUILD)/grt/inputs.sha $(PAIR_BUILD)/cts/$(PAIR).odb
 	$(PAIR_ORFS) do-5_1_grt
 	$(call save_pair_stage,grt,5_1_grt)
 
@@ -635,7 +638,7 @@ pair-route: $(PAIR_BUILD)/route/$(PAIR).odb
 $(PAIR_BUILD)/route/inputs.sha: FORCE | $(PAIR_BUILD)/grt/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/grt/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/route/$(PAIR).odb: $(PAIR_BUILD)/route/inputs.sha
+$(PAIR_BUILD)/route/$(PAIR).odb: $(PAIR_BUILD)/route/inputs.sha $(PAIR_BUILD)/grt/$(PAIR).odb
 	$(PAIR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_pair_stage,route,5_route)
 	cp $(PAIR_REPORTS)/5_route_drc.rpt $(PAIR_LOGS)/5_2_route.log $(PAIR_BUILD)/route/
@@ -645,7 +648,7 @@ pair: $(PAIR_BUILD)/finish/$(PAIR).odb
 $(PAIR_BUILD)/finish/inputs.sha: FORCE | $(PAIR_BUILD)/route/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/route/$(PAIR).odb $(PAIR_ENGINE_GDS) $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/finish/$(PAIR).odb: $(PAIR_BUILD)/finish/inputs.sha
+$(PAIR_BUILD)/finish/$(PAIR).odb: $(PAIR_BUILD)/finish/inputs.sha $(PAIR_BUILD)/route/$(PAIR).odb
 	rm -f $(PAIR_RESULTS)/6_* $(PAIR_RESULTS)/*.gds
 	$(PAIR_ORFS) GDS_ALLOW_EMPTY="fakeram_.*" do-finish do-gds
 	$(call save_pair_stage,finish,6_final)
