@@ -95,3 +95,4 @@ release-03,sign-off,150630,24233.5,3.7,,8.5,,0,"make signoff on a fresh clone of
 win-sdc,sign-off,,,,,,,,"a helper's --only sdc and timing runs on the pair of signoff-08's engine with the new windows given against the pin: sdc 21 of 21, setup +10.5 ps at SS, ring inputs' hold at FF +60.1 ps without the channel buffers; a window from L at SS alone failed at TT; superseded by pair-08, where the lock refused 'against' (notes: integration notes, Port budgets of the pair)"
 views-fp-probe,views,,,,,,,,"views of signoff-08's layout written from a views SDC with a false path from rst_n, ring_rst_n and scan_en: no arc on the three pins; a pair bound from rst_n to the engines' pins timed as an internal path end; not kept, the rows stay (record: port-04)"
 pair-sdc-probe,sign-off,,,,,,,,"--only lock,sdc,slack,constrained,exceptions on the pair after the windows lost 'against' and outputs due before the clock pin were held to 1 ps: all five pass; decided commit 5995531 (record: pair-08)"
+pair-rules-01,abutment level,,,,,,,,"make pair after an engine change (ECO setup margin 12 ps, engine DEF 3d977208) and after the change back (4a0bcf43): every pair stage from synthesis to the GDS ran, pair DEF 32cb9e31 and then 66957cb3 as in pair-08; in a copy with the floorplan's and finish's stamps removed, the old rules stopped at 6_1_fill without 5_route.odb and the rules of 63b05aa ran every stage (record: pair-rules-01)"
