@@ -4,6 +4,7 @@ THREADS ?= 8
 BUILD := build/flow
 RTL_FILES ?= $(filter-out rtl/vega_pair.v,$(sort $(wildcard rtl/*.v)))
 SDC := constraints/vega_sqs.sdc
+CHAIN_PORTS := constraints/chain_ports.tcl
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -54,7 +55,7 @@ $(BUILD)/rtl/lint.log: $(BUILD)/rtl/inputs.sha
 synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/inputs.sha: FORCE | $(BUILD)/rtl/lint.log
-	$(call stamp,$@,$(RTL_FILES) $(SDC) tools/synth.tcl tools/tools.mk,$(TOP))
+	$(call stamp,$@,$(RTL_FILES) $(SDC) $(CHAIN_PORTS) tools/synth.tcl tools/tools.mk,$(TOP))
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
 	$(call run_synthesis,$(BUILD)/synth,$(RTL_FILES),$(SDC)) || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
@@ -69,7 +70,7 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* ICG*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(ORFS_DIR)) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
-FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl) flow/pin_order.txt $(SDC) tools/tools.mk $(PNR_ECO_CLOCK_TCL) $(PNR_ECO_FINAL_TCL)
+FLOW_SCRIPTS := flow/config.mk $(wildcard flow/*.tcl) flow/pin_order.txt $(SDC) $(CHAIN_PORTS) tools/tools.mk $(PNR_ECO_CLOCK_TCL) $(PNR_ECO_FINAL_TCL)
 
 # $(1) stage, $(2) stock flow's result name
 define save_stage
@@ -161,7 +162,7 @@ $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 		VEGA_RCX=$(KIT)/rcx_patterns.rules VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" VEGA_DONT_USE="$(DONT_USE)" \
 		VEGA_DB=$(BUILD)/route/$(TOP).odb VEGA_SDC=$(BUILD)/route/$(TOP).sdc VEGA_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VEGA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VEGA_ECO_ROUNDS=$(ECO_ROUNDS) VEGA_CLOCK_CAP=$(ECO_CLOCK_CAP) VEGA_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 		VEGA_FILL_CELLS="$(FILL_CELLS)" VEGA_DRC_REPORT=$(BUILD)/eco/$(TOP)_drc.rpt VEGA_SPEF=$(BUILD)/eco/route.spef \
-		VEGA_ECO_DB=$(BUILD)/eco/$(TOP).tmp.odb VEGA_ECO_CLOCK_TCL=$(PNR_ECO_CLOCK_TCL) VEGA_ECO_FINAL_TCL=$(PNR_ECO_FINAL_TCL) \
+		VEGA_ECO_DB=$(BUILD)/eco/$(TOP).tmp.odb VEGA_CHAIN_PORTS=$(CHAIN_PORTS) VEGA_ECO_CLOCK_TCL=$(PNR_ECO_CLOCK_TCL) VEGA_ECO_FINAL_TCL=$(PNR_ECO_FINAL_TCL) \
 		$(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	cp $(BUILD)/route/$(TOP).sdc $(BUILD)/eco/$(TOP).sdc
 	cp $(BUILD)/eco/$(TOP)_drc.rpt $(BUILD)/eco/5_route_drc.rpt
@@ -405,7 +406,7 @@ views-build: $(VIEWS)/check.log
 
 $(VIEWS)/inputs.sha: FORCE
 	@case "$(STAGE)" in eco|finish) ;; *) echo "views: STAGE must be eco or finish, not $(STAGE)"; exit 1 ;; esac
-	$(call stamp,$@,$(BUILD)/$(STAGE)/$(TOP).odb $(SDC) $(VIEW_SDC) flow/views.tcl tools/tools.mk,$(STAGE))
+	$(call stamp,$@,$(BUILD)/$(STAGE)/$(TOP).odb $(SDC) $(CHAIN_PORTS) $(VIEW_SDC) flow/views.tcl tools/tools.mk,$(STAGE))
 
 $(VIEWS)/$(TOP).spef: $(VIEWS)/inputs.sha
 	cp $(BUILD)/$(STAGE)/$(TOP).def $(VIEWS)/$(TOP).def
@@ -496,7 +497,7 @@ handoff: $(HANDOFF)/SHA256SUMS
 
 $(HANDOFF_WORK)/inputs.sha: FORCE | $(VIEWS)/check.log
 	@test "$(STAGE)" = finish || { echo "handoff: STAGE must be finish, not $(STAGE)"; exit 1; }
-	$(call stamp,$@,$(FINISH).odb $(FINISH).gds $(HANDOFF_VIEWS) $(SDC) flow/pin_order.txt flow/views.tcl \
+	$(call stamp,$@,$(FINISH).odb $(FINISH).gds $(HANDOFF_VIEWS) $(SDC) $(CHAIN_PORTS) flow/pin_order.txt flow/views.tcl \
 		scripts/write_netlist.tcl scripts/write_mode_sdc.tcl scripts/clock_tree.tcl scripts/check_cells.tcl scripts/layout_note.py tools/tools.mk,$(LAYOUT_NAME))
 
 # The kit has one set of RC rules, but the extractor splits a few dozen nets differently with
@@ -550,7 +551,10 @@ layout-note: $(HANDOFF)/SHA256SUMS
 
 # ABUTMENT LEVEL
 # vega_pair holds two engines as black boxes, by their LEF abstract and Liberty views. Its
-# stages follow the engine's, in a stock flow of their own under $(BUILD)/pair.
+# stages follow the engine's, in a stock flow of their own under $(BUILD)/pair. The floorplan
+# starts that flow afresh and clears its later results, even where it gives the same database
+# again, so each later stage also depends on the date of the stage before it and runs again
+# whenever that one ran.
 .PHONY: pair pair-synth pair-floorplan pair-place pair-cts pair-grt pair-route pair-picture pair-flat-timing
 PAIR := vega_pair
 ENGINE := $(TOP)
@@ -606,7 +610,7 @@ pair-place: $(PAIR_BUILD)/place/$(PAIR).odb
 $(PAIR_BUILD)/place/inputs.sha: FORCE | $(PAIR_BUILD)/floorplan/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/floorplan/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/place/$(PAIR).odb: $(PAIR_BUILD)/place/inputs.sha
+$(PAIR_BUILD)/place/$(PAIR).odb: $(PAIR_BUILD)/place/inputs.sha $(PAIR_BUILD)/floorplan/$(PAIR).odb
 	$(PAIR_ORFS) do-place
 	$(call save_pair_stage,place,3_place)
 
@@ -615,7 +619,7 @@ pair-cts: $(PAIR_BUILD)/cts/$(PAIR).odb
 $(PAIR_BUILD)/cts/inputs.sha: FORCE | $(PAIR_BUILD)/place/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/place/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/cts/$(PAIR).odb: $(PAIR_BUILD)/cts/inputs.sha
+$(PAIR_BUILD)/cts/$(PAIR).odb: $(PAIR_BUILD)/cts/inputs.sha $(PAIR_BUILD)/place/$(PAIR).odb
 	$(PAIR_ORFS) do-cts
 	$(call save_pair_stage,cts,4_cts)
 	grep -A2 "^spine: \(slow\|fast\)" $(PAIR_LOGS)/4_1_cts.log > $(PAIR_BUILD)/cts/spine.log
@@ -625,7 +629,7 @@ pair-grt: $(PAIR_BUILD)/grt/$(PAIR).odb
 $(PAIR_BUILD)/grt/inputs.sha: FORCE | $(PAIR_BUILD)/cts/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/cts/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/grt/$(PAIR).odb: $(PAIR_BUILD)/grt/inputs.sha
+$(PAIR_BUILD)/grt/$(PAIR).odb: $(PAIR_BUILD)/grt/inputs.sha $(PAIR_BUILD)/cts/$(PAIR).odb
 	$(PAIR_ORFS) do-5_1_grt
 	$(call save_pair_stage,grt,5_1_grt)
 
@@ -634,7 +638,7 @@ pair-route: $(PAIR_BUILD)/route/$(PAIR).odb
 $(PAIR_BUILD)/route/inputs.sha: FORCE | $(PAIR_BUILD)/grt/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/grt/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/route/$(PAIR).odb: $(PAIR_BUILD)/route/inputs.sha
+$(PAIR_BUILD)/route/$(PAIR).odb: $(PAIR_BUILD)/route/inputs.sha $(PAIR_BUILD)/grt/$(PAIR).odb
 	$(PAIR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_pair_stage,route,5_route)
 	cp $(PAIR_REPORTS)/5_route_drc.rpt $(PAIR_LOGS)/5_2_route.log $(PAIR_BUILD)/route/
@@ -644,7 +648,7 @@ pair: $(PAIR_BUILD)/finish/$(PAIR).odb
 $(PAIR_BUILD)/finish/inputs.sha: FORCE | $(PAIR_BUILD)/route/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/route/$(PAIR).odb $(PAIR_ENGINE_GDS) $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/finish/$(PAIR).odb: $(PAIR_BUILD)/finish/inputs.sha
+$(PAIR_BUILD)/finish/$(PAIR).odb: $(PAIR_BUILD)/finish/inputs.sha $(PAIR_BUILD)/route/$(PAIR).odb
 	rm -f $(PAIR_RESULTS)/6_* $(PAIR_RESULTS)/*.gds
 	$(PAIR_ORFS) GDS_ALLOW_EMPTY="fakeram_.*" do-finish do-gds
 	$(call save_pair_stage,finish,6_final)
@@ -768,9 +772,12 @@ pair-ir:
 	$(call pair_ir,$(PAIR_BUILD)/finish/$(PAIR).def,$(PAIR_IR_LOADS)) > $(PAIR_BUILD)/ir/pair_ir.log; \
 		status=$$?; cat $(PAIR_BUILD)/ir/pair_ir.log; exit $$status
 
-# The check must fail on a copy of the DEF without the pair's M9 over the westmost VDD strap of
-# u_south, since two of the array's pads land on that metal and would feed nothing.
+# The check must fail on two copies of the DEF. Without the pair's M9 over the westmost VDD strap
+# of u_south, two of the array's pads land on no metal and feed nothing. Without the channel's VDD
+# M5 strap nearest the leaf buffers of clk, their rails run 5.4 um further to the next strap, and
+# the pair's grid drops more than 0.5% at clkbuf_leaf_0_clk.
 PAIR_IR_CUT := NEW M9 2000 + SHAPE STRIPE ( 58760 6480 ) ( 58760 112320 )
+PAIR_IR_WEAK := NEW M5 120 + SHAPE STRIPE ( 16944 247 ) ( 16944 224393 )
 
 pair-ir-test:
 	mkdir -p $(BUILD)/tests
@@ -779,6 +786,12 @@ pair-ir-test:
 	$(call pair_ir,$(BUILD)/tests/vega_pair_cut.def,$(PAIR_IR_LOADS)) > $(BUILD)/tests/pair_ir_cut.log; \
 		status=$$?; grep "^FAIL" $(BUILD)/tests/pair_ir_cut.log; \
 		test $$status -ne 0 && grep -q "^FAIL pair_ir: VDD: the feed point M9 (58.76, 26.4) lies on no wire of VDD" $(BUILD)/tests/pair_ir_cut.log
+	sed 's/$(PAIR_IR_WEAK)//' $(PAIR_BUILD)/finish/$(PAIR).def > $(BUILD)/tests/vega_pair_weak.def
+	! cmp -s $(PAIR_BUILD)/finish/$(PAIR).def $(BUILD)/tests/vega_pair_weak.def
+	$(call pair_ir,$(BUILD)/tests/vega_pair_weak.def,$(PAIR_IR_LOADS)) > $(BUILD)/tests/pair_ir_weak.log; \
+		status=$$?; grep "^FAIL" $(BUILD)/tests/pair_ir_weak.log; \
+		test $$status -ne 0 && ! grep -q "^FAIL pair_ir:" $(BUILD)/tests/pair_ir_weak.log && \
+		grep -q "^FAIL VDD pair's grid .* at clkbuf_leaf_0_clk .*, limit 0\.5%" $(BUILD)/tests/pair_ir_weak.log
 
 pair-ir-loads:
 	@test -n "$(RECORD)" || { echo "pair-ir-loads: name the run record of the pair's whole run, RECORD=pair-NN"; exit 1; }
