@@ -15,7 +15,7 @@ export VEGA_SDC_MODE = flow
 export VEGA_PIN_ORDER = $(VEGA_ROOT)/flow/pin_order.txt
 
 # LIBRARIES
-# LVT comes first, so flops and clock buffers are LVT; SLVT is limited to 35% of the cells.
+# LVT comes first, so flops are LVT; SLVT is limited to 35% of the cells.
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -73,7 +73,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(VEGA_ROOT)/flow/post_cts.tcl
 # The leaves' slew aim sets the depth of the tree here (runs/cts-02). These arguments replace the
 # stock ones, which the tree builder applies in any case.
-export CTS_ARGS = $(PNR_CTS_ARGS)
+# The tree is built of SLVT buffers, as the clocking plan has it. Left to pick from every library,
+# the tree builder took SLVT on most layouts and RVT on one (runs/margin-01), whose tree came out
+# 140 ps later at SS (471.6 to 519.9 ps at the tree step against 333.6 to 366.0 ps).
+VEGA_CLOCK_BUFFERS := $(foreach size,2 3 4 4f 5 6f 8 10 12 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = $(PNR_CTS_ARGS) -buf_list {$(VEGA_CLOCK_BUFFERS)}
 
 # ROUTING
 # The kit has no antenna rules.
