@@ -553,8 +553,8 @@ layout-note: $(HANDOFF)/SHA256SUMS
 # vega_pair holds two engines as black boxes, by their LEF abstract and Liberty views. Its
 # stages follow the engine's, in a stock flow of their own under $(BUILD)/pair. The floorplan
 # starts that flow afresh and clears its later results, even where it gives the same database
-# again, so each later stage also depends on the date of the stage before it and runs again
-# whenever that one ran.
+# again, so each later stage first puts back the saved database of the stage before it under the
+# stock flow's name.
 .PHONY: pair pair-synth pair-floorplan pair-place pair-cts pair-grt pair-route pair-picture pair-flat-timing
 PAIR := vega_pair
 ENGINE := $(TOP)
@@ -572,6 +572,13 @@ PAIR_ORFS = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS="$(DONT_USE)" VEGA_VIEWS=$(abspath $(VIEWS)) VEGA_ENGINE_GDS=$(abspath $(PAIR_ENGINE_GDS))
 PAIR_SCRIPTS := flow/pair/config.mk $(filter-out flow/pair/seam_timing.tcl,$(wildcard flow/pair/*.tcl)) flow/layer_rc.tcl \
 	$(PAIR_SDC) tools/tools.mk
+
+# $(1) stage, $(2) stock flow's result name
+define restore_pair_stage
+	mkdir -p $(PAIR_RESULTS)
+	cp $(PAIR_BUILD)/$(1)/$(PAIR).odb $(PAIR_RESULTS)/$(2).odb
+	cp $(PAIR_BUILD)/$(1)/$(PAIR).sdc $(PAIR_RESULTS)/$(2).sdc
+endef
 
 # $(1) stage, $(2) stock flow's result name
 define save_pair_stage
@@ -610,7 +617,8 @@ pair-place: $(PAIR_BUILD)/place/$(PAIR).odb
 $(PAIR_BUILD)/place/inputs.sha: FORCE | $(PAIR_BUILD)/floorplan/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/floorplan/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/place/$(PAIR).odb: $(PAIR_BUILD)/place/inputs.sha $(PAIR_BUILD)/floorplan/$(PAIR).odb
+$(PAIR_BUILD)/place/$(PAIR).odb: $(PAIR_BUILD)/place/inputs.sha
+	$(call restore_pair_stage,floorplan,2_floorplan)
 	$(PAIR_ORFS) do-place
 	$(call save_pair_stage,place,3_place)
 
@@ -619,7 +627,8 @@ pair-cts: $(PAIR_BUILD)/cts/$(PAIR).odb
 $(PAIR_BUILD)/cts/inputs.sha: FORCE | $(PAIR_BUILD)/place/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/place/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/cts/$(PAIR).odb: $(PAIR_BUILD)/cts/inputs.sha $(PAIR_BUILD)/place/$(PAIR).odb
+$(PAIR_BUILD)/cts/$(PAIR).odb: $(PAIR_BUILD)/cts/inputs.sha
+	$(call restore_pair_stage,place,3_place)
 	$(PAIR_ORFS) do-cts
 	$(call save_pair_stage,cts,4_cts)
 	grep -A2 "^spine: \(slow\|fast\)" $(PAIR_LOGS)/4_1_cts.log > $(PAIR_BUILD)/cts/spine.log
@@ -629,7 +638,8 @@ pair-grt: $(PAIR_BUILD)/grt/$(PAIR).odb
 $(PAIR_BUILD)/grt/inputs.sha: FORCE | $(PAIR_BUILD)/cts/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/cts/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/grt/$(PAIR).odb: $(PAIR_BUILD)/grt/inputs.sha $(PAIR_BUILD)/cts/$(PAIR).odb
+$(PAIR_BUILD)/grt/$(PAIR).odb: $(PAIR_BUILD)/grt/inputs.sha
+	$(call restore_pair_stage,cts,4_cts)
 	$(PAIR_ORFS) do-5_1_grt
 	$(call save_pair_stage,grt,5_1_grt)
 
@@ -638,7 +648,8 @@ pair-route: $(PAIR_BUILD)/route/$(PAIR).odb
 $(PAIR_BUILD)/route/inputs.sha: FORCE | $(PAIR_BUILD)/grt/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/grt/$(PAIR).odb $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/route/$(PAIR).odb: $(PAIR_BUILD)/route/inputs.sha $(PAIR_BUILD)/grt/$(PAIR).odb
+$(PAIR_BUILD)/route/$(PAIR).odb: $(PAIR_BUILD)/route/inputs.sha
+	$(call restore_pair_stage,grt,5_1_grt)
 	$(PAIR_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call save_pair_stage,route,5_route)
 	cp $(PAIR_REPORTS)/5_route_drc.rpt $(PAIR_LOGS)/5_2_route.log $(PAIR_BUILD)/route/
@@ -648,8 +659,9 @@ pair: $(PAIR_BUILD)/finish/$(PAIR).odb
 $(PAIR_BUILD)/finish/inputs.sha: FORCE | $(PAIR_BUILD)/route/$(PAIR).odb
 	$(call stamp,$@,$(PAIR_BUILD)/route/$(PAIR).odb $(PAIR_ENGINE_GDS) $(PAIR_SCRIPTS),$(PAIR))
 
-$(PAIR_BUILD)/finish/$(PAIR).odb: $(PAIR_BUILD)/finish/inputs.sha $(PAIR_BUILD)/route/$(PAIR).odb
+$(PAIR_BUILD)/finish/$(PAIR).odb: $(PAIR_BUILD)/finish/inputs.sha
 	rm -f $(PAIR_RESULTS)/6_* $(PAIR_RESULTS)/*.gds
+	$(call restore_pair_stage,route,5_route)
 	$(PAIR_ORFS) GDS_ALLOW_EMPTY="fakeram_.*" do-finish do-gds
 	$(call save_pair_stage,finish,6_final)
 	cp $(PAIR_RESULTS)/6_final.gds $(PAIR_BUILD)/finish/$(PAIR).gds

@@ -87,3 +87,15 @@ Not run: the pair's sign-off, ``make pair-flat-timing`` and the test command. Th
 stages keep content stamps alone, though its floorplan also clears the stock flow. A changed
 script changes every one of its stamps, and a changed netlist is not expected to leave the
 floorplan's database as it was, so those rules were left as they are.
+
+Content stamps instead of dates
+-------------------------------
+
+The rules of 63b05aa ran a stage again whenever the database before it was newer, which keys the
+stages on dates. The next commit keys them on content again: each pair stage first copies the
+saved database and constraints of the stage before it (``build/flow/pair/STAGE/``) into the stock
+flow's results under the stock name, so a stage finds its input whatever the floorplan cleared,
+and only a changed stamp runs it. On the build of this record, with the stock flow's results
+folder removed and the route and finish stamps deleted, ``make pair THREADS=3`` ran detailed
+routing from the restored ``5_1_grt.odb`` and the finish from the restored ``5_route.odb`` in 43 s
+and wrote the pair's DEF 66957cb3 again.
