@@ -145,7 +145,9 @@ $(BUILD)/route/$(TOP).odb: $(BUILD)/route/inputs.sha
 # new, resized or moved cells are routed again.
 FILL_CELLS := $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 ECO_HOLD_MARGIN := 5
-ECO_SETUP_MARGIN := 10
+# The setup aim is the specification's sign-off figure: this stage's extraction has read setup from
+# 4 ps below sign-off's (runs/signoff-05) to 5 ps above it (runs/margin-01).
+ECO_SETUP_MARGIN := 15
 ECO_ROUNDS := 4
 # Clock pins of clk later than this (ps at SS) get their buffers sized up in every round.
 ECO_CLOCK_CAP := 374
