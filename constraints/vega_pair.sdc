@@ -936,20 +936,38 @@ foreach {engine kind ports} {
     constrain_ports $engine ring_clk $kind [get_ports $ports] $ring_budget
 }
 
+# UNCLOCKED INPUTS
+# rst_n, ring_rst_n and scan_en have no clock, and each bound is split between the array (source
+# to the engine's pin) and the engine (pin to its endpoints). The pair times the array's share,
+# from its port to both engines' pins, where the views end the path: they carry no arc on these
+# pins, and the engine's share is checked in its own constraints and by make views.
+# array_share is the total less the engine's share in this mode (ps), as the specification
+# derives it in section "Clocks, resets and scan".
+set array_share [dict get {
+    func {rst_n 409 ring_rst_n 3850}
+    shift {rst_n 2000 ring_rst_n 1600}
+    flow {rst_n 409 ring_rst_n 3850 scan_en 59}
+} $sdc_mode]
+
 # RESETS
-# Both reset pins reach only the two-flop synchronizers of each engine, so the pins have no
-# clock. The bound keeps the release within one period of the domain, and no hold check applies.
-set reset_bound [expr {$sdc_mode eq "func" ? $clk_period : 4000.0}]
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
+# The two engines, like any two of the array, may leave reset at different edges: each pin
+# reaches only its engine's synchronizers, and the ready and valid pins across the seam come
+# from clocked registers lowered by the port synchronizer, so the other engine sees a stall at a
+# clock edge (review row E1, bench runs resets and resetalone). No hold check applies.
+set_max_delay -ignore_clock_latency [dict get $array_share rst_n] -from [get_ports rst_n] \
+    -to [get_pins {u_north/rst_n u_south/rst_n}]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency $ring_period -from [get_ports ring_rst_n]
+set_max_delay -ignore_clock_latency [dict get $array_share ring_rst_n] -from [get_ports ring_rst_n] \
+    -to [get_pins {u_north/ring_rst_n u_south/ring_rst_n}]
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # TEST PINS IN THE FLOW
 # The flow leaves scan_en and test_mode free. Both are static within a mode and reach both
-# clock domains, so they are bounded without a clock.
+# clock domains, so they are bounded without a clock, scan_en by the array's share up to the
+# engines' pins.
 if {$sdc_mode eq "flow"} {
-    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en]
+    set_max_delay -ignore_clock_latency [dict get $array_share scan_en] -from [get_ports scan_en] \
+        -to [get_pins {u_north/scan_en u_south/scan_en}]
     set_false_path -hold -from [get_ports scan_en]
     set_max_delay -ignore_clock_latency 4000 -from [get_ports test_mode]
     set_false_path -hold -from [get_ports test_mode]
