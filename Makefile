@@ -391,7 +391,9 @@ clean:
 # finish). Each corner is written by a run with that corner alone, from the layout's constraints
 # with scan_en free, test_mode held at 0 and without the input driver (constraints/vega_sqs_views.sdc).
 # Beside each view, vega_sqs_CORNER.arrival gives the mean clock arrival at the registers of clk
-# and ring_clk from their pins (ps), from which the engine's port budgets count.
+# and ring_clk from their pins (ps), from which the engine's port budgets count, and
+# vega_sqs_CORNER.bounds the engine's share and figure (ps) of each unclocked input, which the
+# views carry no arc for.
 .PHONY: views views-build views-test
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := ss tt ff
@@ -418,8 +420,9 @@ $(VIEWS)/$(TOP).spef: $(VIEWS)/inputs.sha
 $(VIEWS)/$(TOP)_%.lib: $(VIEWS)/$(TOP).spef
 	VEGA_LIBS="$(call view_libs,$*)" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
 		VEGA_SPEF=$< $(VIEW_SDC_VARS) VEGA_CORNER=$* VEGA_LIB_OUT=$@.tmp VEGA_ARRIVAL_OUT=$(VIEWS)/$(TOP)_$*.arrival.tmp \
-		$(PNR) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+		VEGA_BOUNDS_OUT=$(VIEWS)/$(TOP)_$*.bounds.tmp $(PNR) flow/views.tcl > $(VIEWS)/$*.log 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 	mv $(VIEWS)/$(TOP)_$*.arrival.tmp $(VIEWS)/$(TOP)_$*.arrival
+	mv $(VIEWS)/$(TOP)_$*.bounds.tmp $(VIEWS)/$(TOP)_$*.bounds
 	mv $@.tmp $@
 
 $(VIEWS)/check.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
@@ -431,7 +434,9 @@ $(VIEWS)/check.log: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).l
 # the same layout and SPEF, at the same corner, one corner a run. Both sides are read at
 # VIEW_SLEW (ps) on every input and VIEW_LOAD (fF) on every output, which are the constraints'
 # own: no input driver and 4 fF. An arc that differs by more than VIEW_TOLERANCE (ps), or that
-# one side lacks, fails.
+# one side lacks, fails. So does an unclocked input whose figure beside the view differs from
+# the timer's by more than VIEW_TOLERANCE or lies over the engine's share, or on which the view
+# carries any arc.
 VIEW_SLEW := 0
 VIEW_LOAD := 4
 VIEW_TOLERANCE := 5
@@ -458,36 +463,56 @@ $(VIEWS)/compare.log: $(VIEWS)/compare/compare.sha $(foreach corner,$(VIEW_CORNE
 		echo "every arc: $(VIEWS)/compare/compare_$(TOP)_*.txt, every failure: $@.tmp"; test $$status -eq 0 && mv $@.tmp $@
 
 # The comparison must fail on an SS view written by a run that read the FF libraries after the
-# SS ones, which then time every cell, and on a view whose table has lost a row.
+# SS ones, which then time every cell, on a view whose table has lost a row, on a view written
+# without the cut of the unclocked inputs, which then carries arcs on them, and on a share of
+# rst_n set below its figure.
 VIEWS_TEST := $(BUILD)/tests/views
+# $(1) SDC, $(2) libraries, $(3) name of the view in VIEWS_TEST
+views_test_run = VEGA_LIBS="$(2)" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
+	VEGA_SPEF=$(VIEWS)/$(TOP).spef $(VIEW_SDC_VARS) VEGA_SDC=$(1) VEGA_CORNER=ss VEGA_LIB_OUT=$(VIEWS_TEST)/$(3)_ss.lib \
+	VEGA_BOUNDS_OUT=$(VIEWS_TEST)/$(3)_ss.bounds $(PNR) flow/views.tcl > $(VIEWS_TEST)/$(3)_ss.log 2>&1
 
 views-test: $(VIEWS)/$(TOP)_ss.lib $(VIEWS)/compare/timing_ss.txt
 	mkdir -p $(VIEWS_TEST)
-	VEGA_LIBS="$(call view_libs,ss) $(call view_libs,ff)" VEGA_DB=$(BUILD)/$(STAGE)/$(TOP).odb VEGA_RC=$(KIT)/setRC.tcl \
-		VEGA_SPEF=$(VIEWS)/$(TOP).spef $(VIEW_SDC_VARS) VEGA_CORNER=ss VEGA_LIB_OUT=$(VIEWS_TEST)/two_corners_ss.lib \
-		$(PNR) flow/views.tcl > $(VIEWS_TEST)/two_corners_ss.log 2>&1
+	$(call views_test_run,$(VIEW_SDC),$(call view_libs,ss) $(call view_libs,ff),two_corners)
 	python3 scripts/compare_views.py $(VIEWS_TEST)/two_corners_ss.lib $(VIEWS)/compare/timing_ss.txt > $(VIEWS_TEST)/two_corners.txt; \
-		status=$$?; grep -m 1 "^FAIL ss at output_max rise ray_out_valid " $(VIEWS_TEST)/two_corners.txt; tail -1 $(VIEWS_TEST)/two_corners.txt; \
-		test $$status -ne 0 && grep -q "^FAIL ss at output_max rise ray_out_valid from clk: .* differs by" $(VIEWS_TEST)/two_corners.txt
+		status=$$?; grep -m 1 "^FAIL ss at output_max rise ray_out_valid " $(VIEWS_TEST)/two_corners.txt; \
+		grep -m 1 "^FAIL ss at bound rst_n: " $(VIEWS_TEST)/two_corners.txt; tail -1 $(VIEWS_TEST)/two_corners.txt; \
+		test $$status -ne 0 && grep -q "^FAIL ss at output_max rise ray_out_valid from clk: .* differs by" $(VIEWS_TEST)/two_corners.txt \
+		&& grep -q "^FAIL ss at bound rst_n: .* differs by" $(VIEWS_TEST)/two_corners.txt
 	awk '/^ values\(.*\\$$/ && !cut { cut = 1; print; getline; next } { print }' $(VIEWS)/$(TOP)_ss.lib > $(VIEWS_TEST)/cut_ss.lib
+	cp $(VIEWS)/$(TOP)_ss.bounds $(VIEWS_TEST)/cut_ss.bounds
 	python3 scripts/compare_views.py $(VIEWS_TEST)/cut_ss.lib $(VIEWS)/compare/timing_ss.txt > $(VIEWS_TEST)/cut.txt; \
 		status=$$?; grep "^FAIL" $(VIEWS_TEST)/cut.txt | head -1; \
 		test $$status -ne 0 && grep -q "^FAIL .*values are not" $(VIEWS_TEST)/cut.txt
+	sed -e 's|\[file join \[file dirname \[info script\]\] vega_sqs.sdc\]|$(SDC)|' -e '/^set_false_path -from /d' $(VIEW_SDC) > $(VIEWS_TEST)/uncut.sdc
+	grep -q "^read_sdc $(SDC)$$" $(VIEWS_TEST)/uncut.sdc && ! grep -q "set_false_path" $(VIEWS_TEST)/uncut.sdc
+	$(call views_test_run,$(VIEWS_TEST)/uncut.sdc,$(call view_libs,ss),uncut)
+	python3 scripts/compare_views.py $(VIEWS_TEST)/uncut_ss.lib $(VIEWS)/compare/timing_ss.txt > $(VIEWS_TEST)/uncut.txt; \
+		status=$$?; grep -m 1 "^FAIL ss: the view has an arc on rst_n " $(VIEWS_TEST)/uncut.txt; tail -1 $(VIEWS_TEST)/uncut.txt; \
+		test $$status -ne 0 && grep -q "^FAIL ss: the view has an arc on rst_n related to clk" $(VIEWS_TEST)/uncut.txt
+	cp $(VIEWS)/$(TOP)_ss.lib $(VIEWS_TEST)/low_share_ss.lib
+	sed 's/^rst_n [0-9.]* /rst_n 100.0 /' $(VIEWS)/$(TOP)_ss.bounds > $(VIEWS_TEST)/low_share_ss.bounds
+	! cmp -s $(VIEWS)/$(TOP)_ss.bounds $(VIEWS_TEST)/low_share_ss.bounds
+	python3 scripts/compare_views.py $(VIEWS_TEST)/low_share_ss.lib $(VIEWS)/compare/timing_ss.txt > $(VIEWS_TEST)/low_share.txt; \
+		status=$$?; grep -m 1 "^FAIL ss at bound rst_n: .* over the engine's share" $(VIEWS_TEST)/low_share.txt; tail -1 $(VIEWS_TEST)/low_share.txt; \
+		test $$status -ne 0 && grep -q "^FAIL ss at bound rst_n: .* in the view, over the engine's share of 100.0 ps" $(VIEWS_TEST)/low_share.txt
 
 # HAND-OFF
 # build/handoff holds what the array's owner places the engine from, taken from committed files
 # and the finished layout alone: GDS, LEF abstract, final netlist, Liberty views, mean clock
-# arrivals and SPEF at SS, TT and FF, the resolved constraints of func and shift, the pin order
-# and the layout note. The work folder keeps the runs behind them, and the folder is replaced as
-# a whole when the content of its inputs changes. LAYOUT_NAME names the layout in the note.
+# arrivals, bounds of the unclocked inputs and SPEF at SS, TT and FF, the resolved constraints of
+# func and shift, the pin order and the layout note. The work folder keeps the runs behind them,
+# and the folder is replaced as a whole when the content of its inputs changes. LAYOUT_NAME names
+# the layout in the note.
 .PHONY: handoff layout-note
 HANDOFF := build/handoff
 HANDOFF_WORK := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 LAYOUT_NAME ?=
 FINISH := $(BUILD)/finish/$(TOP)
-HANDOFF_VIEWS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).arrival)
-HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).arrival $(TOP)_$(corner).spef) \
+HANDOFF_VIEWS := $(VIEWS)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner).arrival $(VIEWS)/$(TOP)_$(corner).bounds)
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).arrival $(TOP)_$(corner).bounds $(TOP)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(TOP)_$(mode).sdc) pin_order.txt layout_note.rst
 
 handoff layout-note: STAGE := finish

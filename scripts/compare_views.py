@@ -167,6 +167,23 @@ def time_scale(library, path):
     return units[unit]
 
 
+def pin_groups(cell):
+    return cell.children("pin") + [pin for bus in cell.children("bus") for pin in bus.children("pin")]
+
+
+def arcs_on(path, names):
+    """Every timing group of the view on one of the named pins or related to one, as (pin, related) pairs."""
+    library = read_liberty(path)
+    touching = []
+    for cell in library.children("cell"):
+        for pin in pin_groups(cell):
+            for timing in pin.children("timing"):
+                related = timing.attributes.get("related_pin", "").split()
+                if pin.name() in names or set(related) & set(names):
+                    touching.append((pin.name(), " ".join(related) or "none"))
+    return touching
+
+
 def view_arcs(path, slew, load):
     library = read_liberty(path)
     scale = time_scale(library, path)
@@ -174,7 +191,7 @@ def view_arcs(path, slew, load):
     cells = library.children("cell")
     if len(cells) != 1:
         raise ParseError("%s: %d cells, not one" % (path, len(cells)))
-    pins = cells[0].children("pin") + [pin for bus in cells[0].children("bus") for pin in bus.children("pin")]
+    pins = pin_groups(cells[0])
     arcs = {}
     for pin in pins:
         for timing in pin.children("timing"):
@@ -215,8 +232,12 @@ def timer_arcs(path):
     if not header:
         raise ParseError("%s:1: no 'corner ... slew ... load ...' line" % path)
     corner, slew, load = header.group(1), float(header.group(2)), float(header.group(3))
+    bounds = {}
     for number, line in enumerate(lines[1:], 2):
         fields = line.split()
+        if fields and fields[0] == "bound":
+            bounds[fields[1]] = bound_fields(fields[1:], "%s:%d" % (path, number))
+            continue
         if len(fields) < 5 or fields[0] not in TIMER_KINDS or fields[2] not in CLOCKS or fields[3] not in ("rise", "fall"):
             raise ParseError("%s:%d: can't read '%s'" % (path, number, line))
         key = tuple(fields[:4])
@@ -228,7 +249,61 @@ def timer_arcs(path):
             raise ParseError("%s:%d: can't read the time '%s'" % (path, number, fields[4]))
     if not arcs:
         raise ParseError("%s: no arcs" % path)
-    return corner, slew, load, arcs
+    if not bounds:
+        raise ParseError("%s: no bound of an unclocked input" % path)
+    return corner, slew, load, arcs, bounds
+
+
+# UNCLOCKED INPUTS
+def bound_fields(fields, where):
+    """PIN SHARE FIGURE CLOCK ENDPOINT, with the times in ps."""
+    if len(fields) != 5:
+        raise ParseError("%s: can't read the bound '%s'" % (where, " ".join(fields)))
+    try:
+        return float(fields[1]), float(fields[2]), fields[3], fields[4]
+    except ValueError:
+        raise ParseError("%s: can't read the times of '%s'" % (where, " ".join(fields)))
+
+
+def view_bounds(path):
+    """The engine's share and figure of each unclocked input, from the file written beside the view."""
+    bounds = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] in bounds:
+            raise ParseError("%s:%d: a second line for %s" % (path, number, fields[0]))
+        bounds[fields[0]] = bound_fields(fields, "%s:%d" % (path, number))
+    if not bounds:
+        raise ParseError("%s: no bound" % path)
+    return bounds
+
+
+def compare_bounds(corner, view_path, viewed, timed, tolerance, rows):
+    failures = []
+    for pin in sorted(set(viewed) - set(timed)):
+        failures.append("%s: %s has a bound beside the view but none in the timing" % (corner, pin))
+    for pin in sorted(set(timed) - set(viewed)):
+        failures.append("%s: %s has a bound in the timing but none beside the view" % (corner, pin))
+    for pin in sorted(set(viewed) & set(timed)):
+        (share, figure, clock, endpoint), (timed_share, timed_figure, _, _) = viewed[pin], timed[pin]
+        difference = figure - timed_figure
+        rows.append("%-10s %-5s %-20s %-9s %9.2f %9.2f %+7.2f" % ("bound", "-", pin, clock, figure, timed_figure, difference))
+        print("%s: %s %.1f ps of the engine's %.1f ps (timing %.2f ps) at %s" % (corner, pin, figure, share, timed_figure, endpoint))
+        if share != timed_share:
+            failures.append("%s: the share of %s is %.1f ps beside the view and %.1f ps in the timing" % (corner, pin, share, timed_share))
+        if abs(difference) > tolerance:
+            failures.append(Difference("%s at bound %s: view %.2f ps, timing %.2f ps, differs by %+.2f ps" % (
+                corner, pin, figure, timed_figure, difference), "views:bound:%s/%s" % (pin, corner)))
+        for side, value, limit in (("view", figure, share), ("timing", timed_figure, timed_share)):
+            if value > limit:
+                failures.append(Difference("%s at bound %s: %.2f ps in the %s, over the engine's share of %.1f ps" % (
+                    corner, pin, value, side, limit), "views:share:%s/%s" % (pin, corner)))
+    for pin, related in arcs_on(view_path, set(viewed) | set(timed)):
+        failures.append(Difference("%s: the view has an arc on %s related to %s, where an unclocked input must have none" % (
+            corner, pin, related), "views:arc:%s/%s" % (pin, corner)))
+    return failures
 
 
 # COMPARISON
@@ -247,7 +322,7 @@ def label(key):
 
 
 def compare(view_path, timing_path, tolerance, table_path):
-    corner, slew, load, timed = timer_arcs(timing_path)
+    corner, slew, load, timed, timed_bounds = timer_arcs(timing_path)
     library, viewed = view_arcs(view_path, slew, load)
     failures = []
     if not library.endswith("_" + corner):
@@ -275,6 +350,7 @@ def compare(view_path, timing_path, tolerance, table_path):
         if abs(difference) > tolerance:
             failures.append(Difference("%s at %s: view %.2f ps, timing %.2f ps, differs by %+.2f ps" % (
                 corner, label(key), viewed[key], timed[key], difference), "views:%s:%s/%s/%s/%s" % (key[0], key[1], key[2], key[3], corner)))
+    failures += compare_bounds(corner, view_path, view_bounds(Path(view_path).with_suffix(".bounds")), timed_bounds, tolerance, rows)
     if table_path:
         Path(table_path).write_text("%-10s %-5s %-20s %-9s %9s %9s %7s\n" % ("arc", "edge", "port", "clock", "view", "timing", "diff")
                                     + "\n".join(rows) + "\n")

@@ -54,6 +54,23 @@ foreach clock $clocks {
     }
 }
 
+# UNCLOCKED INPUTS
+# The views' constraints cut the pins of input_share. Each is timed here by the engine's share
+# alone: the share less the worst slack is the longest path from the pin with the setup of the
+# register at its end, as in the engine's own constraints.
+if {![info exists ::input_share]} { error "view_timing: the constraints set no input_share" }
+dict for {pin share} $::input_share {
+    unset_path_exceptions -from [get_ports $pin]
+    set_max_delay -ignore_clock_latency $share -from [get_ports $pin]
+    set worst ""
+    foreach end [find_timing_paths -from [get_ports $pin] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set figure [expr {$share - [$end slack] * 1e12}]
+        if {$worst eq "" || $figure > [lindex $worst 0]} { set worst [list $figure [get_name [$end target_clk]] [get_full_name [$end pin]]] }
+    }
+    if {$worst eq ""} { error "view_timing: $pin reaches no register" }
+    puts $out [format "bound %s %.2f %.2f %s %s" $pin $share {*}$worst]
+}
+
 # CLOCK TO OUTPUT
 # The view's delay arcs carry no derate, because the level above derates the engine as a cell
 # with its own; its setup and hold arcs carry the engine's. So the derates are cleared here, after
