@@ -79,12 +79,17 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # engine (pin to its endpoints). input_share is the engine's share in this mode (ps), as the
 # specification derives it in section "Clocks, resets and scan". In shift the reset pins also
 # drive the resets and the ready and valid pins directly, with the port budget behind them.
+# Synthesis and the layout flow keep the whole bound of each pin, because shares read there
+# changed the netlist, the placement or the repair after the tree, although every path lay well
+# inside its share. Sign-off holds func and shift to the shares, and make views the layout.
 set shares {
     func {rst_n 300 ring_rst_n 150}
     shift {rst_n 2000 ring_rst_n 2400}
     flow {rst_n 300 ring_rst_n 150 scan_en 650}
 }
 set input_share [dict get $shares $sdc_mode]
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+set whole_bound [expr {$sdc_mode eq "flow" || !$tree_built}]
 
 # RESETS
 # Engines of the array may leave reset at different edges: each pin reaches only its own
@@ -92,7 +97,9 @@ set input_share [dict get $shares $sdc_mode]
 # synchronizer, so a neighbour sees a late engine as a stall at a clock edge (review row E1,
 # bench runs resets and resetalone). The bound keeps the release path short and aligns nothing.
 set reset_bound $input_share
-if {$sdc_mode eq "flow"} { set reset_bound [dict get $shares shift] }
+if {$whole_bound} {
+    set reset_bound [list rst_n [expr {$sdc_mode eq "func" ? $clk_period : 4000.0}] ring_rst_n $ring_period]
+}
 set_max_delay -ignore_clock_latency [dict get $reset_bound rst_n] -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency [dict get $reset_bound ring_rst_n] -from [get_ports ring_rst_n]
@@ -101,21 +108,16 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # TEST PINS IN THE FLOW
 # The flow leaves scan_en and test_mode free, so that shift paths get hold repair. Both are
 # static within a mode and reach both clock domains, so they are bounded without a clock:
-# scan_en by its share, test_mode within the shift period. Through the test-mode bypass the
-# reset pins then reach every register, so the flow bounds them by the shift share above and
-# keeps their functional share on the paths to the synchronizers.
+# scan_en within a core period, test_mode within the shift period. Through the test-mode bypass
+# the reset pins then reach every register, within the shift period above.
 if {$sdc_mode eq "flow"} {
     # The fanout limit makes repair build scan_en, test_mode and the resets into buffer trees
     # rather than chains of buffers.
     set_max_fanout 32 [current_design]
-    set_max_delay -ignore_clock_latency [dict get $input_share scan_en] -from [get_ports scan_en]
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports scan_en]
     set_false_path -hold -from [get_ports scan_en]
     set_max_delay -ignore_clock_latency 4000 -from [get_ports test_mode]
     set_false_path -hold -from [get_ports test_mode]
-    set_max_delay -ignore_clock_latency [dict get $input_share rst_n] -from [get_ports rst_n] \
-        -to [get_cells -hierarchical {u_core_reset*stage1_n* u_port_reset*stage1_n*}]
-    set_max_delay -ignore_clock_latency [dict get $input_share ring_rst_n] -from [get_ports ring_rst_n] \
-        -to [get_cells -hierarchical u_ring_reset*stage1_n*]
 }
 
 # RING CROSSING
