@@ -23,13 +23,13 @@ What the engine needs and guarantees
    * - Clocks
      - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 333.6 to 373.2 ps at SS (the limit is 380 ps; runs/signoff-09), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 77.9 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 70.3 ps bounds the spread the other way.
    * - Resets
-     - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers and are bounded by one period of their domain. The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
+     - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers. Each is bounded by one period of its domain from the array's source, of which the array has 409 ps for ``rst_n`` and 3,850 ps for ``ring_rst_n`` up to the engine's pin in func, and 2 ns and 1.6 ns in shift (section "Hand-off views"). The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
    * - Chain ends
      - The host sets CONFIG.TAIL in the last engine. At the south end the return path holds ``ray_out_ready`` high and takes every word, and the last engine's ``res_in_valid`` is tied low. Engine 0's north pins meet the host.
    * - Ring
      - One addressed packet outstanding at a time, 32 idle ring cycles after a broadcast and 640 after a broadcast VIEW_COMMIT; a dropped packet is never answered (interface page, section "Register ring").
    * - Timing views
-     - Liberty views at SS, TT and FF, one corner a run, and a LEF abstract (``make views``, ``make handoff``). They agree with the engine's own timing within 1.5 ps except on the three bounded inputs, listed below and in signoff/pending.
+     - Liberty views at SS, TT and FF, one corner a run, and a LEF abstract (``make views``, ``make handoff``). They agree with the engine's own timing within 1.5 ps and carry no arc on ``rst_n``, ``ring_rst_n`` and ``scan_en``, whose engine figures come beside them.
    * - Not signed off
      - The items of signoff/pending, each with its figure and cause; the README lists them.
 
@@ -97,12 +97,51 @@ The engine is handed over as a LEF abstract and one Liberty view for each of SS,
 
 ``make views`` also checks the abstract against the layout and the RTL. The abstract is 529.20 x 105.84 um, equal to the die, and has 312 signal pins, equal to the RTL's 312 ports, besides VDD and VSS.
 
+Unclocked inputs
+~~~~~~~~~~~~~~~~
+
+``rst_n``, ``ring_rst_n`` and ``scan_en`` have no clock, and the views carry no arc on them: their constraints cut every path from the three pins. Each pin is bounded from its source in the array with clock latency ignored, and the specification (section "Clocks, resets and scan") splits the bound between the array, up to the engine's pin, and the engine, from the pin to its registers. Before, the view writer turned the engine's whole bound into a setup arc against the clock pin and took the clock insertion at the capturing register off it, which left the arc up to 283.8 ps optimistic (layout of signoff-09).
+
+Beside each view, ``vega_sqs_CORNER.bounds`` gives one line for each pin: the engine's share, its figure at that corner, and the clock and pin of the register at the end of its longest path (ps). The figure is that path from the pin, at 0 ps of slew, with the register's setup, timed by the engine's share alone once the view is written. On the layout of signoff-09, which the constraints of the shares rebuild unchanged (runs/views-bounds-01):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Engine's share
+     - Figure at SS
+     - At TT
+     - At FF
+     - Array's share
+   * - ``rst_n``
+     - 300 ps
+     - 237.7 ps
+     - 164.8 ps
+     - 123.0 ps
+     - 409 ps
+   * - ``ring_rst_n``
+     - 150 ps
+     - 72.8 ps
+     - 47.2 ps
+     - 36.3 ps
+     - 3,850 ps
+   * - ``scan_en``
+     - 650 ps
+     - 594.7 ps
+     - 451.0 ps
+     - 385.9 ps
+     - 59 ps
+
+The chip must bring each pin from its source to every engine's pin within the array's share at SS, clock latency ignored and with no hold check: 409 ps for ``rst_n`` and 3,850 ps for ``ring_rst_n`` in func. In shift the reset pins also reach the resets and the ready and valid pins through the test-mode bypass, and the array's shares are 2 ns and 1.6 ns. Engines need not leave reset at the same edge, since each reset pin reaches only its engine's synchronizers and the ready and valid pins follow them at clock edges (review row E1, bench runs ``resets`` and ``resetalone``). ``scan_en`` is held in func and shift, and its share binds only a flow that leaves it free.
+
+The pair's constraints time the array's share from the pair's ports to both engines' pins, where the views end each path. On the pair of runs/views-bounds-01 these paths take 46.4 ps for ``rst_n``, 52.5 ps for ``ring_rst_n`` and 49.5 ps for ``scan_en`` at SS. The last leaves less than 10 ps of the array's 59 ps to the level above, so an array of pairs cannot meet the share of ``scan_en`` (README, weaknesses). The pair's flat timing does not check these bounds, since an engine's pin is no path end once the engine is flat.
+
 Views against the engine's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` also compares every setup, hold and clock-to-output arc of each view with the router's timer on the same routed layout and SPEF, at the same corner and with only that corner loaded; ``make signoff`` runs the comparison after the pair's run. Both sides are read at the slew and load of the engine's constraints, 0 ps at every input and 4 fF at every output. Clock uncertainty is left out on both sides, because the level above applies its own. The view's clock-to-output arcs carry no derate, since the level above derates the engine as a cell, while its setup and hold arcs carry the engine's 5%, and the timer is set up the same way for each kind. An arc fails where the two differ by more than 5 ps or where one side lacks it. ``make views-test`` shows the comparison failing on an SS view written by a run that read the FF libraries after the SS ones (1,178 of 1,236 arcs fail) and on a view with one table row cut.
+``make views`` also compares every setup, hold and clock-to-output arc of each view with the router's timer on the same routed layout and SPEF, at the same corner and with only that corner loaded; ``make signoff`` runs the comparison after the pair's run. Both sides are read at the slew and load of the engine's constraints, 0 ps at every input and 4 fF at every output. Clock uncertainty is left out on both sides, because the level above applies its own. The view's clock-to-output arcs carry no derate, since the level above derates the engine as a cell, while its setup and hold arcs carry the engine's 5%, and the timer is set up the same way for each kind. An arc fails where the two differ by more than 5 ps or where one side lacks it. The timer also times each unclocked input by the engine's share, and the check fails where a figure beside a view differs from the timer's by more than 5 ps, where either lies over the share, or where a view carries any arc on or from one of the three pins. ``make views-test`` shows the comparison failing on an SS view written by a run that read the FF libraries after the SS ones (1,171 failures, the three figures among them), on a view with one table row cut, on a view written without the cut of the three pins (their eight old setup arcs) and on a share of ``rst_n`` set to 100 ps beside the view.
 
-On the layout of signoff-09 the comparison passes only with the misses that signoff/pending lists, all on the three bounded inputs. Differences are the view less the timer, so a negative one is a view that is optimistic:
+On the layout of signoff-09, with the views written from the constraints with the cut (runs/views-bounds-01), the comparison passes with no pending row. Differences are the view less the timer, so a negative one is a view that is optimistic:
 
 .. list-table::
    :header-rows: 1
@@ -111,14 +150,10 @@ On the layout of signoff-09 the comparison passes only with the misses that sign
      - SS
      - TT
      - FF
-   * - All 1,232 arcs, over 5 ps
-     - 8
-     - 8
-     - 8
-   * - Setup of the 3 bounded inputs, 8 arcs
-     - 8, -73.4 to -283.8 ps
-     - 8, -59.6 to -223.7 ps
-     - 8, -52.0 to -191.9 ps
+   * - All 1,224 arcs, over 5 ps
+     - none
+     - none
+     - none
    * - Clock-to-output, late and early
      - none, worst -1.43 ps
      - none, worst -1.03 ps
@@ -127,11 +162,14 @@ On the layout of signoff-09 the comparison passes only with the misses that sign
      - none, within 0.01 ps
      - none, within 0.01 ps
      - none, within 0.01 ps
+   * - Figures of the 3 unclocked inputs
+     - within 0.04 ps
+     - within 0.04 ps
+     - within 0.04 ps
 
-Both causes below make the views optimistic, and only the first still fails:
+Before the cut, the views of the same layout carried the unclocked inputs' setup arcs, 8 of them at each corner over 5 ps (-73.4 to -283.8 ps at SS).
 
-- ``rst_n``, ``ring_rst_n`` and ``scan_en`` have no input delay (``test_mode`` is held at 0 in the views). The engine bounds them with ``set_max_delay -ignore_clock_latency``, which counts the whole path from the pin. The view writer turns each bound into a setup arc against the clock and subtracts the clock insertion at the capturing register, which is about 350 ps for ``clk`` and 80 ps for ``ring_clk`` at SS. The owner should time these pins by their own bounds (one period of their domain from the pin to the synchronizer) and not by the views. A false path from the three pins in the views' constraints gives views without these arcs (tried on the layout of signoff-08), but a bound at the level above then has no path through the engine to time, and the split of the bound between the level above and the engine is not in the specification, so the views keep the arcs and signoff/pending lists them.
-- The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The error grows with that wire. On the layout of signoff-06, where 17 chain ports had lost their port buffer to timing-driven global placement and hung on drivers up to 100 um away, it reached -55.8 ps; with the buffers given back (runs/cts-04) it was at most -8.9 ps on signoff-08, at buffers 7 to 13 um from their pins at the ends of the keep-outs under the bank columns. The two rows along the core edge are now open to the port buffers, which stand within 3.2 um of their pins, and the error is at most -1.43 ps (runs/port-04). Placing the port registers at their pins was tried and not kept (runs/port-02).
+The view writer reads an output's delay table at the outside load as if it were the whole load of the last driver, so the engine's own wire from that driver to the pin is missing. On the layout of signoff-03, read at the driver's whole load instead (26.6 fF for ``ray_out_data[64]``), the view gave the timer's figure within 0.3 ps at SS. The error grows with that wire. On the layout of signoff-06, where 17 chain ports had lost their port buffer to timing-driven global placement and hung on drivers up to 100 um away, it reached -55.8 ps; with the buffers given back (runs/cts-04) it was at most -8.9 ps on signoff-08, at buffers 7 to 13 um from their pins at the ends of the keep-outs under the bank columns. The two rows along the core edge are now open to the port buffers, which stand within 3.2 um of their pins, and the error is at most -1.43 ps (runs/port-04). Placing the port registers at their pins was tried and not kept (runs/port-02).
 
 Abutment check
 ~~~~~~~~~~~~~~
@@ -423,6 +461,8 @@ Hand-off folder
      - Liberty views
    * - ``vega_sqs_ss.arrival``, ``vega_sqs_tt.arrival``, ``vega_sqs_ff.arrival``
      - Mean clock arrival at the registers of ``clk`` and ``ring_clk`` from their pins (ps), from which the engine's port budgets count, written with each view
+   * - ``vega_sqs_ss.bounds``, ``vega_sqs_tt.bounds``, ``vega_sqs_ff.bounds``
+     - The engine's share and figure (ps) of ``rst_n``, ``ring_rst_n`` and ``scan_en``, with the register at the end of each longest path, written with each view
    * - ``vega_sqs_ss.spef``, ``vega_sqs_tt.spef``, ``vega_sqs_ff.spef``
      - Extracted parasitics, one extraction for each corner
    * - ``vega_sqs_func.sdc``, ``vega_sqs_shift.sdc``

@@ -258,6 +258,52 @@ Each reset pin reaches only two-flop synchronizers in its own domain, on asserti
 
 Full scan uses 16 chains: 15 on ``clk`` and one on ``ring_clk``. Clock gates (wrapper ``vega_clock_gate``, with the test enable on ``scan_en``) sit on the view table entries, idle lanes, patch registers, FIFOs and the update unit. Shift runs at 250 MHz on both clocks.
 
+``rst_n``, ``ring_rst_n`` and ``scan_en`` have no clock. Each is bounded from its source in the array to the registers it reaches, with clock latency ignored, and the bound is split in two: the array's share runs from the source to the engine's pin, and the engine's share from the pin to its registers, their setup included. The totals are those the pins have always had: one period of its domain for each reset (in shift the shift period of 4 ns) and one core period for ``scan_en``. Each engine's share is its figure at SS on the layout of signoff-09 (runs/views-bounds-01) plus at least 50 ps, rounded up, since the engine's setup target counts these bounds with its other paths. The array keeps the rest.
+
+- In func ``rst_n`` reaches only the two synchronizers on ``clk`` (237.7 ps from the pin) and ``ring_rst_n`` the one on ``ring_clk`` (72.8 ps), at 0 ps of slew on the pin as ``make views`` times them. The engine takes 300 ps and 150 ps.
+- In shift both reset pins also drive the resets through the test-mode OR and lower the ready and valid pins, behind which the outputs' shift budget counts (1.4 ns on ``clk``, 1.6 ns on ``ring_clk``). Sign-off's timing on the same layout then reads 1,774.6 ps from ``rst_n`` to ``ray_out_valid`` and 2,122.8 ps from ``ring_rst_n`` to ``ring_out_valid``. The engine takes 2 ns and 2.4 ns, which leaves the array half the shift period and the ring port budget.
+- ``scan_en`` is held by case analysis in both sign-off modes and is free only in the layout flow. It reaches every scan flop and clock gate through its buffer tree, 594.7 ps from the pin. The engine takes 650 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Mode
+     - Total
+     - Engine, pin to registers
+     - Array, source to pin
+   * - ``rst_n``
+     - func
+     - 709 ps
+     - 300 ps
+     - 409 ps
+   * - ``rst_n``
+     - shift
+     - 4,000 ps
+     - 2,000 ps
+     - 2,000 ps
+   * - ``ring_rst_n``
+     - func
+     - 4,000 ps
+     - 150 ps
+     - 3,850 ps
+   * - ``ring_rst_n``
+     - shift
+     - 4,000 ps
+     - 2,400 ps
+     - 1,600 ps
+   * - ``scan_en``
+     - layout flow
+     - 709 ps
+     - 650 ps
+     - 59 ps
+
+Sign-off times func and shift with the engine's shares. Synthesis and the layout flow keep each pin's whole bound, because the shares read there gave a different netlist, placement or repair in three trial builds, one of which missed setup at the pair's ``ray_in_ready`` by 19.9 ps (runs/views-bounds-01). The views carry no arc on the three pins, since a setup arc against the clock pin cannot hold a bound that ignores the clock latency. ``make views`` writes the engine's figure at each corner beside each view and fails where one lies over its share, which also holds the layout flow's ``scan_en`` to 650 ps. The pair's constraints bound the array's share from the pair's ports to both engines' pins.
+
+A release that reaches the engines of the array at different edges is safe, since each reset pin reaches only its engine's synchronizers and every ready and valid pin is a clocked register lowered by the port synchronizer (review row E1). A neighbour therefore sees a late engine as a stall at a clock edge, which the bench runs ``resets`` and ``resetalone`` exercise. The bound keeps each release path short and does not align the engines.
+
+Of the array's 59 ps for ``scan_en``, the pair's own path from its port to the engines' pins takes 49.5 ps at SS (runs/views-bounds-01), which leaves the level above the pair under 10 ps, so an array of pairs cannot meet it. The share stays open until a faster scan enable tree in the engine, or a written reason for a longer total, moves it.
+
 Timing budgets
 --------------
 
