@@ -95,3 +95,5 @@ release-03,sign-off,150630,24233.5,3.7,,8.5,,0,"make signoff on a fresh clone of
 win-sdc,sign-off,,,,,,,,"a helper's --only sdc and timing runs on the pair of signoff-08's engine with the new windows given against the pin: sdc 21 of 21, setup +10.5 ps at SS, ring inputs' hold at FF +60.1 ps without the channel buffers; a window from L at SS alone failed at TT; superseded by pair-08, where the lock refused 'against' (notes: integration notes, Port budgets of the pair)"
 views-fp-probe,views,,,,,,,,"views of signoff-08's layout written from a views SDC with a false path from rst_n, ring_rst_n and scan_en: no arc on the three pins; a pair bound from rst_n to the engines' pins timed as an internal path end; not kept, the rows stay (record: port-04)"
 pair-sdc-probe,sign-off,,,,,,,,"--only lock,sdc,slack,constrained,exceptions on the pair after the windows lost 'against' and outputs due before the clock pin were held to 1 ps: all five pass; decided commit 5995531 (record: pair-08)"
+views-bounds-01-a,sign-off,,,5.3,,9.4,,,"--only lock,sdc,constrained,exceptions,slack on a rebuild with the shares of rst_n, ring_rst_n and scan_en read in synthesis and the layout flow (DEF 6d45df1c): the engine passes, the pair's output ray_in_ready misses setup by 19.9 ps at SS; not kept (record: views-bounds-01)"
+views-bounds-01,sign-off,150630,,3.7,,8.5,,,"engine and pair --only lock,sdc,constrained,exceptions,slack with the shares of the unclocked inputs in func and shift and views without their arcs; engine DEF 4a0bcf43 as signoff-09; make views PASS (237.7, 72.8, 594.7 ps at SS against 300, 150, 650); pair +25.0 / +37.1 ps (record: views-bounds-01)"
