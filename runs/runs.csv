@@ -96,3 +96,5 @@ win-sdc,sign-off,,,,,,,,"a helper's --only sdc and timing runs on the pair of si
 views-fp-probe,views,,,,,,,,"views of signoff-08's layout written from a views SDC with a false path from rst_n, ring_rst_n and scan_en: no arc on the three pins; a pair bound from rst_n to the engines' pins timed as an internal path end; not kept, the rows stay (record: port-04)"
 pair-sdc-probe,sign-off,,,,,,,,"--only lock,sdc,slack,constrained,exceptions on the pair after the windows lost 'against' and outputs due before the clock pin were held to 1 ps: all five pass; decided commit 5995531 (record: pair-08)"
 pair-rules-01,abutment level,,,,,,,,"make pair after an engine change (ECO setup margin 12 ps, engine DEF 3d977208) and after the change back (4a0bcf43): every pair stage from synthesis to the GDS ran, pair DEF 32cb9e31 and then 66957cb3 as in pair-08; in a copy with the floorplan's and finish's stamps removed, the old rules stopped at 6_1_fill without 5_route.odb and the rules of 63b05aa ran every stage (record: pair-rules-01)"
+views-bounds-01-a,sign-off,,,5.3,,9.4,,,"--only lock,sdc,constrained,exceptions,slack on a rebuild with the shares of rst_n, ring_rst_n and scan_en read in synthesis and the layout flow (DEF 6d45df1c): the engine passes, the pair's output ray_in_ready misses setup by 19.9 ps at SS; not kept (record: views-bounds-01)"
+views-bounds-01,sign-off,150630,,3.7,,8.5,,,"engine and pair --only lock,sdc,constrained,exceptions,slack with the shares of the unclocked inputs in func and shift and views without their arcs; engine DEF 4a0bcf43 as signoff-09; make views PASS (237.7, 72.8, 594.7 ps at SS against 300, 150, 650); pair +25.0 / +37.1 ps (record: views-bounds-01)"
