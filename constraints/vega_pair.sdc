@@ -946,7 +946,7 @@ foreach {engine kind ports} {
 set array_share [dict get {
     func {rst_n 409 ring_rst_n 3850}
     shift {rst_n 2000 ring_rst_n 1600}
-    flow {rst_n 409 ring_rst_n 3850 scan_en 59}
+    flow {rst_n 409 ring_rst_n 3850 scan_en 3350}
 } $sdc_mode]
 
 # RESETS

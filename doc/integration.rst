@@ -130,11 +130,11 @@ Beside each view, ``vega_sqs_CORNER.bounds`` gives one line for each pin: the en
      - 594.7 ps
      - 451.0 ps
      - 385.9 ps
-     - 59 ps
+     - 3,350 ps
 
-The chip must bring each pin from its source to every engine's pin within the array's share at SS, clock latency ignored and with no hold check: 409 ps for ``rst_n`` and 3,850 ps for ``ring_rst_n`` in func. In shift the reset pins also reach the resets and the ready and valid pins through the test-mode bypass, and the array's shares are 2 ns and 1.6 ns. Engines need not leave reset at the same edge, since each reset pin reaches only its engine's synchronizers and the ready and valid pins follow them at clock edges (review row E1, bench runs ``resets`` and ``resetalone``). ``scan_en`` is held in func and shift, and its share binds only a flow that leaves it free.
+The chip must bring each pin from its source to every engine's pin within the array's share at SS, clock latency ignored and with no hold check: 409 ps for ``rst_n`` and 3,850 ps for ``ring_rst_n`` in func. In shift the reset pins also reach the resets and the ready and valid pins through the test-mode bypass, and the array's shares are 2 ns and 1.6 ns. Engines need not leave reset at the same edge, since each reset pin reaches only its engine's synchronizers and the ready and valid pins follow them at clock edges (review row E1, bench runs ``resets`` and ``resetalone``). ``scan_en`` is held in func and shift, and changes only between them while the clocks run at the shift rate or stand still, so its total is one shift period and the array's share 3,350 ps; it binds only a flow that leaves the pin free.
 
-The pair's constraints time the array's share from the pair's ports to both engines' pins, where the views end each path. On the pair of runs/views-bounds-01 these paths take 46.4 ps for ``rst_n``, 52.5 ps for ``ring_rst_n`` and 49.5 ps for ``scan_en`` at SS. The last leaves less than 10 ps of the array's 59 ps to the level above, so an array of pairs cannot meet the share of ``scan_en`` (README, weaknesses). The pair's flat timing does not check these bounds, since an engine's pin is no path end once the engine is flat.
+The pair's constraints time the array's share from the pair's ports to both engines' pins, where the views end each path. On the pair of runs/views-bounds-01 these paths take 46.4 ps for ``rst_n``, 52.5 ps for ``ring_rst_n`` and 49.5 ps for ``scan_en`` at SS. The pair's flat timing does not check these bounds, since an engine's pin is no path end once the engine is flat.
 
 Views against the engine's timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -260,7 +260,7 @@ Each reset pin reaches only two-flop synchronizers in its own domain, on asserti
 
 Full scan uses 16 chains: 15 on ``clk`` and one on ``ring_clk``. Clock gates (wrapper ``vega_clock_gate``, with the test enable on ``scan_en``) sit on the view table entries, idle lanes, patch registers, FIFOs and the update unit. Shift runs at 250 MHz on both clocks.
 
-``rst_n``, ``ring_rst_n`` and ``scan_en`` have no clock. Each is bounded from its source in the array to the registers it reaches, with clock latency ignored, and the bound is split in two: the array's share runs from the source to the engine's pin, and the engine's share from the pin to its registers, their setup included. The totals are those the pins have always had: one period of its domain for each reset (in shift the shift period of 4 ns) and one core period for ``scan_en``. Each engine's share is its figure at SS on the layout of signoff-09 (runs/views-bounds-01) plus at least 50 ps, rounded up, since the engine's setup target counts these bounds with its other paths. The array keeps the rest.
+``rst_n``, ``ring_rst_n`` and ``scan_en`` have no clock. Each is bounded from its source in the array to the registers it reaches, with clock latency ignored, and the bound is split in two: the array's share runs from the source to the engine's pin, and the engine's share from the pin to its registers, their setup included. Each reset keeps the total it always had, one period of its domain (in shift the shift period of 4 ns). ``scan_en`` changes only between the modes, while the clocks run at the shift rate of 250 MHz or stand still, since the specification has no capture at the core period; its total is therefore one shift period, 4 ns, as for ``test_mode``. Each engine's share is its figure at SS on the layout of signoff-09 (runs/views-bounds-01) plus at least 50 ps, rounded up, since the engine's setup target counts these bounds with its other paths. The array keeps the rest.
 
 - In func ``rst_n`` reaches only the two synchronizers on ``clk`` (237.7 ps from the pin) and ``ring_rst_n`` the one on ``ring_clk`` (72.8 ps), at 0 ps of slew on the pin as ``make views`` times them. The engine takes 300 ps and 150 ps.
 - In shift both reset pins also drive the resets through the test-mode OR and lower the ready and valid pins, behind which the outputs' shift budget counts (1.4 ns on ``clk``, 1.6 ns on ``ring_clk``). Sign-off's timing on the same layout then reads 1,774.6 ps from ``rst_n`` to ``ray_out_valid`` and 2,122.8 ps from ``ring_rst_n`` to ``ring_out_valid``. The engine takes 2 ns and 2.4 ns, which leaves the array half the shift period and the ring port budget.
@@ -296,15 +296,15 @@ Full scan uses 16 chains: 15 on ``clk`` and one on ``ring_clk``. Clock gates (wr
      - 1,600 ps
    * - ``scan_en``
      - layout flow
-     - 709 ps
+     - 4,000 ps
      - 650 ps
-     - 59 ps
+     - 3,350 ps
 
 Sign-off times func and shift with the engine's shares. Synthesis and the layout flow keep each pin's whole bound, because the shares read there gave a different netlist, placement or repair in three trial builds, one of which missed setup at the pair's ``ray_in_ready`` by 19.9 ps (runs/views-bounds-01). The views carry no arc on the three pins, since a setup arc against the clock pin cannot hold a bound that ignores the clock latency. ``make views`` writes the engine's figure at each corner beside each view and fails where one lies over its share, which also holds the layout flow's ``scan_en`` to 650 ps. The pair's constraints bound the array's share from the pair's ports to both engines' pins.
 
 A release that reaches the engines of the array at different edges is safe, since each reset pin reaches only its engine's synchronizers and every ready and valid pin is a clocked register lowered by the port synchronizer (review row E1). A neighbour therefore sees a late engine as a stall at a clock edge, which the bench runs ``resets`` and ``resetalone`` exercise. The bound keeps each release path short and does not align the engines.
 
-Of the array's 59 ps for ``scan_en``, the pair's own path from its port to the engines' pins takes 49.5 ps at SS (runs/views-bounds-01), which leaves the level above the pair under 10 ps, so an array of pairs cannot meet it. The share stays open until a faster scan enable tree in the engine, or a written reason for a longer total, moves it.
+The total of ``scan_en`` was one core period before release 1.2, which left the array 59 ps after the engine's share, less than the pair's own path from its port to the engines' pins (49.5 ps at SS, runs/views-bounds-01) leaves to the level above. One shift period, the rate at which the pin may change, leaves the array 3,350 ps. The layout flow still bounds ``scan_en`` by one core period, which is stricter than the engine's share needs.
 
 Timing budgets
 --------------
