@@ -944,9 +944,9 @@ foreach {engine kind ports} {
 # array_share is the total less the engine's share in this mode (ps), as the specification
 # derives it in section "Clocks, resets and scan".
 set array_share [dict get {
-    func {rst_n 409 ring_rst_n 3850}
+    func {rst_n 409 ring_rst_n 3600}
     shift {rst_n 2000 ring_rst_n 1600}
-    flow {rst_n 409 ring_rst_n 3850 scan_en 3350}
+    flow {rst_n 409 ring_rst_n 3600 scan_en 3350}
 } $sdc_mode]
 
 # RESETS

@@ -86,9 +86,9 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 # changed the netlist, the placement or the repair after the tree, although every path lay well
 # inside its share. Sign-off holds func and shift to the shares, and make views the layout.
 set shares {
-    func {rst_n 300 ring_rst_n 150}
+    func {rst_n 300 ring_rst_n 400}
     shift {rst_n 2000 ring_rst_n 2400}
-    flow {rst_n 300 ring_rst_n 150 scan_en 650}
+    flow {rst_n 300 ring_rst_n 400 scan_en 650}
 }
 set input_share [dict get $shares $sdc_mode]
 set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]

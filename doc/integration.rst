@@ -23,7 +23,7 @@ What the engine needs and guarantees
    * - Clocks
      - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 333.6 to 373.2 ps at SS (the limit is 380 ps; runs/signoff-09), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 77.9 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 70.3 ps bounds the spread the other way.
    * - Resets
-     - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers. Each is bounded by one period of its domain from the array's source, of which the array has 409 ps for ``rst_n`` and 3,850 ps for ``ring_rst_n`` up to the engine's pin in func, and 2 ns and 1.6 ns in shift (section "Hand-off views"). The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
+     - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers. Each is bounded by one period of its domain from the array's source, of which the array has 409 ps for ``rst_n`` and 3,600 ps for ``ring_rst_n`` up to the engine's pin in func, and 2 ns and 1.6 ns in shift (section "Hand-off views"). The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
    * - Chain ends
      - The host sets CONFIG.TAIL in the last engine. At the south end the return path holds ``ray_out_ready`` high and takes every word, and the last engine's ``res_in_valid`` is tied low. Engine 0's north pins meet the host.
    * - Ring
@@ -120,11 +120,11 @@ Beside each view, ``vega_sqs_CORNER.bounds`` gives one line for each pin: the en
      - 123.0 ps
      - 409 ps
    * - ``ring_rst_n``
-     - 150 ps
+     - 400 ps
      - 72.8 ps
      - 47.2 ps
      - 36.3 ps
-     - 3,850 ps
+     - 3,600 ps
    * - ``scan_en``
      - 650 ps
      - 594.7 ps
@@ -132,7 +132,7 @@ Beside each view, ``vega_sqs_CORNER.bounds`` gives one line for each pin: the en
      - 385.9 ps
      - 3,350 ps
 
-The chip must bring each pin from its source to every engine's pin within the array's share at SS, clock latency ignored and with no hold check: 409 ps for ``rst_n`` and 3,850 ps for ``ring_rst_n`` in func. In shift the reset pins also reach the resets and the ready and valid pins through the test-mode bypass, and the array's shares are 2 ns and 1.6 ns. Engines need not leave reset at the same edge, since each reset pin reaches only its engine's synchronizers and the ready and valid pins follow them at clock edges (review row E1, bench runs ``resets`` and ``resetalone``). ``scan_en`` is held in func and shift, and changes only between them while the clocks run at the shift rate or stand still, so its total is one shift period and the array's share 3,350 ps; it binds only a flow that leaves the pin free.
+The chip must bring each pin from its source to every engine's pin within the array's share at SS, clock latency ignored and with no hold check: 409 ps for ``rst_n`` and 3,600 ps for ``ring_rst_n`` in func. In shift the reset pins also reach the resets and the ready and valid pins through the test-mode bypass, and the array's shares are 2 ns and 1.6 ns. Engines need not leave reset at the same edge, since each reset pin reaches only its engine's synchronizers and the ready and valid pins follow them at clock edges (review row E1, bench runs ``resets`` and ``resetalone``). ``scan_en`` is held in func and shift, and changes only between them while the clocks run at the shift rate or stand still, so its total is one shift period and the array's share 3,350 ps; it binds only a flow that leaves the pin free.
 
 The pair's constraints time the array's share from the pair's ports to both engines' pins, where the views end each path. On the pair of runs/views-bounds-01 these paths take 46.4 ps for ``rst_n``, 52.5 ps for ``ring_rst_n`` and 49.5 ps for ``scan_en`` at SS. The pair's flat timing does not check these bounds, since an engine's pin is no path end once the engine is flat.
 
