@@ -149,6 +149,8 @@ ECO_HOLD_MARGIN := 5
 # 4 ps below sign-off's (runs/signoff-05) to 5 ps above it (runs/margin-01).
 ECO_SETUP_MARGIN := 15
 ECO_ROUNDS := 4
+# The rounds repair the chain outputs against this output delay (ps), for the neighbour's inputs.
+ECO_CHAIN_OUTPUT := 360
 # Clock pins of clk later than this (ps at SS) get their buffers sized up in every round.
 ECO_CLOCK_CAP := 374
 # Register clock pins of clk with a slew over this (ps at SS) move to the nearest sibling leaf.
@@ -157,12 +159,12 @@ ECO_CLOCK_SLEW := 65
 eco: $(BUILD)/eco/$(TOP).odb
 
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(TOP).odb
-	$(call stamp,$@,$(BUILD)/route/$(TOP).odb $(FLOW_SCRIPTS),$(TOP) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_CLOCK_CAP) $(ECO_CLOCK_SLEW))
+	$(call stamp,$@,$(BUILD)/route/$(TOP).odb $(FLOW_SCRIPTS),$(TOP) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(ECO_CHAIN_OUTPUT) $(ECO_CLOCK_CAP) $(ECO_CLOCK_SLEW))
 
 $(BUILD)/eco/$(TOP).odb: $(BUILD)/eco/inputs.sha
 	VEGA_SLOW_LIBS="$(call kit_libs,SS)" VEGA_FAST_LIBS="$(call kit_libs,FF)" VEGA_RC=$(KIT)/setRC.tcl \
 		VEGA_RCX=$(KIT)/rcx_patterns.rules VEGA_EXTRACT_ARGS="$(PNR_EXTRACT_ARGS)" VEGA_DONT_USE="$(DONT_USE)" \
-		VEGA_DB=$(BUILD)/route/$(TOP).odb VEGA_SDC=$(BUILD)/route/$(TOP).sdc VEGA_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VEGA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VEGA_ECO_ROUNDS=$(ECO_ROUNDS) VEGA_CLOCK_CAP=$(ECO_CLOCK_CAP) VEGA_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+		VEGA_DB=$(BUILD)/route/$(TOP).odb VEGA_SDC=$(BUILD)/route/$(TOP).sdc VEGA_HOLD_MARGIN=$(ECO_HOLD_MARGIN) VEGA_SETUP_MARGIN=$(ECO_SETUP_MARGIN) VEGA_ECO_ROUNDS=$(ECO_ROUNDS) VEGA_CHAIN_OUTPUT=$(ECO_CHAIN_OUTPUT) VEGA_CLOCK_CAP=$(ECO_CLOCK_CAP) VEGA_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 		VEGA_FILL_CELLS="$(FILL_CELLS)" VEGA_DRC_REPORT=$(BUILD)/eco/$(TOP)_drc.rpt VEGA_SPEF=$(BUILD)/eco/route.spef \
 		VEGA_ECO_DB=$(BUILD)/eco/$(TOP).tmp.odb VEGA_CHAIN_PORTS=$(CHAIN_PORTS) VEGA_ECO_CLOCK_TCL=$(PNR_ECO_CLOCK_TCL) VEGA_ECO_FINAL_TCL=$(PNR_ECO_FINAL_TCL) \
 		$(PNR) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }

@@ -9,6 +9,18 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(VEGA_DONT_USE)
 set block [ord::get_db_block]
 
+# CHAIN OUTPUTS AGAINST THE NEIGHBOUR
+# A chain output meets the neighbour's input, whose setup arcs take more of the period than the
+# engine's own 35% leaves it: on the layout of 8b91616 the pair's flat timing missed setup at
+# ray_out_data[78] by 1.8 ps at SS, where the engine's own budget had left the path 106.8 ps. The
+# rounds below repair the chain outputs against VEGA_CHAIN_OUTPUT ps outside instead; sign-off
+# and the views keep the specification's 35%. The port names come from the constraints' own list,
+# since the stage's written SDC keeps none of their variables.
+source $::env(VEGA_CHAIN_PORTS)
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+set_output_delay {*}[at_mean_arrival clk] -max $::env(VEGA_CHAIN_OUTPUT) [get_ports $chain_output_names]
+
 # A swap to another threshold voltage keeps the cell's pins, so cells are compared without the
 # suffix that names it.
 proc cell_shape {inst} {
@@ -100,9 +112,6 @@ for {set round 1} {$round <= $::env(VEGA_ECO_ROUNDS)} {incr round} {
 # flat timing against the neighbour's figures missed setup there by 11.1 ps at SS. Each cell on
 # the latest path to every chain output on clk, registers aside, is swapped to its SLVT twin,
 # which keeps its footprint and wires; the repair below takes back any hold it costs.
-# The port names come from the constraints' own list, since the stage's written SDC keeps none of
-# their variables.
-source $::env(VEGA_CHAIN_PORTS)
 set swapped 0
 foreach port [get_ports $chain_output_names] {
     foreach end [find_timing_paths -to $port -path_delay max -group_path_count 1] {
