@@ -26,7 +26,10 @@ B'       B with the clock slew guard and the routed tree's      -347.9     -21.7
 C        e725fb2: B' with the registered marker release and     -344.5     +5.7      -14.1     +10.6, +9.0      not run          448.6 to 499.4, 50.8, 53.6
          free spare (6af61a1)
 D        f5432d2: C with the tree of SLVT buffers               -344.5     +11.6     +3.0      +10.9, +9.9      +16.2, +8.7      325.5 to 364.1, 38.5, 59.6
-D15      D with the ECO's setup aim at 15 ps (e8e7595)          as D       as D      as D      +15.2, +10.1     +22.4, +8.7      not measured
+D15      D with the ECO's setup aim at 15 ps (e8e7595)          as D       as D      as D      +15.2, +10.1     +22.4, +8.7      325.5 to 364.1, 38.6, 59.8
+R        D15 with a placement density of 0.69 instead of 0.70   -326.7     -6.8      +4.0      +15.6, +8.4      +19.9, +8.2      327.5 to 382.0, 54.5, 57.5
+F        23a61ca: D15 with the chain outputs repaired against   -344.5     +11.6     +3.0      +15.3, +10.0     see signoff-10   326.7 to 362.6, 35.9, 59.7
+         360 ps in the ECO
 =======  =====================================================  =========  ========  ========  ===============  ===============  ================================
 
 Figures in ps. Placement is timed with ideal clocks before any repair, so its figures show where
@@ -126,10 +129,36 @@ build D met the specification's +15 ps at sign-off by 1.2 ps; e8e7595 sets the a
 sign-off figure itself, which cost 2,348 cells and kept the SLVT share at 10.2%. We do not count
 the aim as a fix of any class: the fixes above are what let the repair reach it.
 
+Placement change
+----------------
+
+Build R is D15 with one change that has nothing to do with the paths above: the global placement
+density of 0.69 instead of 0.70 (``PLACE_DENSITY`` on make's command line, with the placement
+stamp removed). Its placement, tree and routes all differ from D15's. The setup margin held: the
+ECO ended at +15.6 ps and sign-off read +19.9 ps, hold +8.2 ps. The clock tree did not quite:
+the tree step gave 338.8 to 368.2 ps, the ECO's insertion cap stopped at 379.5 ps because no
+larger size of the latest leaves or the two buffers above them made a pin earlier, and the
+routes of the round took the latest pin to 382.0 ps at SS, 2.0 ps over the limit. A trial in
+which the ECO ran further rounds while the latest pin was over 380 ps left it at 382.0 ps in
+each of them, so it was not kept. The insertion limit therefore still rests on a tree whose
+latest pins come within 20 ps of the limit on some placements (README, weaknesses).
+
+Chain outputs
+-------------
+
+Build D15 passed the engine's own checks, but the pair built on it missed setup at its output
+``ray_out_data[78]`` by 1.8 ps at SS (flat) against the neighbour's views: the neighbour's input
+arc for that bit had grown from -25.5 to +20.4 ps and the engine's clock-to-output from 550.9 to
+604.6 ps, through an INVx1 that drove the long wire to the port buffer, while the engine's own
+35% budget left the path 106.8 ps. Build F has the ECO's rounds repair the chain outputs against
+360 ps outside (sign-off and the views keep 248.15 ps); the pair's flat timing then reads +28.6 ps
+at that output and +56.6 ps across the seam at SS.
+
 Worst paths at sign-off in build D::
 
    setup/func/SS  +16.2 ps  u_geometry.u_entry_transform.stage2_scale[3] to u_geometry.u_entry_transform.stage3_data[29]
    hold/func/FF   +8.7 ps   u_ports.u_classifier.middle_data[57] to u_ports.u_classifier.middle_data[46]/SI
 
-Not run on these builds: the whole sign-off, the views and the pair. Build A's clock tree was not
-measured before the build folder was reused.
+Not run on builds A to R: the whole sign-off, the views and the pair. Build A's clock tree was
+not measured before the build folder was reused. Build F is the layout of release 1.2, whose whole
+sign-off is runs/signoff-10.
