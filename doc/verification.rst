@@ -135,6 +135,8 @@ Unit benches
 
 ``tb/unit/`` holds the unit benches of the engineers who wrote each unit: the projector against the specification's formulas, the ray ports and classifier (three-cycle rule, ready rules, markers, loads), the residual unit and port, the update unit against the exact rounding, the geometry sequencer, the control registers and the register ring with resets in each cycle of a transfer. They run in Icarus Verilog and Verilator and are not part of CI.
 
+For release 1.2 the benches of the ray ports, the residual unit and the update unit were run in Icarus Verilog on the RTL of each change to those units (commits 8d0d625 to 6af61a1), and all three pass on the release's RTL. The first version of the classifier's new take failed two of them (review rows F3 and F4). The review of that change also ran a comparison of the ray ports of release 1.1 and of the change side by side at their ports, on random streams of up to 60,000 cycles in and out of the tail, with and without back-pressure: the words in order, the retired hits and the residual words were the same, and no word left late while ``ray_out_ready`` was high from three cycles before its acceptance to three after. That comparison was run on the release's RTL too, with the same result on ten streams, and it is not part of the repository.
+
 Scan shift and reset checks of the netlist
 ------------------------------------------
 
