@@ -14,18 +14,18 @@ vega_pair,setup_slack_ns,0.025435
 vega_pair,synth_cells,0
 vega_pair,timed_endpoints,958
 vega_pair,wire_length_um,6737.86
-vega_sqs,bench_angle_cycles,50385
-vega_sqs,bench_subset_cycles,55747
-vega_sqs,cell_area_um2,24233.5
+vega_sqs,bench_angle_cycles,50387
+vega_sqs,bench_subset_cycles,55749
+vega_sqs,cell_area_um2,24272.9
 vega_sqs,core_area_um2,53285.8
 vega_sqs,die_area_um2,56010.5
-vega_sqs,excepted_endpoints,3216
+vega_sqs,excepted_endpoints,3218
 vega_sqs,exceptions,10
-vega_sqs,hold_slack_ns,0.008516
-vega_sqs,max_delays_ns,4.709
+vega_sqs,hold_slack_ns,0.008798
+vega_sqs,max_delays_ns,9.809
 vega_sqs,period_ns,0.709
-vega_sqs,power_mw,126.81
-vega_sqs,setup_slack_ns,0.003694
-vega_sqs,synth_cells,116637
-vega_sqs,timed_endpoints,139800
-vega_sqs,wire_length_um,1.4465e+06
+vega_sqs,power_mw,126.084
+vega_sqs,setup_slack_ns,0.022317
+vega_sqs,synth_cells,117594
+vega_sqs,timed_endpoints,139804
+vega_sqs,wire_length_um,1.40938e+06
