@@ -801,7 +801,7 @@ pair-flat-timing-test:
 # (signoff/vega_pair.power.toml). The watts of each instance come from PAIR_IR_LOADS, written by
 # make pair-ir-loads RECORD=pair-NN after a whole run of the pair; make signoff reads its fresh runs.
 .PHONY: pair-ir pair-ir-test pair-ir-loads
-PAIR_IR_LOADS ?= --loads runs/pair-08-loads.tsv
+PAIR_IR_LOADS ?= --loads runs/pair-09-loads.tsv
 PAIR_IR_RUN := --run build/signoff/vega_pair --engine-report build/signoff/$(TOP)/report.json
 
 # $(1) DEF, $(2) source of the watts
@@ -852,9 +852,10 @@ equivalence: netlist
 	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence,$(NETLIST))
 	$(call run_equivalence,$(BUILD)/$(STAGE)/equivalence)
 
-# The check must find the difference in a copy of the netlist where one AND2 of the update unit,
-# which steers an SRAM pin, has become an OR2. Where the search ends without an answer, the miss
-# passes only as the row equivalence_test:update_unit of signoff/pending.
+# The check must find the difference in a copy of the netlist where the first AND2 or OR2 of the
+# update unit that steers an SRAM pin has become the other. The release 1.2 netlist has no such
+# AND2, so the OR2 serves. Where the search ends without an answer, the miss passes only as the row
+# equivalence_test:update_unit of signoff/pending.
 equivalence-test: netlist
 	$(call prepare_equivalence,$(BUILD)/$(STAGE)/equivalence_test,$(NETLIST),python3 tests/cases/swap_gate.py --unit u_update)
 	$(call expect_difference,$(BUILD)/$(STAGE)/equivalence_test,equivalence_test:update_unit)

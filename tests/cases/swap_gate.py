@@ -76,7 +76,7 @@ def unit_gates(instances, unit):
     # Gates fed by the unit's registers alone that steer a macro pin in the same cycle
     chosen = []
     for name in sorted(instances):
-        if not re.match(r"AND2x\d+_ASAP7_75t_", instances[name][0]):
+        if not re.match(r"(AND2|OR2)x\d+_ASAP7_75t_", instances[name][0]):
             continue
         ends = sources(name)
         if ends and all(end is not None and is_register(end) and in_unit(end) for end in ends) and reaches_macro(name):
@@ -103,14 +103,19 @@ def main():
         text = source.read()
     gates = unit_gates(read_instances(text), args.unit)
     if not gates:
-        sys.exit(f"swap_gate: no AND2 drives {args.unit} alone")
+        sys.exit(f"swap_gate: no AND2 or OR2 drives {args.unit} alone")
     name = gates[0]
 
-    pattern = re.compile(r"^(\s*)AND2(x\d+_ASAP7_75t_\w+)(\s+" + re.escape(name) + r"\s*\()", re.M)
-    text = replace_once(text, pattern, r"\1OR2\2\3", f"swap_gate: {name} found {{count}} times")
+    # An AND2 becomes an OR2 and an OR2 an AND2, of the same size and threshold voltage.
+    pattern = re.compile(r"^(\s*)(AND2|OR2)(x\d+_ASAP7_75t_\w+)(\s+" + re.escape(name) + r"\s*\()", re.M)
+    found = pattern.search(text)
+    if not found:
+        sys.exit(f"swap_gate: {name} found 0 times")
+    other = "OR2" if found.group(2) == "AND2" else "AND2"
+    text = replace_once(text, pattern, r"\g<1>" + other + r"\3\4", f"swap_gate: {name} found {{count}} times")
     with open(args.output, "w") as target:
         target.write(text)
-    print(f"swap_gate: {name} is now an OR2")
+    print(f"swap_gate: {name} is now an {other}")
 
 
 if __name__ == "__main__":
