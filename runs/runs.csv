@@ -98,3 +98,16 @@ pair-sdc-probe,sign-off,,,,,,,,"--only lock,sdc,slack,constrained,exceptions on 
 pair-rules-01,abutment level,,,,,,,,"make pair after an engine change (ECO setup margin 12 ps, engine DEF 3d977208) and after the change back (4a0bcf43): every pair stage from synthesis to the GDS ran, pair DEF 32cb9e31 and then 66957cb3 as in pair-08; in a copy with the floorplan's and finish's stamps removed, the old rules stopped at 6_1_fill without 5_route.odb and the rules of 63b05aa ran every stage (record: pair-rules-01)"
 views-bounds-01-a,sign-off,,,5.3,,9.4,,,"--only lock,sdc,constrained,exceptions,slack on a rebuild with the shares of rst_n, ring_rst_n and scan_en read in synthesis and the layout flow (DEF 6d45df1c): the engine passes, the pair's output ray_in_ready misses setup by 19.9 ps at SS; not kept (record: views-bounds-01)"
 views-bounds-01,sign-off,150630,,3.7,,8.5,,,"engine and pair --only lock,sdc,constrained,exceptions,slack with the shares of the unclocked inputs in func and shift and views without their arcs; engine DEF 4a0bcf43 as signoff-09; make views PASS (237.7, 72.8, 594.7 ps at SS against 300, 150, 650); pair +25.0 / +37.1 ps (record: views-bounds-01)"
+margin-01-base,ECO,,,0.4,0,8.6,,,"the flow of 572030f rebuilt: the same layout as release 1.1; sign-off +3.7 ps on the classifier's hit decision (record: margin-01)"
+margin-01-A,sign-off,,,12.3,,6.4,,,"8d0d625 (offers for the middle, output and residual unit): ECO +10.7 ps, sign-off --only slack +12.3 ps; starved retired hits in review (record: margin-01)"
+margin-01-B,ECO,,,14.0,0,6.6,,,"59b8696: sign-off --only slack +18.1 ps, but the ECO's clock steps churned the tree: 428.7 ps of insertion and 98.5 ps of slew at TT (record: margin-01)"
+cts-trial,clock tree,,,,,,,,"set_wire_rc -clock -layer M5 ahead of the tree on the RTL of 59b8696: the tree builder built the same tree (2818 buffers, 333.6 to 366.0 ps); stopped, not kept (record: margin-01)"
+margin-01-B2,ECO,,,25.3,0,9.4,,,"B with the slew guard and the routed tree's slew aim: 327.9 to 376.6 ps, 48.7 ps skew, 51.4 ps slew at TT (record: margin-01)"
+margin-01-C,ECO,,,10.6,0,9.0,,,"e725fb2: the tree builder took RVT buffers, 448.6 to 499.4 ps of insertion (record: margin-01)"
+margin-01-D,sign-off,,,16.2,,8.7,,,"f5432d2 (SLVT clock buffers): ECO +10.9 ps, sign-off --only slack +16.2 ps; 325.5 to 364.1 ps (record: margin-01)"
+margin-01-D15,sign-off,159245,,22.4,,8.7,,,"D with the ECO's aim at 15 ps: ECO +15.2 ps, sign-off --only slack +22.4 ps; the pair missed ray_out_data[78] by 1.8 ps flat (record: margin-01)"
+margin-01-R,sign-off,,,19.9,,8.2,,,"D15 at a placement density of 0.69: ECO +15.6 ps, sign-off --only slack +19.9 ps; insertion 382.0 ps at SS, 2.0 ps over (record: margin-01)"
+eco-rounds-trial,ECO,,,15.6,,8.4,,,"R with further ECO rounds while the latest clock pin was over 380 ps: 382.0 ps in every round; not kept (record: margin-01)"
+signoff-10,sign-off,150099,24272.9,22.3,,8.8,,0,"whole run with --record on the layout of 23a61ca: SIGNOFF PASS, 28 checks; IR 2.18%/1.93%; port skew 12.8 ps; clock slew 48.3 ps at TT; 126.1 mW (record: signoff-10)"
+pair-09-first,sign-off,,,,,,,,"whole run of the pair at 3dba30a: crossings failed on the resets' entry, which matched nothing; stopped (record: pair-09)"
+pair-09,sign-off,,31.03,23.0,,35.9,,0,"whole run of the pair with --record at 9e1f46f: SIGNOFF OPEN on IR alone ('tool:' row, 2.65%/2.47%), 27 passed; make pair-ir 0.363%/0.377% (record: pair-09)"

@@ -1,19 +1,19 @@
 name,figure,value
 vega_pair,bench_head_subset_cycles,40050
-vega_pair,bench_subset_cycles,55819
-vega_pair,cell_area_um2,30.9533
+vega_pair,bench_subset_cycles,55821
+vega_pair,cell_area_um2,31.0262
 vega_pair,core_area_um2,123732
 vega_pair,die_area_um2,123732
 vega_pair,excepted_endpoints,16
 vega_pair,exceptions,6
-vega_pair,hold_slack_ns,0.036979
-vega_pair,max_delays_ns,4.709
+vega_pair,hold_slack_ns,0.0359
+vega_pair,max_delays_ns,7.609
 vega_pair,period_ns,0.709
-vega_pair,power_mw,253.657
-vega_pair,setup_slack_ns,0.025435
+vega_pair,power_mw,252.202
+vega_pair,setup_slack_ns,0.022951
 vega_pair,synth_cells,0
 vega_pair,timed_endpoints,958
-vega_pair,wire_length_um,6737.86
+vega_pair,wire_length_um,6729.84
 vega_sqs,bench_angle_cycles,50387
 vega_sqs,bench_subset_cycles,55749
 vega_sqs,cell_area_um2,24272.9
