@@ -102,7 +102,7 @@ Unclocked inputs
 
 ``rst_n``, ``ring_rst_n`` and ``scan_en`` have no clock, and the views carry no arc on them: their constraints cut every path from the three pins. Each pin is bounded from its source in the array with clock latency ignored, and the specification (section "Clocks, resets and scan") splits the bound between the array, up to the engine's pin, and the engine, from the pin to its registers. Before, the view writer turned the engine's whole bound into a setup arc against the clock pin and took the clock insertion at the capturing register off it, which left the arc up to 283.8 ps optimistic (layout of signoff-09).
 
-Beside each view, ``vega_sqs_CORNER.bounds`` gives one line for each pin: the engine's share, its figure at that corner, and the clock and pin of the register at the end of its longest path (ps). The figure is that path from the pin, at 0 ps of slew, with the register's setup, timed by the engine's share alone once the view is written. On the layout of signoff-09, which the constraints of the shares rebuild unchanged (runs/views-bounds-01):
+Beside each view, ``vega_sqs_CORNER.bounds`` gives one line for each pin: the engine's share, its figure at that corner, and the clock and pin of the register at the end of its longest path (ps). The figure is that path from the pin, at 0 ps of slew, with the register's setup, timed by the engine's share alone once the view is written. On the layout of release 1.2 (runs/signoff-10):
 
 .. list-table::
    :header-rows: 1
@@ -115,21 +115,21 @@ Beside each view, ``vega_sqs_CORNER.bounds`` gives one line for each pin: the en
      - Array's share
    * - ``rst_n``
      - 300 ps
-     - 237.7 ps
-     - 164.8 ps
-     - 123.0 ps
+     - 172.9 ps
+     - 122.2 ps
+     - 95.0 ps
      - 409 ps
    * - ``ring_rst_n``
      - 400 ps
-     - 72.8 ps
-     - 47.2 ps
-     - 36.3 ps
+     - 179.4 ps
+     - 116.9 ps
+     - 84.3 ps
      - 3,600 ps
    * - ``scan_en``
      - 650 ps
-     - 594.7 ps
-     - 451.0 ps
-     - 385.9 ps
+     - 549.9 ps
+     - 402.5 ps
+     - 330.2 ps
      - 3,350 ps
 
 The chip must bring each pin from its source to every engine's pin within the array's share at SS, clock latency ignored and with no hold check: 409 ps for ``rst_n`` and 3,600 ps for ``ring_rst_n`` in func. In shift the reset pins also reach the resets and the ready and valid pins through the test-mode bypass, and the array's shares are 2 ns and 1.6 ns. Engines need not leave reset at the same edge, since each reset pin reaches only its engine's synchronizers and the ready and valid pins follow them at clock edges (review row E1, bench runs ``resets`` and ``resetalone``). ``scan_en`` is held in func and shift, and changes only between them while the clocks run at the shift rate or stand still, so its total is one shift period and the array's share 3,350 ps; it binds only a flow that leaves the pin free.
