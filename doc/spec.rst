@@ -412,9 +412,9 @@ Clocking
 
 Registers without a gate are fed from a deeper leaf of the distribution, so that they land in the same window. The tree builder balances gated branches against the rest, and the clock gates arrive about 130 ps before the registers. Global routes read the tree 60 to 70 ps late, so a tree is judged on extracted wires. Routing spreads the tree by 10 to 20 ps, so the ECO stage first evens out the routed tree on extracted wires, and then repairs timing.
 
-The stock tree alone did not meet the insertion limit at SS: on the layout of signoff-07 it read 332.9 to 383.9 ps and 51.0 ps of skew, with the bank ``u_banks.u_grad3.u_macro`` latest behind a BUFx2 that padded its branch and twelve line registers behind a BUFx3 leaf. With the same settings, the stock tree gave 360.0, 374.9, 376.5, 387.2 and 398.5 ps at the latest register on earlier layouts of this RTL and the RTL before E14 (runs/cts-03, signoff-05, signoff-06), and settings of the tree builder tried on one placement (its clock wire estimate, a single buffer size, a bound on leaf clusters, copies of clock gates, gates moved to their registers) gave no routed tree under the stock one (runs/cts-04). The ECO therefore sizes up the clock buffers above the latest pins on extracted wires (``flow/clock_cap.tcl``, runs/cts-05). In each round, while a clock pin of ``clk`` arrives after 374 ps at SS, the leaf driver of the latest pin and the two buffers above it are tried at every larger size, and the trial that makes the latest pin earliest is kept, each trial judged on every clock pin near the cap, since a larger buffer slows its siblings. The rows are then legalized with every clock cell held in place, because a buffer that the legalizer moves away from its wires comes out later than judged (12 ps in one trial), and the round routes the changed nets again. The cap is applied in every round, because legalization also moves flops and with them the leaf wires. On the layout of signoff-09 the tree reads 333.6 to 373.2 ps and 39.5 ps of skew at SS (257.7 to 293.7 ps and 36.0 ps at TT, 216.6 to 252.9 ps and 36.4 ps at FF); the four rounds took 11, 3, 1 and 0 steps of sizing. The aim of about 350 ps at SS, which would leave routing and the ECO a wider margin, is not reached; the 374 ps cap leaves 6.8 ps.
+The stock tree alone did not meet the insertion limit at SS: on the layout of signoff-07 it read 332.9 to 383.9 ps and 51.0 ps of skew, with the bank ``u_banks.u_grad3.u_macro`` latest behind a BUFx2 that padded its branch and twelve line registers behind a BUFx3 leaf. With the same settings, the stock tree gave 360.0, 374.9, 376.5, 387.2 and 398.5 ps at the latest register on earlier layouts of this RTL and the RTL before E14 (runs/cts-03, signoff-05, signoff-06), and settings of the tree builder tried on one placement (its clock wire estimate, a single buffer size, a bound on leaf clusters, copies of clock gates, gates moved to their registers) gave no routed tree under the stock one (runs/cts-04). The ECO therefore sizes up the clock buffers above the latest pins on extracted wires (``flow/clock_cap.tcl``, runs/cts-05). In each round, while a clock pin of ``clk`` arrives after 374 ps at SS, the leaf driver of the latest pin and the two buffers above it are tried at every larger size, and the trial that makes the latest pin earliest is kept, each trial judged on every clock pin near the cap, since a larger buffer slows its siblings. The rows are then legalized with every clock cell held in place, because a buffer that the legalizer moves away from its wires comes out later than judged (12 ps in one trial), and the round routes the changed nets again. The cap is applied in every round, because legalization also moves flops and with them the leaf wires. On the layout of signoff-09 the tree reads 333.6 to 373.2 ps and 39.5 ps of skew at SS (257.7 to 293.7 ps and 36.0 ps at TT, 216.6 to 252.9 ps and 36.4 ps at FF); the four rounds took 11, 3, 1 and 0 steps of sizing. On the layout of release 1.2 (runs/signoff-10) the tree reads 326.7 to 362.6 ps and 35.9 ps of skew at SS (248.7 to 284.6 ps at TT, 206.3 to 242.9 ps at FF), and the cap took no step. The tree builder is given the SLVT buffers as its list, since left to itself it took RVT buffers on one layout, whose tree came out 140 ps later (runs/margin-01). On another placement of the same netlist (a density of 0.69) the tree step gave 338.8 to 368.2 ps, the cap found no larger buffer that made the latest pins earlier, and the finished tree read 382.0 ps, so the limit is not met on every placement.
 
-The tree builder moves every clock gate to the middle of the registers it gates, but not the cells that drive its enable. Before the rows are legalized, the flow moves each gate farther than 20 um from the middle of its registers there itself, with up to two cells that drive only its enable (``flow/clock_gates.tcl``). A read gate and its enable flop left 170 um from the gate's registers had given -627 ps at the enable pin after the tree (runs/port-04). The tree builder can also hang a few registers on a leaf far from them: in each ECO round, a register clock pin with more than 65 ps of slew at SS moves to the sibling leaf nearest to it (``flow/clock_slew.tcl``). On signoff-09 two flops of the voxel window moved that way, from 71.5 ps at TT to 44.3 ps at most, against 60 ps.
+The tree builder moves every clock gate to the middle of the registers it gates, but not the cells that drive its enable. Before the rows are legalized, the flow moves each gate farther than 20 um from the middle of its registers there itself, with up to two cells that drive only its enable (``flow/clock_gates.tcl``). A read gate and its enable flop left 170 um from the gate's registers had given -627 ps at the enable pin after the tree (runs/port-04). The tree builder can also hang a few registers on a leaf far from them: in each ECO round, a register clock pin with more than 65 ps of slew at SS moves to the sibling leaf nearest to it (``flow/clock_slew.tcl``). On signoff-09 two flops of the voxel window moved that way, from 71.5 ps at TT to 44.3 ps at most, against 60 ps. A pin moves only to a sibling that is nearer to it than its own leaf, since a pin beside a loaded leaf would only load the sibling, and on one layout such moves went back and forth 206 times (runs/margin-01).
 
 The architecture planned a trunk on M6 and M7 with taps at fixed columns. Built by query with eight taps joined level by level (runs/cts-03), it reached every tap within 2.4 ps, but only at 227 ps, because each trunk stage took 38 to 55 ps on global routes. The columns below it were also very unequal (85 to 1,536 clock pins, up to 163 of them gates), and the tree builder cannot balance columns against each other under a fixed trunk. It ended at 171.6 ps of skew against 81.9 ps for the stock tree on the same placement, so the flow does not build it.
 
