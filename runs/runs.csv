@@ -111,3 +111,4 @@ eco-rounds-trial,ECO,,,15.6,,8.4,,,"R with further ECO rounds while the latest c
 signoff-10,sign-off,150099,24272.9,22.3,,8.8,,0,"whole run with --record on the layout of 23a61ca: SIGNOFF PASS, 28 checks; IR 2.18%/1.93%; port skew 12.8 ps; clock slew 48.3 ps at TT; 126.1 mW (record: signoff-10)"
 pair-09-first,sign-off,,,,,,,,"whole run of the pair at 3dba30a: crossings failed on the resets' entry, which matched nothing; stopped (record: pair-09)"
 pair-09,sign-off,,31.03,23.0,,35.9,,0,"whole run of the pair with --record at 9e1f46f: SIGNOFF OPEN on IR alone ('tool:' row, 2.65%/2.47%), 27 passed; make pair-ir 0.363%/0.377% (record: pair-09)"
+release-04,sign-off,150099,24272.9,22.3,,8.8,,0,"make signoff on a fresh clone of 3cee14b (release 1.2) with an empty build folder: engine SIGNOFF PASS, pair SIGNOFF OPEN on IR alone (tool: row), make pair-ir 0.363%/0.377% PASS, views PASS; the layouts of signoff-10 and pair-09; 70 minutes (record: release-04)"
