@@ -101,17 +101,15 @@ def main():
 
     with open(args.netlist) as source:
         text = source.read()
-    gates = unit_gates(read_instances(text), args.unit)
+    instances = read_instances(text)
+    gates = unit_gates(instances, args.unit)
     if not gates:
         sys.exit(f"swap_gate: no AND2 or OR2 drives {args.unit} alone")
     name = gates[0]
 
     # An AND2 becomes an OR2 and an OR2 an AND2, of the same size and threshold voltage.
+    other = "OR2" if instances[name][0].startswith("AND2") else "AND2"
     pattern = re.compile(r"^(\s*)(AND2|OR2)(x\d+_ASAP7_75t_\w+)(\s+" + re.escape(name) + r"\s*\()", re.M)
-    found = pattern.search(text)
-    if not found:
-        sys.exit(f"swap_gate: {name} found 0 times")
-    other = "OR2" if found.group(2) == "AND2" else "AND2"
     text = replace_once(text, pattern, r"\g<1>" + other + r"\3\4", f"swap_gate: {name} found {{count}} times")
     with open(args.output, "w") as target:
         target.write(text)
