@@ -112,3 +112,5 @@ signoff-10,sign-off,150099,24272.9,22.3,,8.8,,0,"whole run with --record on the 
 pair-09-first,sign-off,,,,,,,,"whole run of the pair at 3dba30a: crossings failed on the resets' entry, which matched nothing; stopped (record: pair-09)"
 pair-09,sign-off,,31.03,23.0,,35.9,,0,"whole run of the pair with --record at 9e1f46f: SIGNOFF OPEN on IR alone ('tool:' row, 2.65%/2.47%), 27 passed; make pair-ir 0.363%/0.377% (record: pair-09)"
 release-04,sign-off,150099,24272.9,22.3,,8.8,,0,"make signoff on a fresh clone of 3cee14b (release 1.2) with an empty build folder: engine SIGNOFF PASS, pair SIGNOFF OPEN on IR alone (tool: row), make pair-ir 0.363%/0.377% PASS, views PASS; the layouts of signoff-10 and pair-09; 70 minutes (record: release-04)"
+margin-01-A1,ECO,,,10.8,0,,,,"8d0d625 with the residual unit's weight byte a cycle ahead: ECO +10.8 ps; the wall of repaired paths moved from 0-3 ps to 11-17 ps, the classifier out of the 2000 worst (record: margin-01)"
+views-ring-share,views,,,,,,,,"make views on build D15 with the constraints of the shares: FAIL, ring_rst_n 180.9 ps at SS over the engine's share of 150 ps (72.8 ps on signoff-09); decided the share of 400 ps in 8b91616 (record: margin-01, specification section Clocks, resets and scan)"
