@@ -5,7 +5,6 @@ module vega_classifier (
     input  wire         scan_en,
     input  wire         tail,
     input  wire [5:0]   subset_base,
-    input  wire         subset_done,
     input  wire         word_valid,
     input  wire [1:0]   word_kind,
     input  wire [79:0]  word_data,
@@ -126,8 +125,7 @@ module vega_classifier (
             middle_valid <= 1'b0;
         end else if (word_take) begin
             middle_valid <= middle_load;
-        end else if (middle_leave | (middle_marker & subset_done)) begin
-            // A marker still held when the subset is abandoned is dropped with it.
+        end else if (middle_leave) begin
             middle_valid <= 1'b0;
         end
     end

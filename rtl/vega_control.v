@@ -86,6 +86,8 @@ module vega_control (
     reg  [31:0] wait_count;
     reg         timeout_expired;
     reg         counts_restart;
+    reg  [2:0]  stale_markers;
+    reg         residuals_stale;
     reg  [2:0]  back_wait;
     reg         read_pending;
 
@@ -103,7 +105,7 @@ module vega_control (
     wire subset_begin = in_idle & (desc_accept | marker_accept);
     wire residuals_complete = (residual_count[31:12] != 20'd0) | (residual_count[11:0] >= marker_n);
     wire back_complete = (back_wait == 3'd4) & bp_done & proj_empty;
-    wire enter_residual = (phase == PHASE_DRAIN) & marker_sent;
+    wire enter_residual = (phase == PHASE_DRAIN) & marker_sent & (stale_markers == 3'd0);
     wire enter_back = (phase == PHASE_RESIDUAL) & residuals_complete;
     wire timeout_abandon = in_wait & timeout_expired & ~enter_residual & ~enter_back;
     wire update_end = (phase == PHASE_UPDATE) & update_done;
@@ -191,6 +193,33 @@ module vega_control (
         end
     end
 
+    // ABANDONED SUBSET
+    // A subset abandoned in DRAIN keeps its marker, which still leaves behind the words ahead
+    // of it. Markers leave in order, so the next departures are those of the abandoned subsets
+    // and do not end a later subset's DRAIN. The engine holds at most five words.
+    // Residual words that arrive between the abandon and the next subset's first word belong
+    // to the abandoned subset and are not counted.
+    wire abandon_drain = timeout_abandon & (phase == PHASE_DRAIN);
+    wire stale_sent = marker_sent & (stale_markers != 3'd0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            stale_markers <= 3'd0;
+            residuals_stale <= 1'b0;
+        end else begin
+            if (abandon_drain & ~stale_sent) begin
+                stale_markers <= stale_markers + 3'd1;
+            end else if (stale_sent & ~abandon_drain) begin
+                stale_markers <= stale_markers - 3'd1;
+            end
+            if (timeout_abandon) begin
+                residuals_stale <= 1'b1;
+            end else if (subset_begin) begin
+                residuals_stale <= 1'b0;
+            end
+        end
+    end
+
     // COUNTERS
     always @(posedge clk) begin
         if (rst) begin
@@ -223,9 +252,11 @@ module vega_control (
                 hit_count <= hit_count + 32'd1;
             end
 
-            if (update_end | timeout_abandon) begin
+            if (update_end) begin
                 residual_count <= {31'd0, res_capture};
-            end else if (res_capture) begin
+            end else if (timeout_abandon) begin
+                residual_count <= 32'd0;
+            end else if (res_capture & ~residuals_stale) begin
                 residual_count <= residual_count + 32'd1;
             end
 

@@ -36,6 +36,7 @@ module vega_geometry (
     output wire         bp_done,
     output wire         res_rd_en,
     output wire [10:0]  res_rd_index,
+    input  wire         res_rd_block,
     input  wire [31:0]  res_rd_data,
 
     // ray records to the projector
@@ -125,6 +126,7 @@ module vega_geometry (
         .generator_win_empty (generator_win_empty),
         .res_rd_en           (res_rd_en),
         .res_rd_index        (res_rd_index),
+        .res_rd_block        (res_rd_block),
         .res_rd_data         (res_rd_data),
         .bp_valid            (bp_valid),
         .bp_entry            (bp_entry),

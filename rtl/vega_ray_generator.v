@@ -19,6 +19,7 @@ module vega_ray_generator (
     // residual reads
     output wire         res_rd_en,
     output wire [10:0]  res_rd_index,
+    input  wire         res_rd_block,
     input  wire [31:0]  res_rd_data,
 
     // rays to the entry transform
@@ -62,7 +63,7 @@ module vega_ray_generator (
     // read still in flight, because read data cannot be held back.
     wire [2:0]  in_flight = {2'd0, read1_valid} + {2'd0, read2_valid};
     wire        room = (fifo_free > in_flight);
-    wire        issue = (state == STATE_ISSUE) & room;
+    wire        issue = (state == STATE_ISSUE) & room & ~res_rd_block;
     wire        wanted = info_valid & ~info_empty & (info_axis == axis_pass);
     wire        last_slot = (slots_left == 6'd1);
     wire        next_slot = ((state == STATE_CHECK) & ~wanted) | (issue & (bin == info_hi));

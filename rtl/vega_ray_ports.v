@@ -187,7 +187,6 @@ module vega_ray_ports (
         .scan_en       (scan_en),
         .tail          (tail),
         .subset_base   (subset_base),
-        .subset_done   (subset_done),
         .word_valid    (occupancy != 2'd0),
         .word_kind     (head[81:80]),
         .word_data     (head[79:0]),

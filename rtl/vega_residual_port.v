@@ -18,6 +18,7 @@ module vega_residual_port (
     output wire        res_pipe_empty,
     input  wire        res_rd_en,
     input  wire [10:0] res_rd_index,
+    output wire        res_rd_block,
     output wire [31:0] res_rd_data
 );
 
@@ -84,6 +85,11 @@ module vega_residual_port (
     wire [255:0] bank_wdata;
     wire [255:0] bank_out;
     wire [255:0] bank_register;
+
+    // A capture holds its bank for its read and its write, and a backprojection read of that
+    // bank waits, since the bank's read register would otherwise load the capture's word.
+    assign res_rd_block = (early_valid & (early_index[1:0] == res_rd_index[1:0])) |
+                          (middle_valid & (middle_index[1:0] == res_rd_index[1:0]));
 
     genvar bank;
     generate

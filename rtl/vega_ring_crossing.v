@@ -4,6 +4,7 @@ module vega_ring_crossing (
     input  wire        ring_rst,
     input  wire        clk,
     input  wire        rst,
+    input  wire        ring_down,
 
     // ring side
     input  wire        req_start,
@@ -29,6 +30,7 @@ module vega_ring_crossing (
     reg [31:0] req_held_wdata;
     reg        ack_level;
     reg        access_pending;
+    reg        access_orphan;
     reg [31:0] ans_held_rdata;
     wire       ack_ring;
     wire       req_core;
@@ -69,6 +71,15 @@ module vega_ring_crossing (
     // CORE SIDE
     // A core reset clears the acknowledge and the pending access while the
     // request stays high, so the access is made again once the reset ends.
+    // The level and the held words start from any state at power-up, and the
+    // ring reset clears the level only some ring cycles after the core may
+    // have left its own reset. The core therefore starts no access while the
+    // ring reset pin, synchronized to clk, is low.
+    // An access whose request is lost to a ring reset still ends in the
+    // core, but raises no acknowledge, so a later request gets an access and
+    // an answer of its own.
+    wire request_lost;
+
     vega_sync2 u_req_sync (
         .clk (clk),
         .rst (rst),
@@ -76,19 +87,23 @@ module vega_ring_crossing (
         .q   (req_core)
     );
 
+    assign request_lost = access_orphan | ~req_core | ring_down;
+
     always @(posedge clk) begin
         if (rst) begin
             reg_req <= 1'b0;
             access_pending <= 1'b0;
+            access_orphan <= 1'b0;
             ack_level <= 1'b0;
         end else begin
-            reg_req <= req_core & ~ack_level & ~access_pending & ~reg_req;
+            reg_req <= req_core & ~ring_down & ~ack_level & ~access_pending & ~reg_req;
             if (reg_req) begin
                 access_pending <= 1'b1;
             end else if (reg_ack) begin
                 access_pending <= 1'b0;
             end
-            if (reg_ack & access_pending) begin
+            access_orphan <= (reg_req | (access_pending & ~reg_ack)) & request_lost;
+            if (reg_ack & access_pending & ~request_lost) begin
                 ack_level <= 1'b1;
             end else if (~req_core) begin
                 ack_level <= 1'b0;
@@ -97,7 +112,7 @@ module vega_ring_crossing (
     end
 
     always @(posedge clk) begin
-        if (reg_ack & access_pending) begin
+        if (reg_ack & access_pending & ~request_lost) begin
             ans_held_rdata <= reg_rdata;
         end
     end

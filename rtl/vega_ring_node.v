@@ -9,6 +9,7 @@ module vega_ring_node (
 
     input  wire        clk,
     input  wire        rst,
+    input  wire        ring_down,
     output wire        reg_req,
     output wire        reg_write,
     output wire [7:0]  reg_addr,
@@ -200,6 +201,7 @@ module vega_ring_node (
         .ring_rst   (ring_rst),
         .clk        (clk),
         .rst        (rst),
+        .ring_down  (ring_down),
         .req_start  (req_start),
         .req_write  (packet_write),
         .req_addr   (packet_addr),

@@ -42,6 +42,7 @@ module vega_sqs (
     wire         rst;
     wire         port_rst;
     wire         ring_rst;
+    wire         ring_down;
 
     vega_reset_sync u_core_reset (
         .clk       (clk),
@@ -63,6 +64,15 @@ module vega_sqs (
         .rst_n     (ring_rst_n),
         .test_mode (test_mode),
         .rst       (ring_rst)
+    );
+
+    // The core side of the ring crossing starts no access while the ring reset pin is low.
+    // Its synchronizer has no test-mode bypass, so the pin reaches no core register in test mode.
+    vega_reset_sync u_ring_down_sync (
+        .clk       (clk),
+        .rst_n     (ring_rst_n),
+        .test_mode (1'b0),
+        .rst       (ring_down)
     );
 
     // Chains are stitched into the netlist after placement
@@ -154,6 +164,7 @@ module vega_sqs (
     wire         res_pipe_empty;
     wire         res_rd_en;
     wire [10:0]  res_rd_index;
+    wire         res_rd_block;
     wire [31:0]  res_rd_data;
 
     // tile bank ports
@@ -199,6 +210,7 @@ module vega_sqs (
         .ring_out_data  (ring_out_data),
         .clk            (clk),
         .rst            (rst),
+        .ring_down      (ring_down),
         .reg_req        (reg_req),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),
@@ -334,6 +346,7 @@ module vega_sqs (
         .bp_done       (bp_done),
         .res_rd_en     (res_rd_en),
         .res_rd_index  (res_rd_index),
+        .res_rd_block  (res_rd_block),
         .res_rd_data   (res_rd_data),
         .ray_valid     (ray_valid),
         .ray_entry     (ray_entry),
@@ -401,6 +414,7 @@ module vega_sqs (
         .res_pipe_empty (res_pipe_empty),
         .res_rd_en      (res_rd_en),
         .res_rd_index   (res_rd_index),
+        .res_rd_block   (res_rd_block),
         .res_rd_data    (res_rd_data)
     );
 

@@ -439,6 +439,8 @@ module vega_control_tb;
         read_check(8'h0C, cycles_before);
         pulse_marker(12'd5, 16'h0004);
         pulse_sent;
+        check("abandoned marker leaves first", phase, 3'd2);
+        pulse_sent;
         check("residual before timeout", phase, 3'd3);
         wait_phase(3'd0, 100);
         read_check(8'h03, 32'h0000_0001);

@@ -54,7 +54,7 @@ module vega_geometry_tb;
         .fp_valid (fp_valid), .fp_entry (fp_entry), .fp_rel_bin (fp_rel_bin),
         .fp_payload (fp_payload), .fp_ready (fp_ready),
         .bp_start (bp_start), .bp_done (bp_done),
-        .res_rd_en (res_rd_en), .res_rd_index (res_rd_index), .res_rd_data (res_rd_data),
+        .res_rd_en (res_rd_en), .res_rd_index (res_rd_index), .res_rd_block (1'b0), .res_rd_data (res_rd_data),
         .ray_valid (ray_valid), .ray_entry (ray_entry), .ray_axis (ray_axis), .ray_dir (ray_dir),
         .ray_slope (ray_slope), .ray_coord (ray_coord), .ray_scale (ray_scale), .ray_bp (ray_bp),
         .ray_payload (ray_payload), .ray_ready (ray_ready),

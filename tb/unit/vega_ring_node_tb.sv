@@ -18,15 +18,17 @@ module vega_ring_node_tb;
     wire [31:0]  reg_wdata;
     wire         reg_ack;
     wire [31:0]  reg_rdata;
+    wire         ring_down;
 
     vega_reset_sync u_core_reset (.clk (clk), .rst_n (rst_n), .test_mode (1'b0), .rst (rst));
     vega_reset_sync u_ring_reset (.clk (ring_clk), .rst_n (ring_rst_n), .test_mode (1'b0), .rst (ring_rst));
+    vega_reset_sync u_ring_down_sync (.clk (clk), .rst_n (ring_rst_n), .test_mode (1'b0), .rst (ring_down));
 
     vega_ring_node dut (
         .ring_clk (ring_clk), .ring_rst (ring_rst),
         .ring_in_valid (ring_in_valid), .ring_in_data (ring_in_data),
         .ring_out_valid (ring_out_valid), .ring_out_data (ring_out_data),
-        .clk (clk), .rst (rst),
+        .clk (clk), .rst (rst), .ring_down (ring_down),
         .reg_req (reg_req), .reg_write (reg_write), .reg_addr (reg_addr), .reg_wdata (reg_wdata),
         .reg_ack (reg_ack), .reg_rdata (reg_rdata)
     );
@@ -57,6 +59,7 @@ module vega_ring_node_tb;
     integer      current_length = 0;
     integer      ring_cycle = 0;
     integer      ring_release_cycle = -100;
+    integer      ring_low_edges = 0;
 
     always @(posedge ring_clk) begin
         ring_cycle <= ring_cycle + 1;
@@ -70,7 +73,9 @@ module vega_ring_node_tb;
             out_count = out_count + 1;
             current_length = 0;
         end
-        if (ring_out_valid && (!ring_rst_n || ring_cycle - ring_release_cycle < 4)) begin
+        // The valid pin is lowered by the synchronized reset, two edges after the pin falls.
+        ring_low_edges = ring_rst_n ? 0 : ring_low_edges + 1;
+        if (ring_out_valid && (ring_low_edges >= 3 || (ring_rst_n && ring_cycle - ring_release_cycle < 4))) begin
             errors = errors + 1;
             $display("ERROR: ring_out_valid in or right after a ring reset");
         end
