@@ -330,7 +330,7 @@ bench:
 # models cover RVT only, so the simulation copy names the RVT twin of every LVT and SLVT cell,
 # which has the same function. GATE_NETLIST and GATE_DIR may name another netlist, as the tests
 # below do.
-.PHONY: netlist scan-shift scan-shift-run scan-shift-test reset-check reset-check-run reset-check-test
+.PHONY: netlist scan-shift scan-shift-run scan-shift-test reset-check reset-check-run reset-check-test powerup-check
 NETLIST = $(BUILD)/$(STAGE)/$(TOP).final.v
 GATE_NETLIST = $(NETLIST)
 GATE_DIR = $(BUILD)/$(STAGE)/gate
@@ -368,6 +368,13 @@ reset-check-run:
 	sed -E 's/_ASAP7_75t_(L|SL) /_ASAP7_75t_R /' $(GATE_NETLIST) > $(GATE_DIR)/reset/netlist.v
 	$(call run_check_simulation,$(SIM_MODELS) $(GATE_DIR)/reset/netlist.v tests/reset/reset_check_tb.sv,$(CELL_MODELS),tests/reset,reset_check_tb,$(GATE_DIR)/reset/sim.log); \
 		status=$$?; grep -E "FAIL|PASS" $(GATE_DIR)/reset/sim.log | head -20; test $$status -eq 0 && grep -q "^PASS" $(GATE_DIR)/reset/sim.log
+
+# The engine bench's run powerup with a request left in the ring crossing at power-up, which
+# tests/powerup/powerup_tb.sv deposits, since the bench itself does not reach inside the design.
+powerup-check:
+	mkdir -p $(BUILD)/powerup
+	$(call run_check_simulation,$(RTL_FILES) $(SIM_MODELS) model/vega_model_pkg.sv tb/vega_sqs_tb.sv tests/powerup/powerup_tb.sv +test=powerup,,tb,powerup_tb,$(BUILD)/powerup/sim.log); \
+		status=$$?; grep -E "ERROR|BENCH" $(BUILD)/powerup/sim.log | head -20; test $$status -eq 0 && grep -q "^BENCH PASS" $(BUILD)/powerup/sim.log
 
 # $(1) case of tests/cases/break_netlist.py, $(2) check, $(3) message expected in its output
 define expect_failure

@@ -76,7 +76,9 @@
       "+test=resets",
       "+test=bpreset",
       "+test=stress",
-      "+test=registers"
+      "+test=registers",
+      "+test=timeouts",
+      "+test=overlaps"
     ]
   },
   "spec": "doc/spec.rst",

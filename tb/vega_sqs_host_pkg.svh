@@ -21,6 +21,8 @@ package vega_sqs_host_pkg;
     int        epoch;
   } res_expect_t;
 
+  string kind_names[4] = '{"descriptor", "load word", "unload word", "marker"};
+
   localparam int RES_OFF  = 0;
   localparam int RES_PIPE = 1;
   localparam int RES_TAIL = 2;
@@ -88,8 +90,10 @@ package vega_sqs_host_pkg;
     int    errors = 0;
     string first_error = "";
     longint cycle = 0;
+    string label = "";   // names the step in failure messages
 
     function void fail(string text);
+      if (label != "") text = {label, ": ", text};
       if (errors == 0) first_error = text;
       errors++;
       if (errors <= 20) $display("cycle %0d: ERROR %s", cycle, text);
@@ -142,6 +146,9 @@ package vega_sqs_host_pkg;
     bit          latency_check = 0;
     int          unloads_due = 0;   // misses behind an unload at its target are exempt from the latency rule
     bit          holdback_check = 1;
+    int          markers_due[int];   // sequence numbers of markers still due, by epoch
+    bit          order_check = 0;    // no word may overtake the marker of an earlier subset
+    bit          out_unknown = 0;    // ray_out carries X or Z bits in this cycle
 
     // CORE SIDE MONITOR STATE
 
@@ -280,6 +287,7 @@ package vega_sqs_host_pkg;
 
     function void clear_expectations();
       exp_out.delete();
+      markers_due.delete();
       out_outstanding.delete();
       out_total = 0;
       exp_res.delete();
@@ -345,6 +353,7 @@ package vega_sqs_host_pkg;
         end
         default: begin
           expect_out(word);
+          markers_due[epoch] = int'(word[31:16]);
           marker_epochs.push_back(epoch);
           if (subset_completes) model.end_subset();
           in_forward = 0;
@@ -423,14 +432,69 @@ package vega_sqs_host_pkg;
       endcase
     endfunction
 
+    // An unload answer that differs from the model is reported by voxel, and its expectation is
+    // used up so that the run goes on.
+    function bit unload_differs(ray_word_t word);
+      ray_word_t due;
+      bit        found;
+      int        e, n, lanes;
+      bit [15:0] got, want;
+      string     text, memory, element;
+      if (int'(word[81:80]) != KIND_UNLOAD || word[79:75] != 5'd31) return 1'b0;
+      memory = "image";
+      element = "voxel";
+      if (word[74]) begin
+        memory = "denominator";
+        element = "denominator";
+      end
+      found = 0;
+      foreach (exp_out[key])
+        if (!found && key[81:64] == word[81:64]) begin
+          due = key;
+          found = 1;
+        end
+      if (!found) return 1'b0;
+      n = int'(word[73:64]);
+      lanes = 0;
+      text = "";
+      for (int k = 0; k < 4; k++) begin
+        got = word[16 * k +: 16];
+        want = due[16 * k +: 16];
+        if (got != want) begin
+          if (lanes == 0)
+            text = $sformatf("%s (%0d,%0d) reads %s, model %h", element, word_x(n), word_y(n, k),
+                             out_unknown ? "unknown bits" : $sformatf("%h", got), want);
+          lanes++;
+        end
+      end
+      if (lanes > 1) text = {text, $sformatf(", %0d of its 4 voxels differ", lanes)};
+      fail($sformatf("unload of %s word %0d: %s", memory, n, text));
+      e = exp_out[due].pop_front();
+      if (exp_out[due].size() == 0) exp_out.delete(due);
+      out_outstanding[e]--;
+      out_total--;
+      if (unloads_due > 0) unloads_due--;
+      return 1'b1;
+    endfunction
+
     virtual function void on_ray_out(ray_word_t word);
       int e;
       if (!exp_out.exists(word)) begin
+        if (unload_differs(word)) return;
         fail($sformatf("unexpected word on ray_out: kind %0d data %h", word[81:80], word[79:0]));
         return;
       end
       e = exp_out[word].pop_front();
       if (exp_out[word].size() == 0) exp_out.delete(word);
+      if (order_check)
+        foreach (markers_due[m])
+          if (m < e) begin
+            fail($sformatf("%s left ray_out ahead of the marker of the earlier subset %0d",
+                           kind_names[int'(word[81:80])], markers_due[m]));
+            order_check = 0;
+            break;
+          end
+      if (int'(word[81:80]) == KIND_MARKER) markers_due.delete(e);
       checked_out++;
       out_outstanding[e]--;
       out_total--;

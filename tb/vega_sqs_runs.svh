@@ -1002,3 +1002,436 @@
     drain("final unload");
     check_errors("registers");
   endtask
+
+  // MARKER HELD THROUGH A TIMEOUT
+
+  // One view of 8 rays in rows 20 to 27, either on voxel centres or with a pitch of 300/1024
+  // voxel so that every ray is a group of its own.
+  task automatic held_marker_setup(bit tail, longint pitch);
+    configure(tail, 0, 0, 0, 0, 1);
+    write_view(0, host.make_view(20 * 1024, 0, pitch, 0, 16384, 100, 8, 300));
+    table_settle();
+    host.random_image(20000, 40000);
+    host.random_denoms(0, 1, 4);
+    host.push_image();
+    host.push_denoms();
+    drain("tile load");
+    reg_write(REG_TIMEOUT, 32'd60);
+    host.holdback_check = 0;
+    host.order_check = 1;
+  endtask
+
+  // Three hits fill the output while ray_out_ready is low, and the marker behind them times out.
+  task automatic hold_marker(int sequence_number);
+    host.out_ready_percent = 0;
+    wait_core(host.cycle + 4);
+    for (int b = 0; b < 3; b++) host.push_ray(0, 102 + b, RAY_TRACK);
+    host.subset_completes = 0;
+    host.push_marker(sequence_number, 0);
+    host.subset_completes = 1;
+    while (host.send_q.size() > 0 || host.offering) @(posedge clk);
+    wait_core(host.marker_accept_cycle + 150);
+    host.expected_errors[ERR_TIMEOUT] = 1'b1;
+    check_errors("while ray_out_ready is low");
+  endtask
+
+  // Gives up at the limit or at the first new error.
+  task automatic wait_marker_out(ray_word_t marker, int limit, string what);
+    longint start;
+    int     errors;
+    start = host.cycle;
+    errors = host.errors;
+    while (host.exp_out.exists(marker) && host.cycle - start < limit && host.errors == errors) @(posedge clk);
+    if (host.exp_out.exists(marker) && host.errors == errors)
+      host.fail($sformatf("%s did not leave ray_out within %0d cycles", what, limit));
+  endtask
+
+  // Failures after the first of a step keep its label.
+  task automatic end_held_marker();
+    host.send_q.delete();
+    core_reset_pulse(4);
+    wait_core(host.cycle + 8);
+    host.order_check = 0;
+    host.holdback_check = 1;
+    host.out_ready_percent = 100;
+  endtask
+
+  // A TIMEOUT in DRAIN with the marker held, and residual words of an abandoned subset
+  task automatic run_timeouts();
+    run_marker_timeout();
+    run_late_residuals();
+  endtask
+
+  // A capture during backprojection, and a ring reset during a table derivation
+  task automatic run_overlaps();
+    run_bp_capture();
+    run_ring_reset_commit();
+  endtask
+
+  task automatic run_marker_timeout();
+    int          errors;
+    view_entry_t entry;
+    longint      marker_left;
+    start_up();
+
+    // not the tail, marker alone
+    held_marker_setup(0, 1024);
+    host.label = "marker_timeout, marker held at the TIMEOUT";
+    errors = host.errors;
+    hold_marker(70);
+    host.out_ready_percent = 100;
+    wait_marker_out(marker_word(70, 0), 2000, "after a TIMEOUT in DRAIN, the held marker (N = 0)");
+    if (host.errors == errors) begin
+      host.push_unload_all(0);
+      drain("unload after the abandoned subset", 20000);
+      clear_errors(4'b0001);
+    end
+    end_held_marker();
+
+    // not the tail, next subset sent behind the held marker
+    host.label = "";
+    held_marker_setup(0, 1024);
+    host.label = "marker_timeout, next subset behind the held marker";
+    errors = host.errors;
+    hold_marker(71);
+    // the next subset projects eight hits in DRAIN, longer than the TIMEOUT of 60 that held the marker
+    reg_write(REG_TIMEOUT, 32'd20000);
+    host.push_view_rays(0, RAY_TRACK);
+    host.plan_window_residuals(RES_SMALL, 1);
+    host.push_marker(72);
+    host.push_unload_all(0);
+    wait_core(host.cycle + 100);
+    host.out_ready_percent = 100;
+    wait_marker_out(marker_word(71, 0), 2000, "after a TIMEOUT in DRAIN, the held marker (N = 0)");
+    if (host.errors == errors) begin
+      drain("subset sent behind the held marker", 20000);
+      check_counters(8, 8, 72, 8);
+      clear_errors(4'b0001);
+    end
+    end_held_marker();
+
+    // not the tail, the next subset's marker accepted while the held marker is still inside, with
+    // its residual word already captured: only its own marker may end its DRAIN
+    host.label = "";
+    held_marker_setup(0, 1024);
+    host.label = "marker_timeout, next marker behind the held marker";
+    errors = host.errors;
+    hold_marker(74);
+    reg_write(REG_TIMEOUT, 32'd20000);
+    entry = host.model.entries[host.model.slot_entry(0)];
+    for (int b = entry.win_lo; b <= entry.win_hi; b++)
+      host.plan_res(entry.cfg.base + b, host.rng.range(-4096, 4096), 1'b0, (b == entry.win_lo) ? 30 : 0);
+    host.push_ray(0, entry.cfg.first + 5, RAY_TRACK);
+    host.push_marker(75, entry.win_hi - entry.win_lo + 1);
+    while (host.send_q.size() > 0 || host.offering) @(posedge clk);
+    wait_core(host.cycle + 60);
+    host.out_ready_percent = 100;
+    wait_marker_out(marker_word(74, 0), 2000, "after a TIMEOUT in DRAIN, the held marker (N = 0)");
+    wait_marker_out(marker_word(75, entry.win_hi - entry.win_lo + 1), 2000, "the next subset's marker");
+    if (host.errors == errors) begin
+      // backprojection of one group (128 cycles) and the update (1,024) follow the marker's departure
+      marker_left = host.cycle;
+      while (!ray_in_ready && host.cycle - marker_left < 5000) @(posedge clk);
+      host.check(host.cycle - marker_left >= 1152,
+                 $sformatf("the input opened %0d cycles after the subset's own marker left", host.cycle - marker_left));
+      host.push_unload_all(0);
+      drain("subset whose marker waited behind the held marker", 20000);
+      clear_errors(4'b0001);
+    end
+    end_held_marker();
+
+    // the tail, whose one-ray groups keep DRAIN open past the TIMEOUT
+    host.label = "";
+    held_marker_setup(1, 300);
+    host.label = "marker_timeout, tail";
+    errors = host.errors;
+    host.push_view_rays(0, RAY_TRACK);
+    host.subset_completes = 0;
+    host.push_marker(73);
+    host.subset_completes = 1;
+    while (host.send_q.size() > 0 || host.offering) @(posedge clk);
+    wait_marker_out(marker_word(73, 8), 3000, "after a TIMEOUT in DRAIN, the tail's marker");
+    host.expected_errors[ERR_TIMEOUT] = 1'b1;
+    check_errors("tail after the TIMEOUT");
+    if (host.errors == errors) begin
+      host.push_unload_all(0);
+      drain("unload after the abandoned subset", 20000);
+      clear_errors(4'b0001);
+    end
+    host.label = "";
+    host.order_check = 0;
+    host.holdback_check = 1;
+  endtask
+
+  // LATE RESIDUALS
+
+  task automatic run_late_residuals();
+    int        a;
+    longint    accepted;
+    bit [31:0] value;
+    a = 300;
+    start_up();
+    configure(0, 0, 0, 0, 0, 1);
+    write_view(0, host.make_view(0, 0, 1024, 0, 16384, 100, 64, a));
+    table_settle();
+    host.random_image(20000, 40000);
+    host.random_denoms(0, 1, 4);
+    host.push_image();
+    host.push_denoms();
+    drain("tile load");
+
+    // a full subset leaves every index of the view known
+    host.plan_window_residuals(RES_SMALL, 1);
+    host.push_marker(80, 64);
+    drain("first subset");
+
+    // words a and a+1 and the marker with N = 4; the subset times out and a+2 and a+3 come late
+    host.label = "late_residuals, abandoned subset";
+    set_subset(0, 1);
+    reg_write(REG_TIMEOUT, 32'd100);
+    host.holdback_check = 0;
+    host.plan_res(a, host.rng.range(-4096, 4096), 0);
+    host.plan_res(a + 1, host.rng.range(-4096, 4096), 0);
+    while (host.res_q.size() > 0) @(posedge clk);
+    wait_core(host.cycle + 4);
+    host.subset_completes = 0;
+    host.push_marker(81, 4);
+    host.subset_completes = 1;
+    while (host.send_q.size() > 0 || host.offering) @(posedge clk);
+    accepted = host.marker_accept_cycle;
+    wait_core(accepted + 159);
+    host.plan_res(a + 2, host.rng.range(-4096, 4096), 0);
+    wait_core(accepted + 169);
+    host.plan_res(a + 3, host.rng.range(-4096, 4096), 0);
+    drain("abandoned subset", 5000);
+    reg_expect(REG_STATUS, 32'h0);
+    host.expected_errors[ERR_TIMEOUT] = 1'b1;
+    check_errors("after the late words");
+    clear_errors(4'b0001);
+    host.holdback_check = 1;
+
+    // the same subset again, with new words a to a+3; a+2 and a+3 come 500 cycles after a+1
+    host.label = "late_residuals, resent subset";
+    reg_write(REG_TIMEOUT, 32'd3000);
+    host.plan_res(a, host.rng.range(-4096, 4096), 1);
+    host.plan_res(a + 1, host.rng.range(-4096, 4096), 1);
+    host.plan_res(a + 2, host.rng.range(-4096, 4096), 1, 500);
+    host.plan_res(a + 3, host.rng.range(-4096, 4096), 1);
+    host.push_marker(82, 4);
+    host.push_unload_all(0);
+    while (host.res_q.size() > 2) @(posedge clk);
+    wait_core(host.cycle + 8);
+    reg_read(REG_STATUS, value);
+    if (host.res_q.size() != 2) host.fail($sformatf("word %0d was sent before STATUS was read", a + 2));
+    host.check(value[2:0] == 3'd3,
+               $sformatf("with only words %0d and %0d of its own captured, STATUS.PHASE reads %0d, not RESIDUAL (3)",
+                         a, a + 1, value[2:0]));
+    drain("resent subset", 20000);
+    reg_expect(REG_MARKER, {16'd82, 16'd4});
+    check_errors("late_residuals");
+    host.label = "";
+  endtask
+
+  // CAPTURE DURING BACKPROJECTION
+
+  // Columns 0, 21, 42 and 63 of the image, which hold every row once.
+  task automatic unload_columns();
+    int columns[4] = '{0, 21, 42, 63};
+    foreach (columns[c])
+      for (int q = 0; q < 16; q++) host.push_unload(0, 1'b0, voxel_word(columns[c], 4 * q));
+  endtask
+
+  task automatic run_bp_capture();
+    int     a, extra, errors;
+    int     offsets[$];
+    string  hits;
+    a = 734;
+    extra = a + 700;
+    for (int d = 0; d <= 40; d++) offsets.push_back(d);
+    offsets = {offsets, 48, 56, 64, 80, 96, 112, 128, 138};
+    start_up();
+    configure(0, 0, 0, 0, 0, 1);
+    write_view(0, host.make_view(0, 0, 1024, 0, 16384, 200, 64, a));
+    write_view(1, host.make_view(5 * 1024, 0, 1024, 0, 16384, 400, 1, extra));
+    table_settle();
+    host.random_image(20000, 40000);
+    host.random_denoms(0, 1, 1);
+    host.push_image();
+    host.push_denoms();
+    drain("tile load");
+
+    // All 64 words come after the marker, two cycles apart, and the extra word d + 2 cycles
+    // after the last of them.
+    hits = "";
+    foreach (offsets[i]) begin
+      host.label = $sformatf("bp_capture, word %0d %0d cycles after the last of the subset's 64", extra,
+                             offsets[i] + 2);
+      errors = host.errors;
+      set_subset(0, 1);
+      host.plan_window_residuals(RES_SMALL, 1);
+      host.plan_res(extra, host.rng.range(-4096, 4096), 1, offsets[i]);
+      host.push_marker(200 + i, 64);
+      unload_columns();
+      drain("subset", 20000);
+      if (host.errors != errors) begin
+        hits = {hits, $sformatf(" %0d", offsets[i] + 2)};
+        for (int x = 0; x < tile_side; x++)
+          for (int y = 0; y < tile_side; y++) host.image_buf[x][y] = 16'(host.model.voxel[x][y]);
+        host.push_image();
+        drain("image reload", 20000);
+      end
+    end
+    if (hits != "") $display("bp_capture: image wrong with the extra word at%s cycles", hits);
+
+    // the extra word is read back by the one ray of entry 1
+    host.label = $sformatf("bp_capture, ray that reads index %0d", extra);
+    set_subset(1, 1);
+    host.plan_res(5, host.rng.range(-4096, 4096), 1);
+    host.push_marker(299, 1);
+    unload_columns();
+    drain("subset on entry 1", 20000);
+    host.label = "";
+    check_errors("bp_capture");
+  endtask
+
+  // POWER-UP STATE OF THE RING CROSSING
+
+  // A request that random power-up state can leave in the crossing: the level high and the held
+  // words a write. No sequence at the pins leaves it, and the bench does not reach inside the
+  // design, so the run raises an event with the request and tests/powerup/powerup_tb.sv, which
+  // holds this bench, deposits it. Without that wrapper the run checks a clean power-up.
+  event      powerup_event;
+  int        powerup_addr;
+  bit [31:0] powerup_data;
+
+  task automatic crossing_deposit(int addr, bit [31:0] data);
+    powerup_addr = addr;
+    powerup_data = data;
+    #0.001;
+    -> powerup_event;
+  endtask
+
+  // A two-state simulator starts every register at 0, which asserts the ring reset from time zero
+  // and clears the level at the first ring edge. The deposit is repeated after the first two edges,
+  // so that the level lasts until the third, as it does when the synchronizer powers up released.
+  task automatic crossing_deposit_held(int addr, bit [31:0] data);
+    crossing_deposit(addr, data);
+    fork
+      repeat (2) begin
+        @(posedge ring_clk);
+        #0.01;
+        crossing_deposit(addr, data);
+      end
+    join_none
+  endtask
+
+  // Each pin rises the given cycles of its own clock after both fell.
+  task automatic powerup_resets(int core_cycles, int ring_cycles);
+    fork
+      begin
+        #(period_ns * core_cycles);
+        rst_n = 1'b1;
+      end
+      begin
+        #(4.0 * ring_cycles);
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic powerup_check(string order);
+    host.label = {"powerup_ring, ", order};
+    repeat (4) @(posedge ring_clk);
+    host.monitors_on = 1;
+    reg_expect(REG_CONFIG, 32'h0);
+    reg_expect(REG_TIMEOUT, TIMEOUT_RESET);
+    reg_expect(REG_SUBSET, 32'h0);
+    reg_expect(REG_ERROR, 32'h0);
+    host.label = "";
+  endtask
+
+  // The pins fall together 0.5 ns after a ring edge, with the request deposited at once.
+  task automatic powerup_again(int addr, int core_cycles, int ring_cycles, string order);
+    @(posedge ring_clk);
+    #0.5;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    crossing_deposit(addr, 32'h1);
+    host.core_reset_bookkeeping();
+    powerup_resets(core_cycles, ring_cycles);
+    powerup_check(order);
+  endtask
+
+  task automatic run_powerup_ring();
+    // from time zero, with both pins low from the start
+    crossing_deposit_held(REG_CONFIG, 32'h1);
+    powerup_resets(5, 5);
+    powerup_check("resets released together from power-up");
+
+    powerup_again(REG_CONFIG, 5, 5, "resets released together");
+    powerup_again(REG_TIMEOUT, 5, 5, "resets released together, TIMEOUT in the crossing");
+    powerup_again(REG_CONFIG, 200, 5, "ring reset released first");
+    powerup_again(REG_CONFIG, 5, 60, "core reset released first");
+    powerup_again(REG_TIMEOUT, 5, 60, "core reset released first, TIMEOUT in the crossing");
+    check_errors("powerup_ring");
+  endtask
+
+  // RING RESET DURING A TABLE DERIVATION
+
+  task automatic run_ring_reset_commit();
+    int         offsets[7] = '{2, 5, 20, 50, 100, 200, 280};
+    bit [7:0]   bytes[$];
+    bit [7:0]   origin_answer[$];
+    bit [7:0]   commit_answer[$];
+    ring_packet packet;
+    view_cfg_t  v;
+    longint     last_byte, reset_cycle;
+    bit [31:0]  value;
+    bit         answered;
+    string      text;
+    start_up();
+    configure(0, 0, 0, 0, 0, 1);
+    v = host.make_view(-1024 - 2040 * 1024 + 1, 0, 1024, 0, 16384, 0, 2048, 0);
+    ring_bytes(origin_answer, 8'h40, REG_ORIGIN, 32'h1234_5678, 1);
+    ring_bytes(commit_answer, 8'h40, REG_VIEW_COMMIT, 32'h0, 1);
+
+    foreach (offsets[i]) begin
+      host.label = $sformatf("ring_reset_commit, ring reset %0d ring cycles after the commit for %0d cycles",
+                             offsets[i], 4 + i % 3);
+      for (int k = 0; k < 4; k++) reg_write(REG_VIEW_DATA0 + k, view_data(v, k));
+
+      // the commit's answer may be lost, so it is sent outside the host's requests
+      ring_rx.delete();
+      ring_bytes(bytes, ring_header(0, 0, 0), REG_VIEW_COMMIT, 32'(10 + i), 1);
+      ring_send(bytes);
+      last_byte = ring_cycle - 2;
+      while (ring_cycle < last_byte + offsets[i] - 1) @(posedge ring_clk);
+      reset_cycle = ring_cycle + 1;
+      ring_reset_pulse(4 + i % 3);
+      repeat (6) @(posedge ring_clk);
+
+      ring_bytes(bytes, ring_header(0, 0, 0), REG_ORIGIN, 32'h1234_5678, 1);
+      ring_send(bytes);
+      repeat (600) @(posedge ring_clk);
+      // the ORIGIN write answered with its own value, or dropped; the commit's own answer may still come
+      answered = 0;
+      while (ring_rx.size() > 0) begin
+        packet = ring_rx.pop_front();
+        if (packet.start < reset_cycle || packet.bytes == commit_answer) continue;
+        if (packet.bytes == origin_answer && !answered) begin
+          answered = 1;
+        end else begin
+          text = "";
+          foreach (packet.bytes[b]) text = {text, $sformatf(" %02h", packet.bytes[b])};
+          host.fail($sformatf("write of 12345678 to ORIGIN answered%s", text));
+        end
+      end
+      reg_read(REG_ORIGIN, value);
+      if (answered) host.check(value == 32'h1234_5678, $sformatf("answered write, ORIGIN reads %08h", value));
+      else host.check(value == 32'h1234_5678 || value == 32'h0, $sformatf("write dropped, ORIGIN reads %08h", value));
+      reg_expect(REG_STATUS, 32'h0);
+      reg_write(REG_ORIGIN, 32'h0);
+    end
+    host.label = "";
+    check_errors("ring_reset_commit");
+  endtask

@@ -106,6 +106,7 @@ module vega_sqs_tb;
       $display("core %0d: in %0d%0d %0d:%h out %0d%0d %0d:%h res_in %0d %0d:%h res_out %0d %0d:%h", host.cycle,
                ray_in_valid, ray_in_ready, ray_in_kind, ray_in_data, ray_out_valid, ray_out_ready, ray_out_kind,
                ray_out_data, res_in_valid, res_in_index, res_in_data, res_out_valid, res_out_index, res_out_data);
+    host.out_unknown = $isunknown({ray_out_kind, ray_out_data});
     host.core_edge(rst_n, core_reset_event, ray_in_valid, ray_in_ready, ray_out_valid, {ray_out_kind, ray_out_data},
                    ray_out_ready, res_in_valid, res_in_index, res_in_data, res_out_valid, res_out_index,
                    res_out_data);
@@ -160,8 +161,11 @@ module vega_sqs_tb;
     if (host.monitors_on) begin
       assert (!(ring_closed && ring_out_valid))
       else host.fail("ring_out_valid high in a ring reset or the two cycles after it");
-      assert (!$isunknown(ring_out_valid)) else host.fail("unknown value on ring_out_valid");
-      assert (!ring_out_valid || !$isunknown(ring_out_data)) else host.fail("unknown value on ring_out_data");
+      // From a random start the pin is unknown until the ring reset takes effect.
+      if (ring_rst_n || ring_closed) begin
+        assert (!$isunknown(ring_out_valid)) else host.fail("unknown value on ring_out_valid");
+        assert (!ring_out_valid || !$isunknown(ring_out_data)) else host.fail("unknown value on ring_out_data");
+      end
     end
 
     if (ring_gated || !host.monitors_on) begin
@@ -435,6 +439,9 @@ module vega_sqs_tb;
       "bpreset":     run_bpreset();
       "stress":      run_stress();
       "registers":   run_registers();
+      "timeouts":    run_timeouts();
+      "overlaps":    run_overlaps();
+      "powerup":     run_powerup_ring();
       default:       host.fail({"unknown run ", test});
     endcase
     finish_run();
