@@ -32,7 +32,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through the reset synchronizer of its own domain"
+reason = "asynchronous reset pins, each released through the reset synchronizer of its own domain; ring_rst_n also reaches a two-flop synchronizer on clk, which holds the crossing's core side idle while the ring is in reset"
 
 [[crossing]]
 scheme = "other"
@@ -48,7 +48,7 @@ reason = "request level from ring_clk into clk and acknowledge level back, each 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_crossing.req_held_*", "u_ring.u_crossing.ans_held_rdata*"]
-reason = "held request and answer words, loaded only while the level that qualifies them is low and read only after it is synchronized"
+reason = "held request and answer words, loaded only while the level that qualifies them is low and read only after it is synchronized; the core reads the request words only once the synchronized ring reset has ended, after which the level is high only for a request that loaded them"
 
 # Scan ports take the budget of the chain ports, against the clock of their chain.
 [[timing.port]]
