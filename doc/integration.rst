@@ -3,6 +3,8 @@ Integration notes
 
 These notes are for the owner of the array, who places 32 copies of the engine in two chains of 16. The pins, words and registers are specified in the interface page.
 
+The SRAMs have one Liberty view, typical at 0.7 V and 25 C. The constraints give it to every corner with a 10% derate on its delays and none on its setup and hold checks, so every setup, hold and clock-to-output figure on this page, and every view, is an estimate at the SRAM boundary.
+
 What the engine needs and guarantees
 ------------------------------------
 
@@ -21,7 +23,7 @@ What the engine needs and guarantees
    * - Power and drop
      - 126.1 mW at TT in the bench's workload (runs/signoff-10). The engine's own static drop is 2.18% on VDD and 1.93% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
    * - Clocks
-     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins. The engine's insertion is 326.7 to 362.6 ps at SS (the limit is 380 ps; runs/signoff-10), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 77.9 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 70.3 ps bounds the spread the other way.
+     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins; the timing figures of this row are estimates at the SRAM boundary. The engine's insertion is 326.7 to 362.6 ps at SS (the limit is 380 ps; runs/signoff-10), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 77.9 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 70.3 ps bounds the spread the other way.
    * - Resets
      - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers. Each is bounded by one period of its domain from the array's source, of which the array has 409 ps for ``rst_n`` and 3,600 ps for ``ring_rst_n`` up to the engine's pin in func, and 2 ns and 1.6 ns in shift (section "Hand-off views"). The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
    * - Chain ends
@@ -29,7 +31,7 @@ What the engine needs and guarantees
    * - Ring
      - One addressed packet outstanding at a time, 32 idle ring cycles after a broadcast and 640 after a broadcast VIEW_COMMIT; a dropped packet is never answered (interface page, section "Register ring").
    * - Timing views
-     - Liberty views at SS, TT and FF, one corner a run, and a LEF abstract (``make views``, ``make handoff``). They agree with the engine's own timing within 1.5 ps and carry no arc on ``rst_n``, ``ring_rst_n`` and ``scan_en``, whose engine figures come beside them.
+     - Liberty views at SS, TT and FF, estimates at the SRAM boundary, one corner a run, and a LEF abstract (``make views``, ``make handoff``). They agree with the engine's own timing within 1.5 ps and carry no arc on ``rst_n``, ``ring_rst_n`` and ``scan_en``, whose engine figures come beside them.
    * - Not signed off
      - The items of signoff/pending, each with its figure and cause; the README lists them.
 
@@ -59,7 +61,7 @@ Host rules
 Errors and recovery
 -------------------
 
-Each engine sets a sticky bit of ERROR for a timeout, a load word that ran past the tail, a tail descriptor whose bin lies outside its view, and a load or unload that arrived outside IDLE. A core reset of one engine alone loses the words inside it, and the subset in flight ends with an undefined result in every engine. The neighbours' ports stall at a clock edge, so no other engine needs a reset. Recovery follows the interface page, section "Resets": a marker with N = 0, all engines back in IDLE, the reset engine set up again, SUBSET written in every engine, every tile and its denominators loaded again from the host's copy, ERROR cleared, and the interrupted subset sent again. At the south end of a chain the return path must accept every word (``ray_out_ready`` held high), since a tail that was reset forwards descriptors until CONFIG.TAIL is written again, and the last engine's ``res_in_valid`` is tied low. Do not assert one engine's core reset while an addressed ring request to it is outstanding: the core may perform the request again after its reset and rewrite the answer while the ring side captures it (design review row E10).
+Each engine sets a sticky bit of ERROR for a timeout, a load word that ran past the tail, a tail descriptor whose bin lies outside its view, and a load or unload that arrived outside IDLE. An engine that abandons a subset on TIMEOUT still passes on the words it holds, the marker last, and the tail still returns the residual words of the subset before its marker. An engine counts a residual word of the abandoned subset toward the next subset if the word arrives after the engine has accepted that subset's first word, so after a TIMEOUT the host sends the next subset only once the abandoned subset's marker has left the tail and a further 3 cycles for every engine of the chain have passed. A core reset of one engine alone loses the words inside it, and the subset in flight ends with an undefined result in every engine. The neighbours' ports stall at a clock edge, so no other engine needs a reset. Recovery follows the interface page, section "Resets": a marker with N = 0, all engines back in IDLE, the reset engine set up again, SUBSET written in every engine, every tile and its denominators loaded again from the host's copy, ERROR cleared, and the interrupted subset sent again. At the south end of a chain the return path must accept every word (``ray_out_ready`` held high), since a tail that was reset forwards descriptors until CONFIG.TAIL is written again, and the last engine's ``res_in_valid`` is tied low. Do not assert one engine's core reset while an addressed ring request to it is outstanding: the core may perform the request again after its reset and rewrite the answer while the ring side captures it (design review row E10).
 
 Abutment level
 --------------

@@ -234,14 +234,16 @@ Engines are addressed by hop count. An engine that receives a load or unload wor
 - The tail drops a load word whose hop count is not 0 and sets ERROR.LOAD_PAST. It passes an unanswered unload word on as other engines do.
 - The odd word of a denominator pair is written with whatever even half the engine holds, so a split pair writes stale data into the even half.
 
-Load and unload words of one engine are executed in arrival order, so an unload that follows a load of the same word returns the new data.
+Load and unload words of one engine are executed in arrival order, so an unload that follows a load of the same word returns the new data. The exception is a denominator half unloaded between the even and the odd load word of its pair: it returns the word in the bank, without the even half that the engine holds.
 
 End-of-rays marker
 ~~~~~~~~~~~~~~~~~~
 
 The marker closes a subset's forward projection. When an engine accepts a marker, it closes its input: ``ray_in_ready`` stays low, whatever the kind of the next word, until the engine's update has ended. The engine forwards the marker only when it holds no earlier word: its input path, hit FIFO, open groups, lanes and retire FIFO are empty. Any open group is issued at once. The tail forwards the marker after its last residual word has left.
 
-Every engine counts the residual words that it captures from the moment it enters IDLE, in any phase, and clears the count on every entry to IDLE, including an abandoned subset. Once the marker has left and the count is at least N, the engine runs backprojection and the update, advances SUBSET.BASE by SUBSET.VIEWS modulo 64, returns to IDLE and opens its input again. A marker with N = 0 runs backprojection with no rays and the update.
+Every engine counts the residual words that it captures, in any phase. The count restarts at zero on every entry to IDLE, an abandoned subset included. After a TIMEOUT, words captured before the engine accepts the next subset's first word belong to the abandoned subset and are not counted. Once the marker has left and the count is at least N, the engine runs backprojection and the update, advances SUBSET.BASE by SUBSET.VIEWS modulo 64, returns to IDLE and opens its input again.
+
+A marker with N = 0 starts backprojection as soon as it has left. Backprojection generates the rays of all SUBSET.VIEWS views as for any subset and reads whatever the residual banks hold at their indices, so the update changes the image unless SUBSET.VIEWS is 0.
 
 Phases
 ~~~~~~
@@ -271,7 +273,9 @@ Phases
      - UPDATE
      - no
 
-Only a marker ends FORWARD. If the engine spends more than TIMEOUT + 2 cycles in DRAIN or RESIDUAL, as seen at its pins, it sets ERROR.TIMEOUT, abandons the subset without backprojection or update, and returns to IDLE (TIMEOUT = 0 disables this). The image is then unchanged, and residuals already captured stay in the residual banks.
+Only a marker ends FORWARD. TIMEOUT bounds DRAIN and RESIDUAL together, and 0 disables it. Counting ``clk`` edges from the one that accepts the marker, the engine keeps the subset when its marker has left by edge TIMEOUT + 2 and its N-th residual word has been on ``res_in`` by edge TIMEOUT - 1 (by edge TIMEOUT when the marker left at exactly edge TIMEOUT + 2). Otherwise it sets ERROR.TIMEOUT, abandons the subset without backprojection or update, returns to IDLE, and its input opens again at edge TIMEOUT + 5 (TIMEOUT + 6 in that case). A marker with nothing ahead of it leaves at edge 5, so TIMEOUT values of 1 and 2 abandon every subset.
+
+The image is unchanged by an abandoned subset, and residuals already captured stay in the residual banks. The words that the engine holds at the TIMEOUT still leave in order, the marker last, and the next subset's words follow them. The marker of an abandoned subset does not end a later subset's DRAIN. In the tail, the marker still leaves after the tail's last residual word of that subset.
 
 Input flow control
 ~~~~~~~~~~~~~~~~~~
@@ -389,12 +393,12 @@ Registers are 32 bits wide and live in the core clock domain. Unlisted addresses
      - RESIDUALS
      - RO
      - 0
-     - residual words captured since the last update ended
+     - the residual count of section "End-of-rays marker": words captured since the last entry to IDLE, without those of an abandoned subset
    * - 0x0C
      - CYCLES
      - RO
      - 0
-     - cycles of the last completed subset, from the first accepted descriptor to the end of the update
+     - cycles of the last completed subset, from the first accepted descriptor to the end of the update, which is two cycles before ``ray_in_ready`` rises again
    * - 0x10 to 0x13
      - VIEW_DATA0 to 3
      - RW
@@ -406,7 +410,7 @@ Registers are 32 bits wide and live in the core clock domain. Unlisted addresses
      - 
      - bits 5:0 entry; a write derives and stores the staged entry; reads 0
 
-RAYS and HITS restart from zero on the first descriptor after a marker. RESIDUALS restarts when the update ends. CYCLES counts from the first accepted descriptor of a subset, or from its marker if it has none.
+RAYS and HITS restart from zero on the first descriptor after a marker. CYCLES counts from the first accepted descriptor of a subset, or from its marker if it has none. A subset that takes 55,749 cycles at the pins, from the edge that accepts its first descriptor to the edge at which ``ray_in_ready`` is high again, reads 55,747.
 
 .. list-table:: View entry staging
    :header-rows: 1
@@ -455,8 +459,14 @@ These are the cases in which two requests meet on one address or resource.
      - the later word wins
    * - two residual words in one bank word (indices i and i + 1024) arriving two cycles apart
      - both are stored; the capture of the second reads the word after the first was written
+   * - a residual word captured while backprojection reads its index
+     - backprojection reads the old word if its read reaches the bank first, and the new word otherwise; a capture holds its bank for two cycles, in which a backprojection read of that bank waits, so the reads of other indices are unchanged
+   * - residual words of a subset abandoned on TIMEOUT that arrive later
+     - stored at their indices; counted toward the next subset only if they arrive after the engine has accepted its first word (section "Phases")
    * - a gradient word still in the write pipeline when a later step needs it
      - cannot occur: the lanes wait for the write pipeline to empty at every change of axis (specification, section "Lanes and groups")
+   * - EXPONENT written while a subset runs
+     - the update uses the value in force while it runs; a write during UPDATE leaves that update's result undefined
    * - a table entry written while a subset uses it
      - the new entry takes effect when its derivation ends; rays of that view are projected with either entry, and the result of that subset is undefined
    * - a VIEW_COMMIT while TABLE_BUSY is set
@@ -467,6 +477,10 @@ These are the cases in which two requests meet on one address or resource.
      - not executed, ERROR.LOAD_BUSY
    * - a ring request during a core reset
      - performed and answered after the reset
+   * - a core reset while an addressed request to the engine is outstanding
+     - not allowed: the core may perform the request a second time after its reset
+   * - a ring reset while the core performs an access (a VIEW_COMMIT's derivation, say)
+     - the access ends in the core and is not answered; the next addressed request is performed after it and answered with its own value
    * - a ring packet during a ring reset
      - lost; bytes are ignored until the first gap after the release
    * - a core reset of one engine in a chain
@@ -495,10 +509,10 @@ Each reset pin is sampled by a two-flop synchronizer in its own domain, and the 
      - the synchronized reset falls after it; the ports stay closed, since their registers still hold their reset values
    * - 3
      - every register of the domain takes its reset value; a word accepted at edge 1 or 2 is lost with the others inside the engine
-     - first edge at which the registers leave reset
+     - first edge at which the registers leave reset; a residual word on ``res_in`` at this edge is passed on and captured, since the residual bus has no ready
    * - 4
      -
-     - first edge at which a word can pass the ports; the cycle before it is a normal cycle
+     - first edge at which a ray word can pass the ports; the cycle before it is a normal cycle
 
 A word that the engine offers before edge 3 and that the neighbour takes is delivered whole, and no word is taken twice or in part. Since ``ray_out_valid`` can fall at edge 2 without a transfer, a neighbour must not assume that an offered word stays offered across a reset. The core has two synchronizers on ``rst_n``: the core one, whose output fans out to every register, and the port one, which gates the three pins. A pin edge inside the sampling window can make them differ by one edge. Either order is safe, because the ready and valid registers reset to 0 and the ports accept and send only on the gated pins: a port reset alone is a stall, and a core reset alone leaves the pins at the registers' reset values. A pulse shorter than the minimum may be caught by one synchronizer only and leaves the engine in an undefined state, so it must be followed by a reset of full length.
 
@@ -516,6 +530,10 @@ A core reset of one engine in a chain loses the words inside it: rays, the marke
 #. Load the tile and denominators of every engine again from the host's copy taken before the interrupted subset, since any engine may have updated its image from an incomplete subset, and load words to engines south of the reset engine may have been lost. Clear ERROR in every engine.
 #. Send the interrupted subset again. It then runs normally in every engine.
 
-A core reset alone leaves the ring node running. A request already sent to the core waits for the reset to end. A ring reset alone leaves the core running. A request or answer in flight in the crossing is then lost, and the core side drops its acknowledge when it sees the request fall.
+A core reset alone leaves the ring node running. A request that reaches the core during its reset waits for the reset to end. The host does not assert a core reset while an addressed request to that engine is outstanding, since the core may then perform it again after the reset.
+
+A ring reset alone leaves the core running. A request or answer in flight in the crossing is then lost, and the core side drops its acknowledge when it sees the request fall. An access that the core is performing when the request is lost (a VIEW_COMMIT's derivation, say) still ends in the core, but is not answered. The host's next addressed request is performed after it and answered with its own value.
+
+``ring_rst_n`` also has a two-flop synchronizer on ``clk``, and the core starts no register access while it shows the pin low. The request level and the held request words of the crossing power up in any state and are cleared only by the ring reset, so after the set-up sequence (both resets, in either order of release) every register holds its reset value whatever the power-up state, and the core performs only requests that the ring node has made.
 
 In scan shift mode (``test_mode`` = 1) the reset pins drive the resets directly.

@@ -110,7 +110,7 @@ All macros are single-port, with one read or one write a cycle and no write mask
    * - ``u_denom0..1``
      - fakeram_256x128
      - 4,096 denominators of 16 bits
-     - image word n = 4 x address + bank has its four denominators in half n mod 2 of denominator word n div 2 (bank bit 9 of n, address bits 8:1)
+     - image word n = 4 x address + bank has its four denominators in half n mod 2 of denominator word n div 2 (bank bit 9 of n, address bits 8:1), lane k in bits 16k+15:16k of the half, as in the image word
    * - ``u_resid0..3``
      - fakeram_256x64
      - 2,048 residuals of 32 bits
@@ -118,7 +118,7 @@ All macros are single-port, with one read or one write a cycle and no write mask
 
 The word address n of a load or unload word is 4 x address + bank, the order in which the update visits the tile. Two reads are conflict-free by the image mapping: the four words of word rows a to a + 3 of one column lie in four banks (a 16-voxel window), and the words of columns x to x + 15 in one word row cycle through the four banks (a 16 x 4 patch, read four words a cycle).
 
-A residual capture reads the bank word, merges the new half and writes it in the next cycle, from the unregistered read data. One bank takes one capture every two cycles, which is the spacing of residual words. Each image load word also writes zero to the gradient word with its address, so the gradient banks start every tile cleared, after a reset too.
+A residual capture reads the bank word, merges the new half and writes it in the next cycle, from the unregistered read data. One bank takes one capture every two cycles, which is the spacing of residual words. A backprojection read of a bank waits while a capture holds it, since the bank's read register would otherwise take the capture's word. Each image load word also writes zero to the gradient word with its address, so the gradient banks start every tile cleared, after a reset too.
 
 Units and pipeline
 ------------------
@@ -196,7 +196,7 @@ The group former keeps four open groups, each keyed by a view entry. A ray joins
 Cycle budget
 ------------
 
-The budget is claimed for one engine configured as tail, from its first accepted descriptor to the end of its update, for parallel-beam views whose bin pitch along the minor axis is 1 to 1.11 voxels, at 8 lanes. Pitches below one voxel give correct results with one ray a group and are not covered. In a chain, the head engine also waits for its last ray to reach the tail and its residual to return (about 3 cycles an engine each way, and 64 or more for every downstream engine in which that ray is a hit), and a downstream engine sees rays in the order in which upstream engines retire them. Neither is in this budget. Full groups of eight then form at every angle. Every group takes 64 steps, so the worst case is the largest number of groups. With the rays offset half a voxel from voxel centres, an axis-aligned view has 65 hits (coordinates -0.5 to 63.5), and 2,048 rays form 31 views of 65 plus one of 33, or 284 groups. We size the update for that case.
+The budget is claimed for one engine configured as tail, from its first accepted descriptor to the end of its update, for parallel-beam views whose bin pitch along the minor axis is 1 to 1.11 voxels, at 8 lanes, with the rays of each view sent together in rising bin order. Groups fill only then, since the group former keeps four open groups keyed by view and a ray joins a group only beyond its last member in the direction of PITCH. On the half-offset workload the 32 views interleaved ray by ray take 172,607 cycles, and each view's bins sent in falling order 168,632. Pitches below one voxel give correct results with one ray a group and are not covered. In a chain, the head engine also waits for its last ray to reach the tail and its residual to return (about 3 cycles an engine each way, and 64 or more for every downstream engine in which that ray is a hit), and a downstream engine sees rays in the order in which upstream engines retire them. Neither is in this budget. Full groups of eight then form at every angle. Every group takes 64 steps, so the worst case is the largest number of groups. With the rays offset half a voxel from voxel centres, an axis-aligned view has 65 hits (coordinates -0.5 to 63.5), and 2,048 rays form 31 views of 65 plus one of 33, or 284 groups. We size the update for that case.
 
 .. list-table::
    :header-rows: 1
@@ -254,15 +254,15 @@ Clocks, resets and scan
      - 4 ns
      - register ring, asynchronous to ``clk``
 
-The only crossing is the ring node's request and acknowledge pair, each through a two-flop synchronizer, with the request and answer data held stable in registers that have no reset. Only the request and acknowledge flops reset, so a reset on one side never corrupts data that the other side samples.
+The ring node's request and acknowledge pair crosses between the clocks, each through a two-flop synchronizer, with the request and answer data held stable in registers that have no reset. Only the request and acknowledge flops reset, so a reset on one side never corrupts data that the other side samples. The core side also samples ``ring_rst_n`` through a two-flop synchronizer on ``clk`` and starts no access while the pin is low, because the request level and the held words power up in any state and only the ring reset clears the level.
 
-Each reset pin reaches only two-flop synchronizers in its own domain, on assertion and on release, and in test mode the OR that lets the pin drive the resets directly. The kit's scan flops have no asynchronous reset, so every register resets synchronously. ``rst_n`` feeds two synchronizers on ``clk``: the core one, whose output fans out to every register of the core and is timed as a single-cycle path, and the port one, whose short net gates the registers behind ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``. Both sample the pin at the same edges, so the ports close when the synchronized reset rises, one edge before the core registers take their reset, and open again once the registers behind them leave it. The interface page, section "Resets", gives the edges and why a one-edge difference between the two synchronizers is safe. The ring node gates ``ring_out_valid`` by the synchronized ring reset. The minimum assertion of each reset is 4 cycles of its clock, which gives at least four cycles of synchronous reset in every register of the domain. The clock gates of registers with a reset value are enabled by the reset. A core reset clears every pipeline, FIFO and handshake of the core in that cycle. The effect of each reset alone, and how a chain recovers from the reset of one engine, are given in the interface page, section "Resets".
+Each reset pin reaches only two-flop synchronizers, on assertion and on release, and in test mode the OR that lets the pin drive the resets of its own domain directly. Those of ``rst_n`` are on ``clk``, and those of ``ring_rst_n`` on ``ring_clk`` but for the crossing's one on ``clk``, which has no test-mode OR. The kit's scan flops have no asynchronous reset, so every register resets synchronously. ``rst_n`` feeds two synchronizers on ``clk``: the core one, whose output fans out to every register of the core and is timed as a single-cycle path, and the port one, whose short net gates the registers behind ``ray_in_ready``, ``ray_out_valid`` and ``res_out_valid``. Both sample the pin at the same edges, so the ports close when the synchronized reset rises, one edge before the core registers take their reset, and open again once the registers behind them leave it. The interface page, section "Resets", gives the edges and why a one-edge difference between the two synchronizers is safe. The ring node gates ``ring_out_valid`` by the synchronized ring reset. The minimum assertion of each reset is 4 cycles of its clock, which gives at least four cycles of synchronous reset in every register of the domain. The clock gates of registers with a reset value are enabled by the reset. A core reset clears every pipeline, FIFO and handshake of the core in that cycle. The effect of each reset alone, and how a chain recovers from the reset of one engine, are given in the interface page, section "Resets".
 
 Full scan uses 16 chains: 15 on ``clk`` and one on ``ring_clk``. Clock gates (wrapper ``vega_clock_gate``, with the test enable on ``scan_en``) sit on the view table entries, idle lanes, patch registers, FIFOs and the update unit. Shift runs at 250 MHz on both clocks.
 
 ``rst_n``, ``ring_rst_n`` and ``scan_en`` have no clock. Each is bounded from its source in the array to the registers it reaches, with clock latency ignored, and the bound is split in two: the array's share runs from the source to the engine's pin, and the engine's share from the pin to its registers, their setup included. Each reset keeps the total it always had, one period of its domain (in shift the shift period of 4 ns). ``scan_en`` changes only between the modes, while the clocks run at the shift rate of 250 MHz or stand still, since the specification has no capture at the core period; its total is therefore one shift period, 4 ns, as for ``test_mode``. Each engine's share is its figure at SS on the layout of signoff-09 (runs/views-bounds-01) plus at least 50 ps, rounded up, since the engine's setup target counts these bounds with its other paths. The array keeps the rest.
 
-- In func ``rst_n`` reaches only the two synchronizers on ``clk`` (237.7 ps from the pin) and ``ring_rst_n`` the one on ``ring_clk`` (72.8 ps), at 0 ps of slew on the pin as ``make views`` times them. The engine takes 300 ps for ``rst_n``. The layout flow bounds ``ring_rst_n`` by the whole ring period, so its figure follows the placement: it read 180.9 ps on build D15 of runs/margin-01 and 179.4 ps on the layout of release 1.2 (runs/signoff-10), over a share of 150 ps taken from signoff-09. The engine takes 400 ps, a tenth of the ring period.
+- In func ``rst_n`` reaches only the two synchronizers on ``clk`` (237.7 ps from the pin) and ``ring_rst_n`` the one on ``ring_clk`` and the crossing's one on ``clk`` (72.8 ps on release 1.2, which had only the first), at 0 ps of slew on the pin as ``make views`` times them. The engine takes 300 ps for ``rst_n``. The layout flow bounds ``ring_rst_n`` by the whole ring period, so its figure follows the placement: it read 180.9 ps on build D15 of runs/margin-01 and 179.4 ps on the layout of release 1.2 (runs/signoff-10), over a share of 150 ps taken from signoff-09. The engine takes 400 ps, a tenth of the ring period.
 - In shift both reset pins also drive the resets through the test-mode OR and lower the ready and valid pins, behind which the outputs' shift budget counts (1.4 ns on ``clk``, 1.6 ns on ``ring_clk``). Sign-off's timing on the same layout then reads 1,774.6 ps from ``rst_n`` to ``ray_out_valid`` and 2,122.8 ps from ``ring_rst_n`` to ``ring_out_valid``. The engine takes 2 ns and 2.4 ns, which leaves the array half the shift period and the ring port budget.
 - ``scan_en`` is held by case analysis in both sign-off modes and is free only in the layout flow. It reaches every scan flop and clock gate through its buffer tree, 594.7 ps from the pin. The engine takes 650 ps.
 

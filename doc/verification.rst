@@ -112,7 +112,7 @@ The pair has one ``rst_n`` for both engines, and a bench that reaches inside the
 
 During the interrupted subset every word at ``ray_out`` must be one that the engines could send, and the host stops sending the subset but holds the word it offers. Each reset is followed by the recovery steps: the marker with N = 0, STATUS of hop 0 and then hop 1 until both read IDLE (in that order, so that the marker cannot lie between the two readings), CONFIG, ORIGIN, EXPONENT, TIMEOUT and the eight view entries of the reset engine by addressed writes, SUBSET by broadcast, both tiles and their denominators from the host's copy, ERROR cleared in both, and the subset sent again. TIMEOUT is 8,000 cycles in both engines, so the recovery after a reset of ``u_south`` behind the marker waits 8,000 cycles for ``u_north`` to give up. In the four cases the last transfer at the reset engine's ports was at edge 1 or 2 after the fall and the first after the release, where one came within eight cycles, at edge 4 to 7, and ERROR read 0001 in ``u_north`` only after the reset of ``u_south`` behind the marker.
 
-``groups`` compares the engines with each other at the TIMEOUT boundary, because the engine does not count the DRAIN of the phase table to the cycle. An empty marker spends 3 cycles in DRAIN, and TIMEOUT = 1 does not expire. With eight hits in the tail and the marker sent after them, ``u_south`` spends 77 cycles in DRAIN as seen at the pins, and it abandons the subset with TIMEOUT 74 or less and keeps it with 75 or more. ``u_north`` as the tail, with its marker 72 cycles in DRAIN, keeps it from 70 on. The page states that the engine abandons after more than TIMEOUT cycles, so both engines count two cycles fewer than the page. The run requires that both engines agree, that TIMEOUT 6 cycles below the time in DRAIN expires and that TIMEOUT equal to it does not.
+``groups`` checks TIMEOUT near the marker's departure. The interface page, section "Phases", keeps a subset whose marker leaves by edge TIMEOUT + 2 after the edge that accepts it, so a marker with nothing ahead of it, which leaves at edge 5, is abandoned with TIMEOUT 1 and 2. With eight hits in the tail and the marker sent after them, ``u_south``'s marker leaves 77 edges after its acceptance, and the engine abandons the subset with TIMEOUT 74 or less and keeps it with 75 or more. ``u_north`` as the tail, its marker leaving after 72 edges, keeps it from 70 on. Both agree with the page. The run requires that both engines agree, that TIMEOUT 6 cycles below the marker's time in DRAIN expires and that TIMEOUT equal to it does not. It does not test TIMEOUT 1 and 2.
 
 The sign-off mutant check of the pair, with all seven runs, catches 29 of 30 mutants over all modules (96.7%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), against 22 of 30 and 17 of 20 with ``chain`` and ``chainstress`` alone. Three survive:
 
