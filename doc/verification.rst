@@ -31,8 +31,14 @@ Runs
      - ``ray_out_ready`` backpressure, saturation of p, of the residual and of the gradient (one sign), a zero denominator, E = 15, ties
    * - ``registers``
      - every register's reset value and access, broadcast writes, hop counts, wrong-length packets, the timeout, LOAD_PAST, LOAD_BUSY and BIN_RANGE
+   * - ``timeouts``
+     - a TIMEOUT in DRAIN with three hits and the marker held behind a low ``ray_out_ready``: the hits and then the marker leave, also in the tail, whose one-ray groups keep DRAIN open; the next subset sent behind the held marker, and the next subset's own marker and residual words taken in while the held marker is still inside, each against the model (its input may open only a group's backprojection and the update after its own marker left); residual words of an abandoned subset that arrive late, and the subset sent again, which must wait in RESIDUAL for its own words
+   * - ``overlaps``
+     - a residual word at an index that no ray reads, captured 2 to 42 and 50 to 140 cycles into backprojection, with the updated image against the model and the word read back by a later subset; a ring reset 2 to 280 ring cycles after an addressed VIEW_COMMIT of COUNT 2,048, then an ORIGIN write, which must be answered with its own value or not at all
 
-Figures of run ci-01 (commit 9f082f9), from the sign-off command's bench check: ``bench_subset_cycles`` 55,747 against the goal of 56,000, ``bench_angle_cycles`` 50,385. All ten runs together take about 40 s in that check, most of it the Verilator build.
+Figures of the sign-off command's bench check on commit 80238a0 (runs/signoff-11): ``bench_subset_cycles`` 55,749 against the goal of 56,000, ``bench_angle_cycles`` 50,387. All twelve runs together take 136 s in that check, most of it the Verilator build. The sign-off's design check allows at most 12 runs, so ``timeouts`` and ``overlaps`` each hold two cases.
+
+``make powerup-check`` runs the bench's run ``powerup`` inside ``tests/powerup/powerup_tb.sv``, which deposits a request level and a held register write in the ring crossing at power-up and before each later pair of resets (released together, the ring reset first and the core reset first). CONFIG, TIMEOUT, SUBSET and ERROR must then read their reset values. The bench does not reach inside the design itself, because the sign-off's design check fails a bench that does. Without the wrapper, the run checks a clean power-up. On the RTL of release 1.2 the check failed in every order of release but the ring reset first (CONFIG read 1), and ``timeouts`` and ``overlaps`` failed in every case, in the simulator of ``tools/`` and in Verilator.
 
 Mutants
 -------
@@ -112,7 +118,7 @@ The pair has one ``rst_n`` for both engines, and a bench that reaches inside the
 
 During the interrupted subset every word at ``ray_out`` must be one that the engines could send, and the host stops sending the subset but holds the word it offers. Each reset is followed by the recovery steps: the marker with N = 0, STATUS of hop 0 and then hop 1 until both read IDLE (in that order, so that the marker cannot lie between the two readings), CONFIG, ORIGIN, EXPONENT, TIMEOUT and the eight view entries of the reset engine by addressed writes, SUBSET by broadcast, both tiles and their denominators from the host's copy, ERROR cleared in both, and the subset sent again. TIMEOUT is 8,000 cycles in both engines, so the recovery after a reset of ``u_south`` behind the marker waits 8,000 cycles for ``u_north`` to give up. In the four cases the last transfer at the reset engine's ports was at edge 1 or 2 after the fall and the first after the release, where one came within eight cycles, at edge 4 to 7, and ERROR read 0001 in ``u_north`` only after the reset of ``u_south`` behind the marker.
 
-``groups`` checks TIMEOUT near the marker's departure. The interface page, section "Phases", keeps a subset whose marker leaves by edge TIMEOUT + 2 after the edge that accepts it, so a marker with nothing ahead of it, which leaves at edge 5, is abandoned with TIMEOUT 1 and 2. With eight hits in the tail and the marker sent after them, ``u_south``'s marker leaves 77 edges after its acceptance, and the engine abandons the subset with TIMEOUT 74 or less and keeps it with 75 or more. ``u_north`` as the tail, its marker leaving after 72 edges, keeps it from 70 on. Both agree with the page. The run requires that both engines agree, that TIMEOUT 6 cycles below the marker's time in DRAIN expires and that TIMEOUT equal to it does not. It does not test TIMEOUT 1 and 2.
+``groups`` checks TIMEOUT near the marker's departure. The interface page, section "Phases", keeps a subset whose marker leaves by edge TIMEOUT + 2 after the edge that accepts it, so a marker with nothing ahead of it, which leaves at edge 5, is abandoned with TIMEOUT 1 and 2. With eight hits in the tail and the marker sent after them, ``u_south``'s marker leaves 77 edges after its acceptance, and the engine abandons the subset with TIMEOUT 74 or less and keeps it with 75 or more. ``u_north`` as the tail, its marker leaving after 72 edges, keeps it from 70 on. Both agree with the page. The run requires that both engines agree, that TIMEOUT 6 cycles below the marker's time in DRAIN expires and that TIMEOUT equal to it does not. It does not test TIMEOUT 1 and 2, and no run checks the residual word's edge of that rule (TIMEOUT - 1) to the cycle.
 
 The sign-off mutant check of the pair, with all seven runs, catches 29 of 30 mutants over all modules (96.7%, bar 85%) and 18 of 20 in control logic (90%, bar 70%), against 22 of 30 and 17 of 20 with ``chain`` and ``chainstress`` alone. Three survive:
 
@@ -134,6 +140,8 @@ Unit benches
 ------------
 
 ``tb/unit/`` holds the unit benches of the engineers who wrote each unit: the projector against the specification's formulas, the ray ports and classifier (three-cycle rule, ready rules, markers, loads), the residual unit and port, the update unit against the exact rounding, the geometry sequencer, the control registers and the register ring with resets in each cycle of a transfer. They run in Icarus Verilog and Verilator and are not part of CI.
+
+All nine pass in Icarus Verilog on the RTL of commit 5bbd1f6, which mends the held marker, the residual count, the backprojection read and the ring crossing, with their instances following the new ports. The control bench now lets the marker of an abandoned subset leave before the next one, and the ring node's bench lets ``ring_out_valid`` stay high in the two edges before the synchronized reset takes effect, as the interface page allows. It failed on that check on release 1.2 too (143 errors).
 
 For release 1.2 the benches of the ray ports, the residual unit and the update unit were run in Icarus Verilog on the RTL of each change to those units (commits 8d0d625 to 6af61a1), and all three pass on the release's RTL. The first version of the classifier's new take failed two of them (review rows F3 and F4). The review of that change also ran a comparison of the ray ports of release 1.1 and of the change side by side at their ports, on random streams of up to 60,000 cycles in and out of the tail, with and without back-pressure: the words in order, the retired hits and the residual words were the same, and no word left late while ``ray_out_ready`` was high from three cycles before its acceptance to three after. That comparison was run on the release's RTL too, with the same result on ten streams, and it is not part of the repository.
 
