@@ -808,7 +808,7 @@ pair-flat-timing-test:
 # (signoff/vega_pair.power.toml). The watts of each instance come from PAIR_IR_LOADS, written by
 # make pair-ir-loads RECORD=pair-NN after a whole run of the pair; make signoff reads its fresh runs.
 .PHONY: pair-ir pair-ir-test pair-ir-loads
-PAIR_IR_LOADS ?= --loads runs/pair-09-loads.tsv
+PAIR_IR_LOADS ?= --loads runs/pair-10-loads.tsv
 PAIR_IR_RUN := --run build/signoff/vega_pair --engine-report build/signoff/$(TOP)/report.json
 
 # $(1) DEF, $(2) source of the watts
@@ -823,7 +823,7 @@ pair-ir:
 # The check must fail on two copies of the DEF. Without the pair's M9 over the westmost VDD strap
 # of u_south, two of the array's pads land on no metal and feed nothing. Without the channel's VDD
 # M5 strap nearest the leaf buffers of clk, their rails run 5.4 um further to the next strap, and
-# the pair's grid drops more than 0.5% at clkbuf_leaf_0_clk.
+# the pair's grid drops more than 0.5% at one of those leaf buffers.
 PAIR_IR_CUT := NEW M9 2000 + SHAPE STRIPE ( 58760 6480 ) ( 58760 112320 )
 PAIR_IR_WEAK := NEW M5 120 + SHAPE STRIPE ( 16944 247 ) ( 16944 224393 )
 
@@ -839,7 +839,7 @@ pair-ir-test:
 	$(call pair_ir,$(BUILD)/tests/vega_pair_weak.def,$(PAIR_IR_LOADS)) > $(BUILD)/tests/pair_ir_weak.log; \
 		status=$$?; grep "^FAIL" $(BUILD)/tests/pair_ir_weak.log; \
 		test $$status -ne 0 && ! grep -q "^FAIL pair_ir:" $(BUILD)/tests/pair_ir_weak.log && \
-		grep -q "^FAIL VDD pair's grid .* at clkbuf_leaf_0_clk .*, limit 0\.5%" $(BUILD)/tests/pair_ir_weak.log
+		grep -q "^FAIL VDD pair's grid .* at clkbuf_leaf_[0-9]*_clk .*, limit 0\.5%" $(BUILD)/tests/pair_ir_weak.log
 
 pair-ir-loads:
 	@test -n "$(RECORD)" || { echo "pair-ir-loads: name the run record of the pair's whole run, RECORD=pair-NN"; exit 1; }
