@@ -114,3 +114,13 @@ pair-09,sign-off,,31.03,23.0,,35.9,,0,"whole run of the pair with --record at 9e
 release-04,sign-off,150099,24272.9,22.3,,8.8,,0,"make signoff on a fresh clone of 3cee14b (release 1.2) with an empty build folder: engine SIGNOFF PASS, pair SIGNOFF OPEN on IR alone (tool: row), make pair-ir 0.363%/0.377% PASS, views PASS; the layouts of signoff-10 and pair-09; 70 minutes (record: release-04)"
 margin-01-A1,ECO,,,10.8,0,,,,"8d0d625 with the residual unit's weight byte a cycle ahead: ECO +10.8 ps; the wall of repaired paths moved from 0-3 ps to 11-17 ps, the classifier out of the 2000 worst (record: margin-01)"
 views-ring-share,views,,,,,,,,"make views on build D15 with the constraints of the shares: FAIL, ring_rst_n 180.9 ps at SS over the engine's share of 150 ps (72.8 ps on signoff-09); decided the share of 400 ps in 8b91616 (record: margin-01, specification section Clocks, resets and scan)"
+repairs-01-synth,synthesis,115993,32769,-329.0,-94286,,,,"5bbd1f6 (held marker, residual count, backprojection read, ring crossing): synthesis at 8 threads (record: signoff-11)"
+repairs-01-place,placement,,36760,-230.9,-69033,-10.8,,,"flow of 1d5c51a on 5bbd1f6; ideal clocks before repair (record: signoff-11)"
+repairs-01-cts,clock tree,,37588,9.4,0,8.8,,,"after the tree and its repair (record: signoff-11)"
+repairs-01-grt,global route,,38275,-63.8,-468,5.4,0,,"worst on lane voxel registers (u_projector lanes 4 and 7), repaired by detailed routing and the ECO (record: signoff-11)"
+repairs-01-route,detailed route,,38275,1.9,0,5.3,,0,"0 router violations (record: signoff-11)"
+repairs-01-eco,ECO,,38554,15.4,0,8.5,,0,"ECO at its aim of 15 ps; latest clock pin 375.4 ps at SS, no larger buffer made it earlier; finished DEF md5 38cb62bd (record: signoff-11)"
+repairs-01-slack,sign-off,,,16.5,,8.3,,,"signoff --only slack,clocks,crossings,electrical,constrained on repairs-01: all 5 pass; worst setup the entry transform's multiply stage (record: signoff-11)"
+signoff-11,sign-off,148372,24240.4,16.5,,8.3,,0,"whole run of the engine with --record on the layout of 5bbd1f6 with the flow of release 1.2: SIGNOFF PASS, 28 checks; IR 2.11%/1.94%, clock slew 46.7 ps TT, port skew 16.7 ps, 126.7 mW, mutants 93.3/80.0%, lines/branches 99.7/99.2% (record: signoff-11)"
+pair-10-first,abutment level,,,,,,,,"make pair on the engine of signoff-11 with release 1.2's chain delays: pair-chain-delays failed on both generated files and pair-flat-timing on the mean arrival (9.3 ps SS, 6.7 ps FF); block written again in 281df66 (record: pair-10)"
+pair-10,sign-off,,30.84,22.1,,35.6,,0,"whole run of the pair with --record at 281df66: SIGNOFF OPEN on IR alone ('tool:' row, 2.67%/2.45%), 27 passed; make pair-ir 0.382%/0.401%; pair-ir-test's expected leaf buffer widened (record: pair-10)"
