@@ -21,9 +21,9 @@ What the engine needs and guarantees
    * - Supply
      - VDD and VSS are M9 straps 2.0 um wide, 50 um apart per net and the full height, VSS centred 12.16 um and VDD 37.16 um from the west edge, so abutted engines join them end to end. A bump belongs on each strap pair at the middle of the engine's height, with a 16 um pad footprint (signoff/vega_sqs.power.toml gives the points sign-off fed).
    * - Power and drop
-     - 126.1 mW at TT in the bench's workload (runs/signoff-10). The engine's own static drop is 2.18% on VDD and 1.93% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
+     - 126.7 mW at TT in the bench's workload (runs/signoff-11). The engine's own static drop is 2.11% on VDD and 1.94% on VSS against its share of 2.5%; the chip's grid keeps 0.5%.
    * - Clocks
-     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins; the timing figures of this row are estimates at the SRAM boundary. The engine's insertion is 326.7 to 362.6 ps at SS (the limit is 380 ps; runs/signoff-10), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 77.9 ps of setup at SS with the views (below), which any spread between neighbours uses up, and at FF the seam's hold margin of 70.3 ps bounds the spread the other way.
+     - ``clk`` 709 ps and ``ring_clk`` 4 ns at the west pins; the timing figures of this row are estimates at the SRAM boundary. The engine's insertion is 333.4 to 375.4 ps at SS (the limit is 380 ps; runs/signoff-11), and it is held inside the views; the mean arrival at the registers from each clock pin comes with the views. The chain ports are timed engine to engine, so the spine must give neighbouring engines' ``clk`` pins matched latency: the seam keeps 74.8 ps of setup at SS with the views (the ready path; runs/pair-10), which any spread between neighbours uses up, and at FF the seam's hold margin of 68.9 ps bounds the spread the other way.
    * - Resets
      - ``rst_n`` and ``ring_rst_n`` in any order, each at least 4 cycles of its own clock while that clock runs; they reach only the engines' synchronizers. Each is bounded by one period of its domain from the array's source, of which the array has 409 ps for ``rst_n`` and 3,600 ps for ``ring_rst_n`` up to the engine's pin in func, and 2 ns and 1.6 ns in shift (section "Hand-off views"). The ports follow the synchronized reset (interface page, section "Resets"). A reset shorter than the minimum must be followed by a full one.
    * - Chain ends
@@ -91,7 +91,7 @@ Hand-off views
 
 The engine is handed over as a LEF abstract and one Liberty view for each of SS, TT and FF, written from the routed layout by ``make views STAGE=finish``. The figures below are from the layout of runs/signoff-09 (built with the flow of commit 81bb54b), which is the layout of release 1.1 (commit 3e061f8): ``make signoff`` on a clean clone of it rebuilt the same files and gave the same figures (runs/release-03).
 
-For release 1.2 the same steps ran on the layout of runs/signoff-10: every setup, hold and clock-to-output arc of the views agrees with the layout's own timing within 1.47 ps at SS, 1.03 ps at TT and 0.78 ps at FF, and the engine's figures of the unclocked inputs are in the table of section "Unclocked inputs". The pair built on that engine (runs/pair-09) keeps +56.6 ps of setup across the seam at SS with the views (+57.0 ps flat), +22.3 ps and more at its chain ports and +36.3 ps and more of hold at FF. The tables of the sections below keep the figures of the layouts they name.
+For release 1.2 the same steps ran on the layout of runs/signoff-10: every setup, hold and clock-to-output arc of the views agrees with the layout's own timing within 1.47 ps at SS, 1.03 ps at TT and 0.78 ps at FF, and the engine's figures of the unclocked inputs are in the table of section "Unclocked inputs". The pair built on that engine (runs/pair-09) keeps +56.6 ps of setup across the seam at SS with the views (+57.0 ps flat), +22.3 ps and more at its chain ports and +36.3 ps and more of hold at FF. For the engine of runs/signoff-11, whose RTL mends the held marker, the residual count, the backprojection read and the ring crossing, the views agree with the layout's own timing within 1.38 ps at SS, 1.07 ps at TT and 0.84 ps at FF, and the engine's figures at SS of the unclocked inputs are 172.6 ps for ``rst_n``, 219.0 ps for ``ring_rst_n`` and 543.2 ps for ``scan_en``. The pair built on it (runs/pair-10) keeps +74.8 ps of setup across the seam at SS with the views on the ready path and +118.9 ps on the data path (+75.2 and +119.5 ps flat), +21.2 ps and more at its chain ports and +35.9 ps and more of hold at FF, the seam's own at least 68.9 ps. The tables of the sections below keep the figures of the layouts they name.
 
 - Parasitics are extracted once. The same run writes the final netlist and the abstract, which blocks M1 to M9 over the whole outline and keeps the signal pins and the VDD and VSS straps on M9 as pins.
 - Each view is written by a run that loads only its own corner's libraries. With several corners loaded, the fast view would get the slow clock-to-output and hide hold misses at the level above.

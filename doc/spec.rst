@@ -262,7 +262,7 @@ Full scan uses 16 chains: 15 on ``clk`` and one on ``ring_clk``. Clock gates (wr
 
 ``rst_n``, ``ring_rst_n`` and ``scan_en`` have no clock. Each is bounded from its source in the array to the registers it reaches, with clock latency ignored, and the bound is split in two: the array's share runs from the source to the engine's pin, and the engine's share from the pin to its registers, their setup included. Each reset keeps the total it always had, one period of its domain (in shift the shift period of 4 ns). ``scan_en`` changes only between the modes, while the clocks run at the shift rate of 250 MHz or stand still, since the specification has no capture at the core period; its total is therefore one shift period, 4 ns, as for ``test_mode``. Each engine's share is its figure at SS on the layout of signoff-09 (runs/views-bounds-01) plus at least 50 ps, rounded up, since the engine's setup target counts these bounds with its other paths. The array keeps the rest.
 
-- In func ``rst_n`` reaches only the two synchronizers on ``clk`` (237.7 ps from the pin) and ``ring_rst_n`` the one on ``ring_clk`` and the crossing's one on ``clk`` (72.8 ps on release 1.2, which had only the first), at 0 ps of slew on the pin as ``make views`` times them. The engine takes 300 ps for ``rst_n``. The layout flow bounds ``ring_rst_n`` by the whole ring period, so its figure follows the placement: it read 180.9 ps on build D15 of runs/margin-01 and 179.4 ps on the layout of release 1.2 (runs/signoff-10), over a share of 150 ps taken from signoff-09. The engine takes 400 ps, a tenth of the ring period.
+- In func ``rst_n`` reaches only the two synchronizers on ``clk`` (237.7 ps from the pin) and ``ring_rst_n`` the one on ``ring_clk`` and the crossing's one on ``clk`` (72.8 ps on signoff-09, which had only the first), at 0 ps of slew on the pin as ``make views`` times them. The engine takes 300 ps for ``rst_n``. The layout flow bounds ``ring_rst_n`` by the whole ring period, so its figure follows the placement: it read 180.9 ps on build D15 of runs/margin-01 and 179.4 ps on the layout of release 1.2 (runs/signoff-10), over a share of 150 ps taken from signoff-09, and 219.0 ps on the layout of runs/signoff-11, still at the synchronizer on ``ring_clk``. The engine takes 400 ps, a tenth of the ring period.
 - In shift both reset pins also drive the resets through the test-mode OR and lower the ready and valid pins, behind which the outputs' shift budget counts (1.4 ns on ``clk``, 1.6 ns on ``ring_clk``). Sign-off's timing on the same layout then reads 1,774.6 ps from ``rst_n`` to ``ray_out_valid`` and 2,122.8 ps from ``ring_rst_n`` to ``ring_out_valid``. The engine takes 2 ns and 2.4 ns, which leaves the array half the shift period and the ring port budget.
 - ``scan_en`` is held by case analysis in both sign-off modes and is free only in the layout flow. It reaches every scan flop and clock gate through its buffer tree, 594.7 ps from the pin. The engine takes 650 ps.
 
