@@ -410,7 +410,7 @@ Registers are 32 bits wide and live in the core clock domain. Unlisted addresses
      - 
      - bits 5:0 entry; a write derives and stores the staged entry; reads 0
 
-RAYS and HITS restart from zero on the first descriptor after a marker. CYCLES counts from the first accepted descriptor of a subset, or from its marker if it has none. A subset that takes 55,749 cycles at the pins, from the edge that accepts its first descriptor to the edge at which ``ray_in_ready`` is high again, reads 55,747.
+RAYS and HITS restart from zero on the first descriptor after a marker. CYCLES counts from the first accepted descriptor of a subset, or from its marker if it has none. The bench's run ``workload`` takes 55,749 cycles at the pins, from the edge that accepts its first descriptor to the edge at which ``ray_in_ready`` is high again, and CYCLES then reads 55,747.
 
 .. list-table:: View entry staging
    :header-rows: 1

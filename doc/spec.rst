@@ -196,7 +196,7 @@ The group former keeps four open groups, each keyed by a view entry. A ray joins
 Cycle budget
 ------------
 
-The budget is claimed for one engine configured as tail, from its first accepted descriptor to the end of its update, for parallel-beam views whose bin pitch along the minor axis is 1 to 1.11 voxels, at 8 lanes, with the rays of each view sent together in rising bin order. Groups fill only then, since the group former keeps four open groups keyed by view and a ray joins a group only beyond its last member in the direction of PITCH. On the half-offset workload the 32 views interleaved ray by ray take 172,607 cycles, and each view's bins sent in falling order 168,632. Pitches below one voxel give correct results with one ray a group and are not covered. In a chain, the head engine also waits for its last ray to reach the tail and its residual to return (about 3 cycles an engine each way, and 64 or more for every downstream engine in which that ray is a hit), and a downstream engine sees rays in the order in which upstream engines retire them. Neither is in this budget. Full groups of eight then form at every angle. Every group takes 64 steps, so the worst case is the largest number of groups. With the rays offset half a voxel from voxel centres, an axis-aligned view has 65 hits (coordinates -0.5 to 63.5), and 2,048 rays form 31 views of 65 plus one of 33, or 284 groups. We size the update for that case.
+The budget is claimed for one engine configured as tail, from its first accepted descriptor to the end of its update, for parallel-beam views whose bin pitch along the minor axis is 1 to 1.11 voxels, at 8 lanes, with the rays of each view sent together in rising bin order. Groups fill only then, since the group former keeps four open groups keyed by view and a ray joins a group only beyond its last member in the direction of PITCH. On the half-offset workload the 32 views interleaved ray by ray take 172,607 cycles, and each view's bins sent in falling order 168,633 (the bench's run ``workload`` with the rays reordered, on the RTL of commit 5bbd1f6; the reordered run is not kept in the repository). Pitches below one voxel give correct results with one ray a group and are not covered. In a chain, the head engine also waits for its last ray to reach the tail and its residual to return (about 3 cycles an engine each way, and 64 or more for every downstream engine in which that ray is a hit), and a downstream engine sees rays in the order in which upstream engines retire them. Neither is in this budget. Full groups of eight then form at every angle. Every group takes 64 steps, so the worst case is the largest number of groups. With the rays offset half a voxel from voxel centres, an axis-aligned view has 65 hits (coordinates -0.5 to 63.5), and 2,048 rays form 31 views of 65 plus one of 33, or 284 groups. We size the update for that case.
 
 .. list-table::
    :header-rows: 1
