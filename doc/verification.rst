@@ -43,7 +43,7 @@ Figures of the sign-off command's bench check on commit 80238a0 (runs/signoff-11
 Mutants
 -------
 
-The sign-off mutant check caught 28 of 30 mutants over all modules (bar 26) and 16 of 20 in control logic (bar 14), on commit 3caf052 with the bench of b490b24. Each survivor was worked through against the bench. One (the flush at the end of backprojection) was caught by a new check in ``span``. Six survive, and we found no test at the pins that reaches them:
+The sign-off mutant check caught 28 of 30 mutants over all modules (bar 26) and 16 of 20 in control logic (bar 14), on commit 3caf052 with the bench of b490b24, and again on the mended RTL with the twelve runs (runs/signoff-11), with the same six survivors. Each survivor was worked through against the bench. One (the flush at the end of backprojection) was caught by a new check in ``span``. Six survive, and we found no test at the pins that reaches them:
 
 .. list-table::
    :header-rows: 1
