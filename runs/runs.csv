@@ -124,3 +124,4 @@ repairs-01-slack,sign-off,,,16.5,,8.3,,,"signoff --only slack,clocks,crossings,e
 signoff-11,sign-off,148372,24240.4,16.5,,8.3,,0,"whole run of the engine with --record on the layout of 5bbd1f6 with the flow of release 1.2: SIGNOFF PASS, 28 checks; IR 2.11%/1.94%, clock slew 46.7 ps TT, port skew 16.7 ps, 126.7 mW, mutants 93.3/80.0%, lines/branches 99.7/99.2% (record: signoff-11)"
 pair-10-first,abutment level,,,,,,,,"make pair on the engine of signoff-11 with release 1.2's chain delays: pair-chain-delays failed on both generated files and pair-flat-timing on the mean arrival (9.3 ps SS, 6.7 ps FF); block written again in 281df66 (record: pair-10)"
 pair-10,sign-off,,30.84,22.1,,35.6,,0,"whole run of the pair with --record at 281df66: SIGNOFF OPEN on IR alone ('tool:' row, 2.67%/2.45%), 27 passed; make pair-ir 0.382%/0.401%; pair-ir-test's expected leaf buffer widened (record: pair-10)"
+release-05,sign-off,148372,24240.4,16.5,,8.3,,0,"make signoff on a fresh clone of ec325f0 (release 1.3) with an empty build folder: engine SIGNOFF PASS, pair SIGNOFF OPEN on IR alone (tool: row), make pair-ir 0.382%/0.401% PASS, views PASS; the layouts of signoff-11 and pair-10; 103 minutes (record: release-05)"
