@@ -88,6 +88,7 @@ layout's own timing (``make views``: every arc within 1.38 ps at SS, 1.07 ps at 
 FF, no arc on the three unclocked inputs, whose figures at SS of 172.6 ps for ``rst_n``, 219.0 ps
 for ``ring_rst_n`` and 543.2 ps for ``scan_en`` lie within the engine's shares of 300, 400 and
 650 ps), and the ``-test`` targets of the views, the clock tree and the cell check.
-``equivalence-test`` was not run on this layout before the release run.
+``equivalence-test`` found its changed gate (an OR2 of the update unit made an AND2) in 527 s
+at 8 threads.
 
 The insertion limit of 380 ps is met with 4.6 ps to spare, against 17.4 ps on release 1.2.
