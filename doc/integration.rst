@@ -45,7 +45,7 @@ Placing the chain
 Setting up a chain
 ------------------
 
-#. Assert ``rst_n`` and ``ring_rst_n`` of every engine of the chain for at least 4 cycles of their clocks, then release them.
+#. Assert ``rst_n`` and ``ring_rst_n`` of every engine of the chain so that they overlap, each for at least 4 cycles of its clock, then release them in either order. At power-up ``ring_rst_n`` must be low before ``rst_n`` is released: a core reset that ends before the first ring reset may perform one register access from the crossing's power-up state (interface page, section "Resets").
 #. Over the ring, set CONFIG.TAIL in the last engine (hop count 15 from engine 0), and ORIGIN in every engine.
 #. Write the view table, usually by broadcast: the four VIEW_DATA registers and VIEW_COMMIT for each entry, with 640 idle ring cycles after each broadcast commit. Set SUBSET.
 #. Load every engine's tile and denominators with load words (hop count = engine number), then EXPONENT. A tile load also clears the engine's gradient banks, so a tile must be loaded after every core reset.
@@ -55,13 +55,14 @@ Host rules
 
 - Keep one addressed ring packet outstanding, and wait for its answer at the chain's end before the next. Broadcast writes are not answered; leave 32 idle ring cycles after them. A packet that an engine drops is never answered, so the host needs a time-out.
 - Send a subset's descriptors with view slots below SUBSET.VIEWS, then the end-of-rays marker with the subset's ray count N. Every later word waits at the north pins of engine 0 until that engine's update has ended.
+- Offer a subset's first word only once the previous subset's marker has left the tail and 3 cycles for every engine of the chain have passed (the recovery's marker with N = 0 excepted). Residual words carry no subset, and an engine counts toward a subset every residual word that it captures after that subset's first word; under this rule the late residual words of a subset abandoned on TIMEOUT reach every engine first and are not counted. Without a TIMEOUT the rule costs nothing, because engine 0 opens its input only after its own backprojection and update, which start after the tail's last residual word has reached it.
 - The tail consumes descriptors and returns one residual word for each, north along the chain to engine 0's ``res_out`` pins. The marker and unload words leave the tail's south pins, an unload with hop count 31 (answered) or 30 (refused because its engine was busy). Load words never leave the tail.
 - Unload words are executed only in IDLE, so unload a tile after its engine's update.
 
 Errors and recovery
 -------------------
 
-Each engine sets a sticky bit of ERROR for a timeout, a load word that ran past the tail, a tail descriptor whose bin lies outside its view, and a load or unload that arrived outside IDLE. An engine that abandons a subset on TIMEOUT still passes on the words it holds, the marker last, and the tail still returns the residual words of the subset before its marker. An engine counts a residual word of the abandoned subset toward the next subset if the word arrives after the engine has accepted that subset's first word, so after a TIMEOUT the host sends the next subset only once the abandoned subset's marker has left the tail and a further 3 cycles for every engine of the chain have passed. A core reset of one engine alone loses the words inside it, and the subset in flight ends with an undefined result in every engine. The neighbours' ports stall at a clock edge, so no other engine needs a reset. Recovery follows the interface page, section "Resets": a marker with N = 0, all engines back in IDLE, the reset engine set up again, SUBSET written in every engine, every tile and its denominators loaded again from the host's copy, ERROR cleared, and the interrupted subset sent again. At the south end of a chain the return path must accept every word (``ray_out_ready`` held high), since a tail that was reset forwards descriptors until CONFIG.TAIL is written again, and the last engine's ``res_in_valid`` is tied low. Do not assert one engine's core reset while an addressed ring request to it is outstanding: the core may perform the request again after its reset and rewrite the answer while the ring side captures it (design review row E10).
+Each engine sets a sticky bit of ERROR for a timeout, a load word that ran past the tail, a tail descriptor whose bin lies outside its view, and a load or unload that arrived outside IDLE. An engine that abandons a subset on TIMEOUT still passes on the words it holds, the marker last, and the tail still returns the residual words of the subset before its marker. Under the host rule on a subset's first word (section "Host rules"), those late residual words reach every engine before the next subset's first word and are not counted toward it. A core reset of one engine alone loses the words inside it, and the subset in flight ends with an undefined result in every engine. The neighbours' ports stall at a clock edge, so no other engine needs a reset. Recovery follows the interface page, section "Resets": a marker with N = 0, all engines back in IDLE, the reset engine set up again, SUBSET written in every engine, every tile and its denominators loaded again from the host's copy, ERROR cleared, and the interrupted subset sent again. At the south end of a chain the return path must accept every word (``ray_out_ready`` held high), since a tail that was reset forwards descriptors until CONFIG.TAIL is written again, and the last engine's ``res_in_valid`` is tied low. Do not assert one engine's core reset while an addressed ring request to it is outstanding: the core may perform the request again after its reset and rewrite the answer while the ring side captures it (design review row E10).
 
 Abutment level
 --------------

@@ -241,7 +241,7 @@ End-of-rays marker
 
 The marker closes a subset's forward projection. When an engine accepts a marker, it closes its input: ``ray_in_ready`` stays low, whatever the kind of the next word, until the engine's update has ended. The engine forwards the marker only when it holds no earlier word: its input path, hit FIFO, open groups, lanes and retire FIFO are empty. Any open group is issued at once. The tail forwards the marker after its last residual word has left.
 
-Every engine counts the residual words that it captures, in any phase. The count restarts at zero on every entry to IDLE, an abandoned subset included. After a TIMEOUT, words captured before the engine accepts the next subset's first word belong to the abandoned subset and are not counted. Once the marker has left and the count is at least N, the engine runs backprojection and the update, advances SUBSET.BASE by SUBSET.VIEWS modulo 64, returns to IDLE and opens its input again.
+Every engine counts the residual words that it captures, in any phase. The count restarts at zero on every entry to IDLE, an abandoned subset included. After a TIMEOUT, words captured before the engine accepts the next subset's first word belong to the abandoned subset and are not counted; a word captured after it is counted toward the next subset, since residual words carry no subset. The host therefore keeps one rule for every subset: offer a subset's first word only once the previous subset's marker has left the tail and 3 cycles for every engine of the chain have passed (the recovery's marker with N = 0 excepted). The tail returns every residual word of a subset before its marker, and a residual word passes an engine in 3 cycles, so under this rule the late words of an abandoned subset reach every engine before the next subset's first word and are not counted. The rule costs nothing without a TIMEOUT, because engine 0 opens its input only after its own backprojection and update, and those start after the tail's last residual word has reached it. Once the marker has left and the count is at least N, the engine runs backprojection and the update, advances SUBSET.BASE by SUBSET.VIEWS modulo 64, returns to IDLE and opens its input again.
 
 A marker with N = 0 starts backprojection as soon as it has left. Backprojection generates the rays of all SUBSET.VIEWS views as for any subset and reads whatever the residual banks hold at their indices, so the update changes the image unless SUBSET.VIEWS is 0.
 
@@ -275,7 +275,7 @@ Phases
 
 Only a marker ends FORWARD. TIMEOUT bounds DRAIN and RESIDUAL together, and 0 disables it. Counting ``clk`` edges from the one that accepts the marker, the engine keeps the subset when its marker has left by edge TIMEOUT + 2 and its N-th residual word has been on ``res_in`` by edge TIMEOUT - 1 (by edge TIMEOUT when the marker left at exactly edge TIMEOUT + 2). Otherwise it sets ERROR.TIMEOUT, abandons the subset without backprojection or update, returns to IDLE, and its input opens again at edge TIMEOUT + 5 (TIMEOUT + 6 in that case). A marker with nothing ahead of it leaves at edge 5, so TIMEOUT values of 1 and 2 abandon every subset.
 
-The image is unchanged by an abandoned subset, and residuals already captured stay in the residual banks. The words that the engine holds at the TIMEOUT still leave in order, the marker last, and the next subset's words follow them. The marker of an abandoned subset does not end a later subset's DRAIN. In the tail, the marker still leaves after the tail's last residual word of that subset.
+The image is unchanged by an abandoned subset, and residuals already captured stay in the residual banks. The words that the engine holds at the TIMEOUT still leave in order, the marker last. Under the host rule of section "End-of-rays marker", the next subset's first word is offered only after that marker has left the tail, so the abandoned subset's late residual words arrive before it and are not counted. The marker of an abandoned subset does not end a later subset's DRAIN. In the tail, the marker still leaves after the tail's last residual word of that subset.
 
 Input flow control
 ~~~~~~~~~~~~~~~~~~
@@ -462,7 +462,7 @@ These are the cases in which two requests meet on one address or resource.
    * - a residual word captured while backprojection reads its index
      - backprojection reads the old word if its read reaches the bank first, and the new word otherwise; a capture holds its bank for two cycles, in which a backprojection read of that bank waits, so the reads of other indices are unchanged
    * - residual words of a subset abandoned on TIMEOUT that arrive later
-     - stored at their indices; counted toward the next subset only if they arrive after the engine has accepted its first word (section "Phases")
+     - stored at their indices and not counted: under the host rule of section "End-of-rays marker" they arrive before the next subset's first word
    * - a gradient word still in the write pipeline when a later step needs it
      - cannot occur: the lanes wait for the write pipeline to empty at every change of axis (specification, section "Lanes and groups")
    * - EXPONENT written while a subset runs
@@ -518,7 +518,7 @@ A word that the engine offers before edge 3 and that the neighbour takes is deli
 
 The synchronized core reset is timed as a single-cycle path from its synchronizer to every register. Registers behind a clock gate that have a reset value see the clock during the reset, because the reset enables their gate (the lanes). Every other gated register holds data whose use is qualified by a register on the free-running clock.
 
-The minimum assertion is 4 cycles of the reset's own clock, while that clock runs (4 x 709 ps for ``rst_n``, 4 x 4 ns for ``ring_rst_n``), which gives at least four cycles of synchronized reset. Resets may be asserted in any order and overlap.
+The minimum assertion is 4 cycles of the reset's own clock, while that clock runs (4 x 709 ps for ``rst_n``, 4 x 4 ns for ``ring_rst_n``), which gives at least four cycles of synchronized reset. At power-up, assert ``ring_rst_n`` before releasing ``rst_n``: until its first reset the ring side of the crossing holds its power-up state, which the core cannot tell from a request, so a core reset that ends before the first ring reset may perform one register access from that state. Once the ring reset has been asserted, the resets may be asserted and released in any order and overlap.
 
 A core reset of one engine in a chain loses the words inside it: rays, the marker, residual words passing through, load words for engines south of it and unload answers. The host waits for unload answers with a time-out of its own, since a lost answer never arrives. The ports of its neighbours stall at a clock edge, so the neighbours keep consistent state and need no reset. The subset in flight, however, ends with an undefined result in every engine. An engine may finish it, from projections without the reset engine's share or with residuals missing, or abandon it on TIMEOUT, or wait in FORWARD for a marker that was lost. The reset engine comes out of reset in IDLE with an invalid view table, ``CONFIG.TAIL`` cleared and ``SUBSET.BASE`` at 0, so it forwards descriptors without adding its share. The host, which drives the reset pins, recovers as follows:
 
@@ -534,6 +534,6 @@ A core reset alone leaves the ring node running. A request that reaches the core
 
 A ring reset alone leaves the core running. A request or answer in flight in the crossing is then lost, and the core side drops its acknowledge when it sees the request fall. An access that the core is performing when the request is lost (a VIEW_COMMIT's derivation, say) still ends in the core, but is not answered. The host's next addressed request is performed after it and answered with its own value.
 
-``ring_rst_n`` also has a two-flop synchronizer on ``clk``, and the core starts no register access while it shows the pin low. The request level and the held request words of the crossing power up in any state and are cleared only by the ring reset, so after the set-up sequence (both resets, in either order of release) every register holds its reset value whatever the power-up state, and the core performs only requests that the ring node has made.
+``ring_rst_n`` also has a two-flop synchronizer on ``clk``, and the core starts no register access while it shows the pin low. The request level and the held request words of the crossing power up in any state and are cleared only by the ring reset, so after the set-up sequence (both resets asserted so that they overlap, as above, then released in either order) every register holds its reset value whatever the power-up state, and the core performs only requests that the ring node has made.
 
 In scan shift mode (``test_mode`` = 1) the reset pins drive the resets directly.

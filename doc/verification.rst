@@ -32,13 +32,13 @@ Runs
    * - ``registers``
      - every register's reset value and access, broadcast writes, hop counts, wrong-length packets, the timeout, LOAD_PAST, LOAD_BUSY and BIN_RANGE
    * - ``timeouts``
-     - a TIMEOUT in DRAIN with three hits and the marker held behind a low ``ray_out_ready``: the hits and then the marker leave, also in the tail, whose one-ray groups keep DRAIN open; the next subset sent behind the held marker, and the next subset's own marker and residual words taken in while the held marker is still inside, each against the model (its input may open only a group's backprojection and the update after its own marker left); residual words of an abandoned subset that arrive late, and the subset sent again, which must wait in RESIDUAL for its own words
+     - a TIMEOUT in DRAIN with three hits and the marker held behind a low ``ray_out_ready``: the hits and then the marker leave, also in the tail, whose one-ray groups keep DRAIN open; the next subset sent behind the held marker (earlier than the host rule of the integration notes allows, to test the engine's own order), and the next subset's own marker and residual words taken in while the held marker is still inside, each against the model (its input may open only a group's backprojection and the update after its own marker left); residual words of an abandoned subset that arrive late, and the subset sent again, which must wait in RESIDUAL for its own words
    * - ``overlaps``
      - a residual word at an index that no ray reads, captured 2 to 42 and 50 to 140 cycles into backprojection, with the updated image against the model and the word read back by a later subset; a ring reset 2 to 280 ring cycles after an addressed VIEW_COMMIT of COUNT 2,048, then an ORIGIN write, which must be answered with its own value or not at all
 
 Figures of the sign-off command's bench check on commit 80238a0 (runs/signoff-11): ``bench_subset_cycles`` 55,749 against the goal of 56,000, ``bench_angle_cycles`` 50,387. All twelve runs together take 136 s in that check, most of it the Verilator build. The sign-off's design check allows at most 12 runs, so ``timeouts`` and ``overlaps`` each hold two cases.
 
-``make powerup-check`` runs the bench's run ``powerup`` inside ``tests/powerup/powerup_tb.sv``, which deposits a request level and a held register write in the ring crossing at power-up and before each later pair of resets (released together, the ring reset first and the core reset first). CONFIG, TIMEOUT, SUBSET and ERROR must then read their reset values. The bench does not reach inside the design itself, because the sign-off's design check fails a bench that does. Without the wrapper, the run checks a clean power-up. On the RTL of release 1.2 the check failed in every order of release but the ring reset first (CONFIG read 1), and ``timeouts`` and ``overlaps`` failed in every case, in the simulator of ``tools/`` and in Verilator.
+``make powerup-check`` runs the bench's run ``powerup`` inside ``tests/powerup/powerup_tb.sv``, which deposits a request level and a held register write in the ring crossing at power-up and before each later pair of resets (released together, the ring reset first and the core reset first). The resets overlap in every case, as the interface page requires at power-up (section "Resets"); a core reset that ends before the first ring reset is outside that rule and is not run. CONFIG, TIMEOUT, SUBSET and ERROR must then read their reset values. The bench does not reach inside the design itself, because the sign-off's design check fails a bench that does. Without the wrapper, the run checks a clean power-up. On the RTL of release 1.2 the check failed in every order of release but the ring reset first (CONFIG read 1), and ``timeouts`` and ``overlaps`` failed in every case, in the simulator of ``tools/`` and in Verilator.
 
 Mutants
 -------
