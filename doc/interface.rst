@@ -275,7 +275,7 @@ Phases
 
 Only a marker ends FORWARD. TIMEOUT bounds DRAIN and RESIDUAL together, and 0 disables it. Counting ``clk`` edges from the one that accepts the marker, the engine keeps the subset when its marker has left by edge TIMEOUT + 2 and its N-th residual word has been on ``res_in`` by edge TIMEOUT - 1 (by edge TIMEOUT when the marker left at exactly edge TIMEOUT + 2). Otherwise it sets ERROR.TIMEOUT, abandons the subset without backprojection or update, returns to IDLE, and its input opens again at edge TIMEOUT + 5 (TIMEOUT + 6 in that case). A marker with nothing ahead of it leaves at edge 5, so TIMEOUT values of 1 and 2 abandon every subset.
 
-The image is unchanged by an abandoned subset, and residuals already captured stay in the residual banks. The words that the engine holds at the TIMEOUT still leave in order, the marker last. Under the host rule of section "End-of-rays marker", the next subset's first word is offered only after that marker has left the tail, so the abandoned subset's late residual words arrive before it and are not counted. The marker of an abandoned subset does not end a later subset's DRAIN. In the tail, the marker still leaves after the tail's last residual word of that subset.
+The image is unchanged by an abandoned subset, and residuals already captured stay in the residual banks. The words that the engine holds at the TIMEOUT still leave in order, the marker last. Under the host rule of section "End-of-rays marker", the abandoned subset's late residual words arrive before the next subset's first word and are not counted. The marker of an abandoned subset does not end a later subset's DRAIN. In the tail, the marker still leaves after the tail's last residual word of that subset.
 
 Input flow control
 ~~~~~~~~~~~~~~~~~~
@@ -534,6 +534,6 @@ A core reset alone leaves the ring node running. A request that reaches the core
 
 A ring reset alone leaves the core running. A request or answer in flight in the crossing is then lost, and the core side drops its acknowledge when it sees the request fall. An access that the core is performing when the request is lost (a VIEW_COMMIT's derivation, say) still ends in the core, but is not answered. The host's next addressed request is performed after it and answered with its own value.
 
-``ring_rst_n`` also has a two-flop synchronizer on ``clk``, and the core starts no register access while it shows the pin low. The request level and the held request words of the crossing power up in any state and are cleared only by the ring reset, so after the set-up sequence (both resets asserted so that they overlap, as above, then released in either order) every register holds its reset value whatever the power-up state, and the core performs only requests that the ring node has made.
+``ring_rst_n`` also has a two-flop synchronizer on ``clk``, and the core starts no register access while it shows the pin low. The request level and the held request words of the crossing power up in any state and are cleared only by the ring reset, so after a set-up sequence that keeps the power-up order above, every register holds its reset value whatever the power-up state, and the core performs only requests that the ring node has made.
 
 In scan shift mode (``test_mode`` = 1) the reset pins drive the resets directly.
