@@ -126,3 +126,5 @@ pair-10-first,abutment level,,,,,,,,"make pair on the engine of signoff-11 with 
 pair-10,sign-off,,30.84,22.1,,35.6,,0,"whole run of the pair with --record at 281df66: SIGNOFF OPEN on IR alone ('tool:' row, 2.67%/2.45%), 27 passed; make pair-ir 0.382%/0.401%; pair-ir-test's expected leaf buffer widened (record: pair-10)"
 release-05,sign-off,148372,24240.4,16.5,,8.3,,0,"make signoff on a fresh clone of ec325f0 (release 1.3) with an empty build folder: engine SIGNOFF PASS, pair SIGNOFF OPEN on IR alone (tool: row), make pair-ir 0.382%/0.401% PASS, views PASS; the layouts of signoff-11 and pair-10; 103 minutes (record: release-05)"
 ci-09,test command,,,,,,,,"bash .ci/run on a fresh clone of 89eee50 (release 1.3 with the release-05 records): 40 passed, 0 failed in 53 minutes; the layout of signoff-11 rebuilt exactly; equivalence-test found its fault in 602 s (record: ci-09)"
+ir-retry-01,sign-off,,,,,,,,"signoff --only ir on the pair of pair-10 with signoff 1.6d (2026-12-26): 2.6669%/2.4526%, the same figures; each engine still drawn as one instance power; the tool: row stays (record: ir-retry-01)"
+reset-order-01,simulation,,,,,,,,"scratch case of the run powerup on the RTL of 9017920: a core reset released 4 ns before the first ring reset performs the crossing's power-up write (CONFIG reads 1); ring reset asserted 0.05 to 1.5 ns before the release reads 0; not kept (record: reset-order-01)"
